@@ -1,0 +1,134 @@
+Barite-ME design review
+=======================
+
+The plan was reviewed before design work by working concrete cases through it:
+area and pins against the floorplan, budgets across boundaries and corners,
+the clock and power plans, and the design's own hazards. Each row gives the
+failing case, its severity, the fix now in the specification, and the test or
+run that covers it. Rows D1 to D11 came from the first review of the plan, and
+rows R1 to R4 from a second one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - A block whose integer vector x is a multiple of 8 needs 18 pixels that
+       span four words, and the first and last word are in the same pixel
+       memory, so one read returns only 24 of them.
+     - serious
+     - Such a row is read in two cycles inside the three cycles that the sweep
+       spends on it. The fence budget grows to about 36 cycles.
+     - bench run ``edges`` (every multiple of 8, both references)
+   * - D2
+     - At 24 columns, level 2 and level 3 need two passes and the worst block
+       takes about 262 cycles, over the 256-cycle limit.
+     - serious
+     - ``COLUMNS`` is accepted from 25 to 40, and level 1 spreads its
+       candidates over all columns.
+     - bench run ``workload`` (``cycles_per_block``); cell counts per
+       ``COLUMNS`` in the synthesis run record
+   * - D3
+     - The last column of a strip needs the first pixel of the next strip.
+       Binarized with a replicated edge it can get the wrong bit, and the bit
+       memories have no write mask to patch it later.
+     - serious
+     - Each strip completes the bit columns one step behind it, with west
+       neighbours from the word before the strip.
+     - bench run ``strips`` (edges at every strip boundary at all three
+       levels)
+   * - D4
+     - Clamping level-2 and level-3 centres to the stored window lets level 3
+       report +40, outside the range, and the sweep read a column that the
+       next strip is writing.
+     - serious
+     - Centres are clamped to the search range (level 2 to +-17 and +-10,
+       level 3 to +-36 and +-22), and half-pel positions outside the range are
+       excluded.
+     - bench run ``edges`` (every edge of the range, both references)
+   * - D5
+     - With toggle signalling, a one-sided reset returns a toggle to 0 and the
+       other side repeats the last register write from held data.
+     - serious
+     - A four-phase level handshake (see R2). BIST starts only when the engine
+       is idle.
+     - bench runs ``reset_main`` and ``reset_ring``
+   * - D6
+     - Window pointers do not survive a reset, a BIST run or a short packet,
+       so a later normal packet is searched in a misordered window.
+     - serious
+     - A window-valid flag, cleared by reset, BIST and any packet error and
+       set by a complete row-start packet. A normal packet while it is clear
+       is answered with a window error.
+     - bench runs ``errors``, ``reset_main`` and ``bist``
+   * - D7
+     - The next packet's header and current block arrive during the search, so
+       its tag and intra costs would replace those of the block being
+       finished.
+     - moderate
+     - A two-entry descriptor queue.
+     - every result word is compared in every bench run
+   * - D8
+     - A word offered at the edge where a reset is asserted is taken and lost,
+       and gated registers keep their state through reset.
+     - moderate
+     - Port handshakes are ANDed with the asynchronously asserted reset, and
+       clock-gate enables are forced on during reset.
+     - bench runs ``reset_main`` and ``reset_ring``; four-state reset
+       simulation
+   * - D9
+     - With every ICG test enable held at 1, OpenSTA times no gated register,
+       so the flow repairs no hold on their scan paths.
+     - moderate
+     - The flow's constraints leave ``test_mode`` and ``scan_en`` free.
+     - sign-off timing in mode ``shift`` at the fast corner
+   * - D10
+     - A 15 um bump pin on M9 breaks the 2 um width limit, and a checkerboard
+       of bumps would join VDD and VSS on one M9 strap.
+     - serious
+     - Bump columns alternate rails, and each landing is parallel M9 straps of
+       at most 2 um with the pin on them.
+     - sign-off drc and routing; the project's floorplan check
+   * - D11
+     - A bump grid started at the west edge leaves the east corners, which
+       hold three pixel memories each, far from any bump.
+     - moderate
+     - The bump array is centred on the die, and straps are sized by the drop
+       at the worst corner.
+     - sign-off ir at the peak workload, with the IR map in the run record
+   * - R1
+     - The shift mode holds ``test_mode`` at 1, so no clock passes an ICG and
+       no gated register's scan path is timed in any mode. A hold miss between
+       two gated branches would then sign off clean.
+     - serious
+     - The shift constraints hold only ``scan_en`` at 1 and leave
+       ``test_mode`` free, so clocks pass the gates.
+     - sign-off timing in mode ``shift`` (no unclocked register)
+   * - R2
+     - Toggle signalling in the crossing loops while one side is in reset and
+       repeats a write every few ring cycles, and at power-up the two toggles
+       are undefined.
+     - serious
+     - A four-phase handshake: the request resets to 0, the acknowledge
+       follows the synchronized request while the main side is in reset, and
+       the ring side starts an access only with the acknowledge low.
+     - bench runs ``reset_main`` and ``reset_ring``
+   * - R3
+     - The ring has no back-pressure, but the node holds one access, so a
+       second request or a passing message can meet a pending response.
+     - moderate
+     - The ring carries one access at a time, and its master sends the next
+       request only after the last response has returned.
+     - interface guide, "Register ring"; bench run ``ring``
+   * - R4
+     - A main reset in mid-packet leaves the parser and the fetch unit, and
+       the result unit and the receiver, without an agreed packet boundary.
+     - moderate
+     - On ``rst_n`` both sides abandon their packets, and the first packet
+       after reset must be a row-start packet.
+     - bench run ``reset_main``

@@ -1,0 +1,236 @@
+Barite-ME plan
+=============
+
+Barite-ME is the motion estimation engine of one encoder core. It receives
+the current 16x16 block and the new strips of two reference windows on a
+128-bit stream, searches both references at once with a three-level binary
+pyramid, refines the block vector to half-pel on 8-bit pixels, and returns
+vectors, costs and an inter or intra hint for the block and its four 8x8
+quadrants on a 64-bit stream. It is one flat ASAP7 block (level and top module
+``barite_me``) at 1.125 GHz with 11 SRAM macros. The thresholding, the pyramid
+search and the intra cost follow "A Low Power Motion Estimation Design for
+Bi-directional Search" (Chapter 3, Sections 3.1 to 3.3).
+
+This guide is the specification of the block: its sizes, schedule, clocking,
+floorplan and power grid. What you see at the ports and registers, and the
+bit-exact algorithm, are in the interface guide. The RTL units and the
+signals between them are in the units guide.
+
+Targets
+-------
+
+=============================  ===============================================
+item                           target
+=============================  ===============================================
+main clock ``clk``             1.125 GHz (888.9 ps) at SS, 0.63 V, 100 C;
+                               hold also at FF
+uncertainty                    25 ps setup, 8 ps hold
+ring clock ``ring_clk``        100 MHz, asynchronous to ``clk``
+pixel port budget              355 ps outside, both ways (abutting fetch unit)
+result port budget             445 ps outside, both ways (across a channel)
+ring port budget               4.5 ns outside, on ``ring_clk``
+modes                          ``func``, and ``shift`` at 100 MHz
+SLVT share                     at most 32% of cells
+outline                        1.6:1 rectangle, 48% utilization
+signal layers                  M1 to M7, with a third of M7 kept free
+static IR drop                 3% per rail at 1.25 times peak-workload power
+block period                   at most 256 cycles per bidirectional block
+latency                        at most 780 cycles from a block's last input
+                               word to its last result word
+=============================  ===============================================
+
+Window geometry
+---------------
+
+The search range is -38 to +38 pixels in x and -24 to +24 in y. A candidate
+block of vector vx covers window columns 40 + vx to 55 + vx, so the whole
+range covers columns 2 to 93. The half-pel positions one half pixel further
+need columns 1 to 94, and the binarizer needs one more neighbour on each side.
+The window is therefore 96 columns wide, 40 to the west of the block and 40 to
+the east of its last column. Vertically, rows 24 + vy to 39 + vy cover rows 0
+to 63 over the range, so the window is 64 rows tall. Half-pel positions that
+would need a row outside the window lie beyond the range and are excluded.
+
+96 columns are six strips of 16. Each block brings one new strip per
+reference, the one that lies 40 to 55 columns east of the block, and the
+oldest strip falls out. A row-start packet brings all six.
+
+At the coarser levels the window is 48 x 32 and 24 x 16 pixels. Level-2
+candidates around a centre clamped to -17 to +17 columns and -10 to +10 rows
+reach half columns 1 to 46 and half rows 0 to 31, which is the 46-bit word of
+the half-resolution memory. Level-1 offsets of -9 to +9 and -6 to +6 reach
+quarter columns 1 to 22 and quarter rows 0 to 15, which is the 22 x 16 LV1
+window. The level-3 centre is clamped to -36 to +36 and -22 to +22, so that the
++-2 search never leaves the range.
+
+Memory maps
+-----------
+
+========================  ====================  ==============================
+memory                    macro                 use
+========================  ====================  ==============================
+``pixel[r][0..2]``        fakeram_256x64        96 x 64 pixels of reference r
+``lv3[r]``                fakeram7_128x64       full-resolution bits of r
+``lv2[r]``                fakeram_32x46         half-resolution bits of r
+``current``               fakeregfile_64x64     two current blocks of pixels
+========================  ====================  ==============================
+
+A window row is 12 words of 8 pixels. Word column w of row y sits in memory
+w mod 3 at address 4y + w / 3, counted from a base that moves by two words per
+strip. Any three adjacent words are in three different memories, so 24
+aligned pixels of a row are read in one cycle. The 12 words of 64 rows fill
+the three 256-word memories exactly.
+
+A 16-column strip of full-resolution bits is 16 words of four 16-bit rows.
+Six strips hold the window and two slots are spare, which fills the 128 words
+of ``lv3[r]``. The half-resolution window is 32 rows of 46 bits, one word
+each. The current memory holds two blocks, 16 rows of two 8-pixel words each,
+so that one block is written while the other is swept.
+
+The LV1 window (22 x 16 bits per reference) and the current block's bits at
+all three levels, for two blocks, are flip-flops (about 1,350 flops).
+
+Schedule
+--------
+
+A block passes two overlapped stages. At 32 columns:
+
+==================================  ===========  ============================
+phase of block n                    cycles       runs in parallel
+==================================  ===========  ============================
+LV1, LV2 and LV3 search             about 70     header and current block of
+                                                 packet n + 1 (33 cycles with
+                                                 the current-memory stalls)
+sub-pel sweep, then result          54, then 12  strip of packet n + 1
+strip of packet n + 1               128 + fence
+==================================  ===========  ============================
+
+A bidirectional strip is 128 words, one per cycle. The strip is accepted only
+once the previous search has ended, because it rewrites the bit memories that
+the search reads. Its pixels overwrite the two oldest word columns of the
+window, which the previous block's sweep still reads when its vector is below
+-23, so a strip row waits until the sweep has read that window row. The block
+period is the search plus the strip, about 200 cycles, and the fence adds at
+most about 36 cycles in the worst case (a sweep that starts low in the window
+and needs two reads per row), for a worst case near 240 cycles against the
+limit of 256. At 1.125 GHz, 256 cycles give 4.39 million blocks per second,
+which covers 3840 x 2160 at 120 frames per second (3.89 million blocks per
+second).
+
+The latency from a block's last input word to its last result word is the
+search, the sweep and the 12 result words, about 150 cycles, against the
+limit of 780.
+
+Column count
+------------
+
+``COLUMNS`` sets the size. Level 2 and level 3 have 25 candidates, one per
+column, so they run in one pass when ``COLUMNS`` is 25 or more. Level 1 has
+247 candidates in 13 rows of 19, spread over all columns, so its time falls
+as columns are added (about 10 cycles at 32). At 24 columns, levels 2 and 3
+would need two passes and the worst block would take about 262 cycles, so
+``COLUMNS`` is accepted from 25 to 40. The first synthesis counts cells at
+32, and ``COLUMNS`` is then set to the value whose placed cell count is
+nearest 50,000. The run record of synthesis keeps the count for each value
+tried.
+
+The estimate before synthesis is about 20,000 cells for the array and argmin
+trees, 12,000 for the sub-pel unit, 4,000 for the binarizer, 4,000 for the
+window store and feed, and 8,000 for the parser, intra cost, sequencer, ring,
+crossing and BIST, plus scan, clock tree and buffering.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` clocks everything except the ring node, which runs on ``ring_clk``.
+Each domain has its own active-low reset, asserted asynchronously and released
+by a two-flop synchronizer. The synchronizers are the only flops with an
+asynchronous reset, because no ASAP7 scan flop has one. Control registers
+reset synchronously from the synchronizer output, and datapath registers have
+no reset. ``pix_ready``, ``res_valid`` and ``ring_out_valid`` are ANDed with
+the synchronizer output, so no port moves a transfer from the edge where its
+reset is asserted. Clock-gate enables are forced on during reset, so that
+gated registers reset too.
+
+The only path between the domains is the register crossing: a request level
+and held address and data into ``clk``, and an acknowledge level with held
+read data back. Each level passes a two-flop synchronizer, and the held buses
+are sampled only while the synchronized level says they are stable.
+
+Two timing modes are signed off. ``func`` times ``clk`` at 888.9 ps and
+``ring_clk`` at 10 ns with ``test_mode`` and ``scan_en`` held at 0. ``shift``
+times both clocks at 10 ns with only ``scan_en`` held at 1: ``test_mode`` is
+left free, because OpenSTA passes no clock edge through an ICG whose test
+enable is held at 1, and holding it would leave every gated register's scan
+path untimed. The flow's own constraints leave both pins free, so that hold on
+the shift paths is repaired during implementation. Scan chains never mix
+domains, so no lockup latch is needed.
+
+Clock gates are the ASAP7 ICG behind the ``me_clock_gate`` wrapper, with the
+test enable on ``test_mode``, so every gate is open in test. Gates that
+synthesis adds get the same connection in the scan stage.
+
+Floorplan
+---------
+
+Data flows west to east, from the pixel pins through the binarizer and the bit
+memories into the column array, and from the pixel memories through the
+sub-pel unit to the result pins.
+
+* West band: the pixel pins on the west edge, the parser, the binarizer and
+  the intra-cost unit.
+* West of the array: ``lv3[0]`` and ``lv2[0]`` on the north edge and
+  ``lv3[1]`` and ``lv2[1]`` on the south edge, pins facing east toward the
+  feed registers.
+* Centre: the column array. Forward lanes fill the north half and backward
+  lanes the south half, with the current-block delay lines along the middle.
+  The argmin trees sit at its east end.
+* East: ``pixel[0][*]`` along the north edge and ``pixel[1][*]`` along the
+  south edge, with channels between the macros for their pins. The sub-pel
+  unit, ``current`` and the result formatter fill the band between them, and
+  the result pins are on the east edge.
+* South: ring, clock, reset and test pins, and the ring node, crossing,
+  registers, reset synchronizers and BIST controller.
+
+Macros sit flush with the core edge, because rows shorter than 14 um beside a
+macro get no tap cells. Soft blockages keep logic out of the channels between
+macros.
+
+The macros take 5,305 um2. With about 8,000 um2 of standard cells after scan
+and the clock tree, 48% utilization needs a core of 27,700 um2, which at 1.6:1
+is about 210 x 132 um. The outline is fixed from the cell area measured at RTL
+freeze.
+
+Power grid
+----------
+
+The peak workload is sustained bidirectional search of random textured blocks
+with random high-motion vectors. The macros count 3 mW for each 256x64 and
+128x64 memory and 1.5 mW for each of the others, 28.5 mW in all, on top of the
+cells' own power from the workload's activity. The drop limit of 3% per rail
+at 1.25 times that power is checked as 2.4% at the workload's own power,
+because static drop is linear in current.
+
+VDD and VSS bumps alternate column by column on a 50 um pitch, with a bump
+every 50 um along each column, and the array is centred on the die, so the
+worst corner is as close to a bump as the outline allows. On a 210 x 132 um
+die that is four bump columns, at 30, 80, 130 and 180 um, and three bumps per
+column, at 16, 66 and 116 um, which gives six bumps per rail. Each bump lands
+on parallel M9 straps of at most 2 um (the deck's M9 width limit) under its
+footprint, with the supply pin on them. These are the block's only supply pins.
+
+The grid has M1 and M2 rails, vertical straps on M5 and M7, horizontal straps
+on M6 and M8, and M9 straps under every bump column, with a macro grid on M5
+and M6 over the SRAMs. M8 and M9 carry power only. The corners farthest from a
+bump each hold three pixel memories, so strap widths and pitches are set by
+the drop there.
+
+Routing layers
+--------------
+
+Signals use M1 to M7. A third of the M7 tracks is kept for the top's encoder
+buses: vertical corridors of 64 tracks (4.096 um) every 192 tracks
+(12.288 um), from the core's west edge, as M7 routing blockages that appear in
+the LEF abstract. Neither signals nor power straps use them, and the global
+router's M7 capacity is reduced to match. On a 210 um core that is 17
+corridors, 70 um of the width.
