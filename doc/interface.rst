@@ -312,7 +312,10 @@ write, the data written). Every other message is passed to ``ring_out`` one
 a time: its master sends the next request only after the response to the
 last one has returned. A response therefore never meets a passing message.
 
-A response comes at most 16 ``ring_clk`` cycles after its request. While the
+A response comes at most 16 ``ring_clk`` cycles after its request. A
+request for this node that arrives while the node still holds an access breaks
+the one-access rule, and is dropped without a response. ``ring_out_data``
+keeps its last value while ``ring_out_valid`` is low. While the
 main clock domain is in reset, a request completes with status 1 and data 0,
 and a write has no effect.
 
@@ -331,7 +334,8 @@ address  name             type  contents
 0x06     ``ERRORS``       RO    result packets with an error flag since reset
 =======  ===============  ====  =============================================
 
-Unused bits read 0. Reading ``CONTROL`` returns 0, and writing a read-only
+Unused bits read 0. ``RESULTS`` and ``ERRORS`` wrap at 2^32. A BIST request
+written while a run is pending or running joins that run. Reading ``CONTROL`` returns 0, and writing a read-only
 register has no effect but completes with status 0. Any other address
 completes with status 2. All registers reset to 0 with ``rst_n``.
 

@@ -1,0 +1,28 @@
+// fakeram7_128x64 simulation model
+module fakeram7_128x64 (
+  output reg [63:0] rd_out,
+  input      [6:0]  addr_in,
+  input             we_in,
+  input      [63:0] wd_in,
+  input             clk,
+  input             ce_in
+);
+
+  reg [63:0] mem [0:127];
+
+  // Write the whole word
+  always @(posedge clk) begin
+    if (ce_in && we_in)
+      mem[addr_in] <= wd_in;
+  end
+
+  // Read data is X after any cycle that is not a read (ce_in low or a
+  // write), so that a unit using stale read data shows it in simulation.
+  always @(posedge clk) begin
+    if (ce_in && !we_in)
+      rd_out <= mem[addr_in];
+    else
+      rd_out <= {64{1'bx}};
+  end
+
+endmodule

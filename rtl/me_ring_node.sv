@@ -1,0 +1,75 @@
+// Register ring node
+module me_ring_node (
+  input  logic        ring_clk,
+  input  logic        ring_rst_n,
+  input  logic        test_mode,
+
+  // ring ports
+  input  logic        ring_in_valid,
+  input  logic [47:0] ring_in_data,
+  input  logic [2:0]  ring_in_node,
+  output logic        ring_out_valid,
+  output logic [47:0] ring_out_data,
+
+  // crossing
+  output logic        take,
+  output logic        take_write,
+  output logic [7:0]  take_address,
+  output logic [31:0] take_data,
+  input  logic        response,
+  input  logic        response_write,
+  input  logic [7:0]  response_address,
+  input  logic [2:0]  response_status,
+  input  logic [31:0] response_data
+);
+
+  logic        for_this_node;
+  logic        forward;
+  logic        send_response;
+  logic        response_pending;
+  logic        out_valid;
+  logic        out_clk;
+  logic [47:0] response_message;
+
+  // Split the incoming message
+  assign for_this_node = ring_in_valid & ~ring_in_data[47] & (ring_in_data[45:43] == ring_in_node);
+  assign forward = ring_in_valid & ~for_this_node;
+  assign take = for_this_node & ring_rst_n;
+  assign take_write = ring_in_data[46];
+  assign take_address = ring_in_data[39:32];
+  assign take_data = ring_in_data[31:0];
+
+  // Build the response
+  assign response_message = {1'b1, response_write, ring_in_node, response_status, response_address, response_data};
+
+  // Send passing messages first. A response that meets one waits a cycle.
+  assign send_response = response | response_pending;
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      out_valid <= 1'b0;
+      response_pending <= 1'b0;
+    end else begin
+      out_valid <= forward | send_response;
+      response_pending <= send_response & forward;
+    end
+  end
+
+  me_clock_gate u_out_gate (
+    .clk       (ring_clk),
+    .enable    (forward | send_response | ~ring_rst_n),
+    .test_mode (test_mode),
+    .gclk      (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (forward)
+      ring_out_data <= ring_in_data;
+    else
+      ring_out_data <= response_message;
+  end
+
+  // Drop the valid as soon as the ring reset is asserted
+  assign ring_out_valid = out_valid & ring_rst_n;
+
+endmodule
