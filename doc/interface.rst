@@ -115,18 +115,21 @@ Every packet is consumed up to and including its ``pix_last`` word, and every
 packet gets exactly one result, in packet order. A packet has:
 
 * a header error when the mask is 0, a reserved bit is 1, or a normal
-  packet's mask differs from the mask of the last row-start packet;
+  packet's mask differs from the row mask. Every row-start packet sets the row
+  mask, even one with an error. After ``rst_n`` there is no row mask, and no
+  normal packet is compared with one until a row-start packet arrives;
 * a length error when ``pix_last`` comes on any word but the last expected one
   (a short packet), or does not come on it (a long packet, whose remaining
   words are discarded up to ``pix_last``). A packet with a header error is
   never also flagged for length;
 * a window error when it is a normal packet and the window-valid flag is
-  clear. Its strips are discarded.
+  clear, whatever its other errors. Its strips are discarded.
 
 The window-valid flag is cleared by ``rst_n``, by a BIST run and by any packet
 error, and is set at the end of a row-start packet without errors. A packet
-with any error is not searched. Its result carries the flags, and every other
-field of it is zero.
+with any error is not searched. Its result keeps the tag and the ``fwd``,
+``bwd`` and ``row_start`` bits of word 0 next to the error flags, and every
+other field is zero.
 
 Result packets
 --------------
@@ -263,8 +266,8 @@ floor(hx / 2), Y = 24 + vy + j + floor(hy / 2), and is
 * (a + c + 1) >> 1 when only hy is not 0,
 * (a + b + c + d + 2) >> 2 when both are not 0.
 
-A position is left out when vx + hx / 2 lies outside -38 to 38 or vy + hy / 2
-outside -24 to 24. The SAD of each remaining position is summed over the block
+A position is left out when 2 vx + hx lies outside -76 to 76 or 2 vy + hy
+outside -48 to 48. The SAD of each remaining position is summed over the block
 and over each quadrant. The block and each quadrant choose the position with
 the smallest SAD, and equal SADs are broken by rank: (0, 0) first, then
 (-1, -1), (0, -1), (1, -1), (-1, 0), (1, 0), (-1, 1), (0, 1), (1, 1). A
@@ -285,7 +288,8 @@ Mode hints
 For the block and for each quadrant, the hint is the smallest of the forward
 SAD, the backward SAD and the intra cost plus ``INTRA_BIAS``, over the
 searched directions. Equal values go to forward first, then backward, then
-intra. The SADs are those at the chosen half-pel positions.
+intra. The SADs are those at the chosen half-pel positions, and the sum of
+intra cost and bias is compared at 17 bits, without saturation.
 
 Register ring
 -------------
