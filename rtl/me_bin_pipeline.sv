@@ -1,0 +1,447 @@
+// Binarizer pipeline
+module me_bin_pipeline (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             test_mode,
+
+  // strip row with its west word
+  input  logic             nb_valid,
+  input  logic             nb_ref,
+  input  logic [5:0]       nb_row,
+  input  logic [191:0]     nb_data,
+
+  // current row
+  input  logic             cur_take,
+  input  logic [3:0]       cur_index,
+  input  logic [127:0]     cur_data,
+
+  // strip beats per level
+  output logic             l3_valid,
+  output logic             l3_ref,
+  output logic [5:0]       l3_row,
+  output logic [15:0]      l3_bits,
+  output logic             l2_valid,
+  output logic             l2_ref,
+  output logic [4:0]       l2_row,
+  output logic [7:0]       l2_bits,
+  output logic             l1_valid,
+  output logic             l1_ref,
+  output logic [3:0]       l1_row,
+  output logic [3:0]       l1_bits,
+  output logic             end_valid,
+  output logic             end_ref,
+
+  // current block rows per level
+  output logic             c3_valid,
+  output logic [15:0]      c3_bits,
+  output logic             c2_valid,
+  output logic [7:0]       c2_bits,
+  output logic             c1_valid,
+  output logic [3:0]       c1_bits,
+  output logic             c_done,
+
+  output logic             busy
+);
+
+  // Row register
+  // A strip row holds window columns 72 to 95 at positions 0 to 23. A
+  // current row sits at positions 8 to 23, so that its half and quarter
+  // pixels line up with those of a strip.
+  logic              row_valid;
+  logic              row_current;
+  logic              row_ref;
+  logic [5:0]        row_index;
+  logic [23:0][7:0]  row_pixels;
+  logic              gclk_row;
+
+  me_clock_gate u_gate_row (
+    .clk       (clk),
+    .enable    (nb_valid | cur_take | ~rst_n),
+    .test_mode (test_mode),
+    .gclk      (gclk_row)
+  );
+
+  always_ff @(posedge gclk_row) begin
+    row_pixels <= nb_valid ? nb_data : {cur_data, nb_data[63:0]};
+  end
+
+  // Flush after the last row of a strip or block
+  // The beat of the last row needs no south row, so it takes its own slot
+  // in the first stage. No row may arrive in that slot.
+  logic last_row;
+  logic flush_pending;
+  logic flush_current;
+  logic flush_ref;
+
+  assign last_row = row_valid && (row_current ? (row_index[3:0] == 4'd15) : (row_index == 6'd63));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_valid <= 1'b0;
+      row_current <= 1'b0;
+      row_ref <= 1'b0;
+      row_index <= 6'd0;
+      flush_pending <= 1'b0;
+      flush_current <= 1'b0;
+      flush_ref <= 1'b0;
+    end else begin
+      row_valid <= nb_valid || cur_take;
+      if (nb_valid || cur_take) begin
+        row_current <= !nb_valid;
+        row_ref <= nb_valid && nb_ref;
+        row_index <= nb_valid ? nb_row : {2'b00, cur_index};
+      end
+      flush_pending <= last_row;
+      if (row_valid) begin
+        flush_current <= row_current;
+        flush_ref <= row_ref;
+      end
+    end
+  end
+
+  // Full resolution, thresholds at positions 7 to 23
+  logic              ref1;
+  logic              current1;
+  logic              flush1;
+  logic              row1;
+  logic [23:0][7:0]  newer3;
+  logic [16:0][7:0]  older3;
+  logic [18:0][7:0]  centre3;
+  logic [16:0][7:0]  north3;
+  logic [16:0][7:0]  south3;
+  logic [16:0]       bits3;
+
+  assign flush1 = flush_pending;
+  assign row1 = row_valid && !flush_pending;
+  assign ref1 = flush_pending ? flush_ref : row_ref;
+  assign current1 = flush_pending ? flush_current : row_current;
+
+  me_bin_history #(
+    .NEWER (24),
+    .OLDER (17)
+  ) u_history3 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .update     (row1),
+    .first      (row_index == 6'd0),
+    .row        (row_pixels),
+    .next_valid (last_row || nb_valid || cur_take),
+    .next_ref   (last_row ? row_ref : (nb_valid && nb_ref)),
+    .newer      (newer3),
+    .older      (older3)
+  );
+
+  // Replicate the block border for a current row
+  // The row register still holds the last row during a flush, so it serves
+  // as the south row there too.
+  assign centre3 = {newer3[23], newer3[23:8], current1 ? newer3[8] : newer3[7], newer3[6]};
+  assign north3 = older3;
+  assign south3 = row_pixels[23:7];
+
+  me_bin_row #(
+    .WIDTH (17)
+  ) u_row3 (
+    .centre (centre3),
+    .north  (north3),
+    .south  (south3),
+    .bits   (bits3)
+  );
+
+  // Register the full-resolution beat
+  logic        emit3;
+  logic        beat3_valid;
+  logic        beat3_current;
+  logic [16:0] beat3_bits;
+
+  assign emit3 = flush1 || (row1 && (row_index != 6'd0));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat3_valid <= 1'b0;
+      beat3_current <= 1'b0;
+      l3_ref <= 1'b0;
+      l3_row <= 6'd0;
+    end else begin
+      beat3_valid <= emit3;
+      if (emit3) begin
+        beat3_current <= current1;
+        l3_ref <= ref1;
+        l3_row <= flush1 ? 6'd63 : row_index - 6'd1;
+      end
+    end
+  end
+
+  logic gclk_beat3;
+
+  me_clock_gate u_gate_beat3 (
+    .clk       (clk),
+    .enable    (emit3 | ~rst_n),
+    .test_mode (test_mode),
+    .gclk      (gclk_beat3)
+  );
+
+  always_ff @(posedge gclk_beat3) begin
+    beat3_bits <= bits3;
+  end
+
+  assign l3_valid = beat3_valid && !beat3_current;
+  assign l3_bits = beat3_bits[15:0];
+  assign c3_valid = beat3_valid && beat3_current;
+  assign c3_bits = beat3_bits[16:1];
+
+  // Form half-resolution rows at half positions 0 to 11
+  logic [11:0][7:0] half_next;
+  logic             half_form;
+
+  assign half_form = row1 && row_index[0];
+
+  me_bin_mean #(
+    .WIDTH (12)
+  ) u_mean2 (
+    .upper (newer3),
+    .lower (row_pixels),
+    .mean  (half_next)
+  );
+
+  logic             stage2_valid;
+  logic             stage2_current;
+  logic             stage2_ref;
+  logic             stage2_flush;
+  logic [4:0]       stage2_index;
+  logic [11:0][7:0] half_pixels;
+  logic             gclk_half;
+
+  me_clock_gate u_gate_half (
+    .clk       (clk),
+    .enable    (half_form | ~rst_n),
+    .test_mode (test_mode),
+    .gclk      (gclk_half)
+  );
+
+  always_ff @(posedge gclk_half) begin
+    half_pixels <= half_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage2_valid <= 1'b0;
+      stage2_current <= 1'b0;
+      stage2_ref <= 1'b0;
+      stage2_flush <= 1'b0;
+      stage2_index <= 5'd0;
+    end else begin
+      stage2_valid <= flush1 || half_form;
+      stage2_current <= current1;
+      stage2_ref <= ref1;
+      stage2_flush <= flush1;
+      stage2_index <= row_index[5:1];
+    end
+  end
+
+  // Half resolution, thresholds at half positions 3 to 11
+  logic [11:0][7:0] newer2;
+  logic [8:0][7:0]  older2;
+  logic [10:0][7:0] centre2;
+  logic [8:0][7:0]  north2;
+  logic [8:0][7:0]  south2;
+  logic [8:0]       bits2;
+  logic             half2;
+  logic             emit2;
+
+  assign half2 = stage2_valid && !stage2_flush;
+
+  me_bin_history #(
+    .NEWER (12),
+    .OLDER (9)
+  ) u_history2 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .update     (half2),
+    .first      (stage2_index == 5'd0),
+    .row        (half_pixels),
+    .next_valid (flush1 || half_form),
+    .next_ref   (ref1),
+    .newer      (newer2),
+    .older      (older2)
+  );
+
+  assign centre2 = {newer2[11], newer2[11:4], stage2_current ? newer2[4] : newer2[3], newer2[2]};
+  assign north2 = older2;
+  assign south2 = half_pixels[11:3];
+
+  me_bin_row #(
+    .WIDTH (9)
+  ) u_row2 (
+    .centre (centre2),
+    .north  (north2),
+    .south  (south2),
+    .bits   (bits2)
+  );
+
+  // Register the half-resolution beat
+  logic       beat2_valid;
+  logic       beat2_current;
+  logic [8:0] beat2_bits;
+
+  assign emit2 = stage2_valid && (stage2_flush || (stage2_index != 5'd0));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat2_valid <= 1'b0;
+      beat2_current <= 1'b0;
+      l2_ref <= 1'b0;
+      l2_row <= 5'd0;
+    end else begin
+      beat2_valid <= emit2;
+      if (emit2) begin
+        beat2_current <= stage2_current;
+        l2_ref <= stage2_ref;
+        l2_row <= stage2_flush ? 5'd31 : stage2_index - 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit2)
+      beat2_bits <= bits2;
+  end
+
+  assign l2_valid = beat2_valid && !beat2_current;
+  assign l2_bits = beat2_bits[7:0];
+  assign c2_valid = beat2_valid && beat2_current;
+  assign c2_bits = beat2_bits[8:1];
+
+  // Form quarter-resolution rows at quarter positions 0 to 5
+  logic [5:0][7:0] quarter_next;
+  logic            quarter_form;
+
+  assign quarter_form = half2 && stage2_index[0];
+
+  me_bin_mean #(
+    .WIDTH (6)
+  ) u_mean1 (
+    .upper (newer2),
+    .lower (half_pixels),
+    .mean  (quarter_next)
+  );
+
+  logic            stage3_valid;
+  logic            stage3_current;
+  logic            stage3_ref;
+  logic            stage3_flush;
+  logic [3:0]      stage3_index;
+  logic [5:0][7:0] quarter_pixels;
+  logic            gclk_quarter;
+
+  me_clock_gate u_gate_quarter (
+    .clk       (clk),
+    .enable    (quarter_form | ~rst_n),
+    .test_mode (test_mode),
+    .gclk      (gclk_quarter)
+  );
+
+  always_ff @(posedge gclk_quarter) begin
+    quarter_pixels <= quarter_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage3_valid <= 1'b0;
+      stage3_current <= 1'b0;
+      stage3_ref <= 1'b0;
+      stage3_flush <= 1'b0;
+      stage3_index <= 4'd0;
+    end else begin
+      stage3_valid <= (stage2_valid && stage2_flush) || quarter_form;
+      stage3_current <= stage2_current;
+      stage3_ref <= stage2_ref;
+      stage3_flush <= stage2_valid && stage2_flush;
+      stage3_index <= stage2_index[4:1];
+    end
+  end
+
+  // Quarter resolution, thresholds at quarter positions 1 to 5
+  logic [5:0][7:0] newer1;
+  logic [4:0][7:0] older1;
+  logic [6:0][7:0] centre1;
+  logic [4:0][7:0] north1;
+  logic [4:0][7:0] south1;
+  logic [4:0]      bits1;
+  logic            quarter3;
+  logic            emit1;
+
+  assign quarter3 = stage3_valid && !stage3_flush;
+
+  me_bin_history #(
+    .NEWER (6),
+    .OLDER (5)
+  ) u_history1 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .update     (quarter3),
+    .first      (stage3_index == 4'd0),
+    .row        (quarter_pixels),
+    .next_valid ((stage2_valid && stage2_flush) || quarter_form),
+    .next_ref   (stage2_ref),
+    .newer      (newer1),
+    .older      (older1)
+  );
+
+  assign centre1 = {newer1[5], newer1[5:2], stage3_current ? newer1[2] : newer1[1], newer1[0]};
+  assign north1 = older1;
+  assign south1 = quarter_pixels[5:1];
+
+  me_bin_row #(
+    .WIDTH (5)
+  ) u_row1 (
+    .centre (centre1),
+    .north  (north1),
+    .south  (south1),
+    .bits   (bits1)
+  );
+
+  // Register the quarter-resolution beat and the end of the strip or block
+  logic       beat1_valid;
+  logic       beat1_current;
+  logic       beat1_flush;
+  logic [4:0] beat1_bits;
+
+  assign emit1 = stage3_valid && (stage3_flush || (stage3_index != 4'd0));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat1_valid <= 1'b0;
+      beat1_current <= 1'b0;
+      beat1_flush <= 1'b0;
+      l1_ref <= 1'b0;
+      l1_row <= 4'd0;
+    end else begin
+      beat1_valid <= emit1;
+      if (emit1) begin
+        beat1_current <= stage3_current;
+        beat1_flush <= stage3_flush;
+        l1_ref <= stage3_ref;
+        l1_row <= stage3_flush ? 4'd15 : stage3_index - 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit1)
+      beat1_bits <= bits1;
+  end
+
+  assign l1_valid = beat1_valid && !beat1_current;
+  assign l1_bits = beat1_bits[3:0];
+  assign c1_valid = beat1_valid && beat1_current;
+  assign c1_bits = beat1_bits[4:1];
+  assign end_valid = beat1_valid && beat1_flush && !beat1_current;
+  assign end_ref = l1_ref;
+  assign c_done = beat1_valid && beat1_flush && beat1_current;
+
+  assign busy = row_valid || flush_pending || stage2_valid || stage3_valid || beat3_valid || beat2_valid || beat1_valid;
+
+endmodule
