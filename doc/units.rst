@@ -123,13 +123,18 @@ signal             dir  width  meaning
 =================  ===  =====  ===============================================
 ``bits_valid``     in   1      one beat offered
 ``bits_ready``     out  1      beat taken when both are high
-``bits_ref``       in   1      reference
-``bits_level``     in   2      3 full, 2 half, 1 quarter resolution
-``bits_row``       in   6      row of the level's plane (0 to 63, 31, 15)
-``bits_data``      in   16     completed columns of the row, west first;
-                               level 2 uses bits 7:0, level 1 bits 3:0
+``bits_ref``       in   1      reference of every row in the beat
 ``bits_end``       in   1      this beat only closes the strip of
-                               ``bits_ref``; ``bits_data`` is unused
+                               ``bits_ref`` and carries no row
+``bits_l3_valid``  in   1      the beat carries a full-resolution row
+``bits_l3_row``    in   6      row of the level-3 plane, 0 to 63
+``bits_l3_data``   in   16     completed columns of that row, west first
+``bits_l2_valid``  in   1      the beat carries a half-resolution row
+``bits_l2_row``    in   5      row of the level-2 plane, 0 to 31
+``bits_l2_data``   in   8      completed columns of that row, west first
+``bits_l1_valid``  in   1      the beat carries a quarter-resolution row
+``bits_l1_row``    in   4      row of the level-1 plane, 0 to 15
+``bits_l1_data``   in   4      completed columns of that row, west first
 ``cur_valid``      in   1      current block bits, one cycle
 ``cur_buf``        in   1      buffer written
 ``cur_bits3``      in   256    bit 16j + i is row j, column i
@@ -137,12 +142,34 @@ signal             dir  width  meaning
 ``cur_bits1``      in   16     bit 4j + i
 =================  ===  =====  ===============================================
 
+A beat carries at most one row of each level, all of reference ``bits_ref``.
 For each strip of a reference, the search unit receives level-3 rows 0 to 63,
 level-2 rows 0 to 31 and level-1 rows 0 to 15, each level in increasing
-order, then one ``bits_end`` beat. Levels and references may interleave. The
-completed columns of a strip are window columns 79 to 94, 39 to 46 and 19 to
-22 of the next block's window. A row-start packet sends six such strips per
-reference, and the window is then complete.
+order, then one ``bits_end`` beat. Levels and references may interleave, and
+a beat may carry any one or two of the levels alone. An offered beat is held
+until it is taken. The completed columns of a strip are window columns 79 to
+94, 39 to 46 and 19 to 22 of the next block's window. A row-start packet
+sends six such strips per reference, and the window is then complete.
+
+The binarizer sends one beat per strip row slot. The beat of strip row r (1
+to 63) carries level-3 row r - 1, level-2 row r / 2 - 1 when r is odd and at
+least 3, and level-1 row r / 4 - 1 when r is 3 modulo 4 and at least 7
+(integer division). The flush slot after row 63 gives a beat with level-3 row
+63, level-2 row 31 and level-1 row 15, followed by the end beat. A strip of
+one reference is therefore 65 beats, and a bidirectional strip 130.
+
+Apart from a running search, ``bits_ready`` is low only for a beat whose
+level-2 row cannot be written yet. The search unit shifts each level-2 row by
+a read-modify-write on the single-port memory, so it takes a level-2 row of a
+reference only when the old word of that row is held from an earlier read, or
+arrives from a read made in the cycle before. Whenever it takes a level-2 row
+it reads the next one, and whenever the memory is otherwise free it reads the
+row it expects next (the last row taken plus one, row 0 after row 31). Level-3
+rows are collected four to a memory word and level-1 rows are shifted into
+flip-flops, so neither ever waits. With the binarizer's order above, every
+beat is taken in the cycle it is offered. A level-2 row offered in the cycle
+after the previous row of its reference is still taken at once, but a third
+row in the cycle after that waits two cycles.
 
 Sequencer and search
 ~~~~~~~~~~~~~~~~~~~~

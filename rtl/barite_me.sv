@@ -61,10 +61,16 @@ module barite_me #(
   logic                 bits_valid;
   logic                 bits_ready;
   logic                 bits_ref;
-  logic [1:0]           bits_level;
-  logic [5:0]           bits_row;
-  logic [15:0]          bits_data;
   logic                 bits_end;
+  logic                 bits_l3_valid;
+  logic [5:0]           bits_l3_row;
+  logic [15:0]          bits_l3_data;
+  logic                 bits_l2_valid;
+  logic [4:0]           bits_l2_row;
+  logic [7:0]           bits_l2_data;
+  logic                 bits_l1_valid;
+  logic [3:0]           bits_l1_row;
+  logic [3:0]           bits_l1_data;
   logic                 cur_valid;
   logic                 cur_buf;
   logic [255:0]         cur_bits3;
@@ -192,10 +198,16 @@ module barite_me #(
     .bits_valid     (bits_valid),
     .bits_ready     (bits_ready),
     .bits_ref       (bits_ref),
-    .bits_level     (bits_level),
-    .bits_row       (bits_row),
-    .bits_data      (bits_data),
     .bits_end       (bits_end),
+    .bits_l3_valid  (bits_l3_valid),
+    .bits_l3_row    (bits_l3_row),
+    .bits_l3_data   (bits_l3_data),
+    .bits_l2_valid  (bits_l2_valid),
+    .bits_l2_row    (bits_l2_row),
+    .bits_l2_data   (bits_l2_data),
+    .bits_l1_valid  (bits_l1_valid),
+    .bits_l1_row    (bits_l1_row),
+    .bits_l1_data   (bits_l1_data),
     .cur_valid      (cur_valid),
     .cur_buf        (cur_buf),
     .cur_bits3      (cur_bits3),
@@ -241,42 +253,48 @@ module barite_me #(
   me_search #(
     .COLUMNS (COLUMNS)
   ) u_search (
-    .clk        (clk),
-    .rst_n      (main_reset_n),
-    .test_mode  (test_mode),
-    .bits_valid (bits_valid),
-    .bits_ready (bits_ready),
-    .bits_ref   (bits_ref),
-    .bits_level (bits_level),
-    .bits_row   (bits_row),
-    .bits_data  (bits_data),
-    .bits_end   (bits_end),
-    .cur_valid  (cur_valid),
-    .cur_buf    (cur_buf),
-    .cur_bits3  (cur_bits3),
-    .cur_bits2  (cur_bits2),
-    .cur_bits1  (cur_bits1),
-    .start      (search_start),
-    .start_buf  (search_buf),
-    .start_mask (search_mask),
-    .busy       (search_busy),
-    .done       (search_done),
-    .mv_x       (mv_x),
-    .mv_y       (mv_y),
-    .cost       (cost),
-    .q_mv_x     (q_mv_x),
-    .q_mv_y     (q_mv_y),
-    .q_cost     (q_cost),
-    .lv3_ce     (lv3_ce),
-    .lv3_we     (lv3_we),
-    .lv3_addr   (lv3_addr),
-    .lv3_wd     (lv3_wd),
-    .lv3_rd     (lv3_rd),
-    .lv2_ce     (lv2_ce),
-    .lv2_we     (lv2_we),
-    .lv2_addr   (lv2_addr),
-    .lv2_wd     (lv2_wd),
-    .lv2_rd     (lv2_rd)
+    .clk           (clk),
+    .rst_n         (main_reset_n),
+    .test_mode     (test_mode),
+    .bits_valid    (bits_valid),
+    .bits_ready    (bits_ready),
+    .bits_ref      (bits_ref),
+    .bits_end      (bits_end),
+    .bits_l3_valid (bits_l3_valid),
+    .bits_l3_row   (bits_l3_row),
+    .bits_l3_data  (bits_l3_data),
+    .bits_l2_valid (bits_l2_valid),
+    .bits_l2_row   (bits_l2_row),
+    .bits_l2_data  (bits_l2_data),
+    .bits_l1_valid (bits_l1_valid),
+    .bits_l1_row   (bits_l1_row),
+    .bits_l1_data  (bits_l1_data),
+    .cur_valid     (cur_valid),
+    .cur_buf       (cur_buf),
+    .cur_bits3     (cur_bits3),
+    .cur_bits2     (cur_bits2),
+    .cur_bits1     (cur_bits1),
+    .start         (search_start),
+    .start_buf     (search_buf),
+    .start_mask    (search_mask),
+    .busy          (search_busy),
+    .done          (search_done),
+    .mv_x          (mv_x),
+    .mv_y          (mv_y),
+    .cost          (cost),
+    .q_mv_x        (q_mv_x),
+    .q_mv_y        (q_mv_y),
+    .q_cost        (q_cost),
+    .lv3_ce        (lv3_ce),
+    .lv3_we        (lv3_we),
+    .lv3_addr      (lv3_addr),
+    .lv3_wd        (lv3_wd),
+    .lv3_rd        (lv3_rd),
+    .lv2_ce        (lv2_ce),
+    .lv2_we        (lv2_we),
+    .lv2_addr      (lv2_addr),
+    .lv2_wd        (lv2_wd),
+    .lv2_rd        (lv2_rd)
   );
 
   // The sub-pel unit's copy of the mask is left open, because the result

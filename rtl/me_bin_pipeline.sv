@@ -15,21 +15,19 @@ module me_bin_pipeline (
   input  logic [3:0]       cur_index,
   input  logic [127:0]     cur_data,
 
-  // strip beats per level
+  // strip beat, one row slot of one reference
+  output logic             strip_valid,
+  output logic             strip_ref,
   output logic             l3_valid,
-  output logic             l3_ref,
   output logic [5:0]       l3_row,
   output logic [15:0]      l3_bits,
   output logic             l2_valid,
-  output logic             l2_ref,
   output logic [4:0]       l2_row,
   output logic [7:0]       l2_bits,
   output logic             l1_valid,
-  output logic             l1_ref,
   output logic [3:0]       l1_row,
   output logic [3:0]       l1_bits,
   output logic             end_valid,
-  output logic             end_ref,
 
   // current block rows per level
   output logic             c3_valid,
@@ -152,6 +150,7 @@ module me_bin_pipeline (
   logic        emit3;
   logic        beat3_valid;
   logic        beat3_current;
+  logic [5:0]  beat3_row;
   logic [16:0] beat3_bits;
 
   assign emit3 = flush1 || (row1 && (row_index != 6'd0));
@@ -160,14 +159,12 @@ module me_bin_pipeline (
     if (!rst_n) begin
       beat3_valid <= 1'b0;
       beat3_current <= 1'b0;
-      l3_ref <= 1'b0;
-      l3_row <= 6'd0;
+      beat3_row <= 6'd0;
     end else begin
       beat3_valid <= emit3;
       if (emit3) begin
         beat3_current <= current1;
-        l3_ref <= ref1;
-        l3_row <= flush1 ? 6'd63 : row_index - 6'd1;
+        beat3_row <= flush1 ? 6'd63 : row_index - 6'd1;
       end
     end
   end
@@ -185,8 +182,6 @@ module me_bin_pipeline (
     beat3_bits <= bits3;
   end
 
-  assign l3_valid = beat3_valid && !beat3_current;
-  assign l3_bits = beat3_bits[15:0];
   assign c3_valid = beat3_valid && beat3_current;
   assign c3_bits = beat3_bits[16:1];
 
@@ -283,6 +278,7 @@ module me_bin_pipeline (
   // Register the half-resolution beat
   logic       beat2_valid;
   logic       beat2_current;
+  logic [4:0] beat2_row;
   logic [8:0] beat2_bits;
 
   assign emit2 = stage2_valid && (stage2_flush || (stage2_index != 5'd0));
@@ -291,14 +287,12 @@ module me_bin_pipeline (
     if (!rst_n) begin
       beat2_valid <= 1'b0;
       beat2_current <= 1'b0;
-      l2_ref <= 1'b0;
-      l2_row <= 5'd0;
+      beat2_row <= 5'd0;
     end else begin
       beat2_valid <= emit2;
       if (emit2) begin
         beat2_current <= stage2_current;
-        l2_ref <= stage2_ref;
-        l2_row <= stage2_flush ? 5'd31 : stage2_index - 5'd1;
+        beat2_row <= stage2_flush ? 5'd31 : stage2_index - 5'd1;
       end
     end
   end
@@ -308,8 +302,6 @@ module me_bin_pipeline (
       beat2_bits <= bits2;
   end
 
-  assign l2_valid = beat2_valid && !beat2_current;
-  assign l2_bits = beat2_bits[7:0];
   assign c2_valid = beat2_valid && beat2_current;
   assign c2_bits = beat2_bits[8:1];
 
@@ -416,14 +408,12 @@ module me_bin_pipeline (
       beat1_valid <= 1'b0;
       beat1_current <= 1'b0;
       beat1_flush <= 1'b0;
-      l1_ref <= 1'b0;
       l1_row <= 4'd0;
     end else begin
       beat1_valid <= emit1;
       if (emit1) begin
         beat1_current <= stage3_current;
         beat1_flush <= stage3_flush;
-        l1_ref <= stage3_ref;
         l1_row <= stage3_flush ? 4'd15 : stage3_index - 4'd1;
       end
     end
@@ -439,9 +429,81 @@ module me_bin_pipeline (
   assign c1_valid = beat1_valid && beat1_current;
   assign c1_bits = beat1_bits[4:1];
   assign end_valid = beat1_valid && beat1_flush && !beat1_current;
-  assign end_ref = l1_ref;
   assign c_done = beat1_valid && beat1_flush && beat1_current;
 
-  assign busy = row_valid || flush_pending || stage2_valid || stage3_valid || beat3_valid || beat2_valid || beat1_valid;
+  // Align the levels of one row slot
+  // A slot's full-resolution row leaves two cycles and its half-resolution
+  // row one cycle before its quarter-resolution row. Both are delayed here,
+  // so that every strip beat carries rows of a single reference whatever the
+  // order of the strip rows.
+  logic [1:0]       delay3_valid;
+  logic [1:0][5:0]  delay3_row;
+  logic [1:0][15:0] delay3_bits;
+  logic             delay2_valid;
+  logic [4:0]       delay2_row;
+  logic [7:0]       delay2_bits;
+  logic             slot_ref;
+  logic [1:0]       gclk_delay3;
+  logic             gclk_delay2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      delay3_valid <= 2'b00;
+      delay2_valid <= 1'b0;
+      slot_ref <= 1'b0;
+    end else begin
+      delay3_valid <= {delay3_valid[0], beat3_valid && !beat3_current};
+      delay2_valid <= beat2_valid && !beat2_current;
+      slot_ref <= stage3_ref;
+    end
+  end
+
+  me_clock_gate u_gate_delay3_first (
+    .clk       (clk),
+    .enable    ((beat3_valid && !beat3_current) | ~rst_n),
+    .test_mode (test_mode),
+    .gclk      (gclk_delay3[0])
+  );
+
+  me_clock_gate u_gate_delay3_second (
+    .clk       (clk),
+    .enable    (delay3_valid[0] | ~rst_n),
+    .test_mode (test_mode),
+    .gclk      (gclk_delay3[1])
+  );
+
+  me_clock_gate u_gate_delay2 (
+    .clk       (clk),
+    .enable    ((beat2_valid && !beat2_current) | ~rst_n),
+    .test_mode (test_mode),
+    .gclk      (gclk_delay2)
+  );
+
+  always_ff @(posedge gclk_delay3[0]) begin
+    delay3_row[0] <= beat3_row;
+    delay3_bits[0] <= beat3_bits[15:0];
+  end
+
+  always_ff @(posedge gclk_delay3[1]) begin
+    delay3_row[1] <= delay3_row[0];
+    delay3_bits[1] <= delay3_bits[0];
+  end
+
+  always_ff @(posedge gclk_delay2) begin
+    delay2_row <= beat2_row;
+    delay2_bits <= beat2_bits[7:0];
+  end
+
+  assign l3_valid = delay3_valid[1];
+  assign l3_row = delay3_row[1];
+  assign l3_bits = delay3_bits[1];
+  assign l2_valid = delay2_valid;
+  assign l2_row = delay2_row;
+  assign l2_bits = delay2_bits;
+  assign strip_valid = l3_valid || l2_valid || l1_valid;
+  assign strip_ref = slot_ref;
+
+  assign busy = row_valid || flush_pending || stage2_valid || stage3_valid || beat3_valid || beat2_valid || beat1_valid ||
+                (|delay3_valid) || delay2_valid;
 
 endmodule

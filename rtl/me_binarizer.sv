@@ -23,10 +23,16 @@ module me_binarizer (
   output logic                bits_valid,
   input  logic                bits_ready,
   output logic                bits_ref,
-  output logic [1:0]          bits_level,
-  output logic [5:0]          bits_row,
-  output logic [15:0]         bits_data,
   output logic                bits_end,
+  output logic                bits_l3_valid,
+  output logic [5:0]          bits_l3_row,
+  output logic [15:0]         bits_l3_data,
+  output logic                bits_l2_valid,
+  output logic [4:0]          bits_l2_row,
+  output logic [7:0]          bits_l2_data,
+  output logic                bits_l1_valid,
+  output logic [3:0]          bits_l1_row,
+  output logic [3:0]          bits_l1_data,
   output logic                cur_valid,
   output logic                cur_buf,
   output logic [255:0]        cur_bits3,
@@ -42,20 +48,18 @@ module me_binarizer (
   localparam int POINTER = $clog2(DEPTH);
 
   // Shared pipeline of strip and current rows
+  logic        strip_valid;
+  logic        strip_ref;
   logic        l3_valid;
-  logic        l3_ref;
   logic [5:0]  l3_row;
   logic [15:0] l3_bits;
   logic        l2_valid;
-  logic        l2_ref;
   logic [4:0]  l2_row;
   logic [7:0]  l2_bits;
   logic        l1_valid;
-  logic        l1_ref;
   logic [3:0]  l1_row;
   logic [3:0]  l1_bits;
   logic        end_valid;
-  logic        end_ref;
   logic        c3_valid;
   logic [15:0] c3_bits;
   logic        c2_valid;
@@ -76,20 +80,18 @@ module me_binarizer (
     .cur_take  (cur_row_take),
     .cur_index (cur_row_index),
     .cur_data  (cur_row_data),
-    .l3_valid  (l3_valid),
-    .l3_ref    (l3_ref),
-    .l3_row    (l3_row),
-    .l3_bits   (l3_bits),
-    .l2_valid  (l2_valid),
-    .l2_ref    (l2_ref),
-    .l2_row    (l2_row),
-    .l2_bits   (l2_bits),
-    .l1_valid  (l1_valid),
-    .l1_ref    (l1_ref),
-    .l1_row    (l1_row),
-    .l1_bits   (l1_bits),
-    .end_valid (end_valid),
-    .end_ref   (end_ref),
+    .strip_valid (strip_valid),
+    .strip_ref   (strip_ref),
+    .l3_valid    (l3_valid),
+    .l3_row      (l3_row),
+    .l3_bits     (l3_bits),
+    .l2_valid    (l2_valid),
+    .l2_row      (l2_row),
+    .l2_bits     (l2_bits),
+    .l1_valid    (l1_valid),
+    .l1_row      (l1_row),
+    .l1_bits     (l1_bits),
+    .end_valid   (end_valid),
     .c3_valid  (c3_valid),
     .c3_bits   (c3_bits),
     .c2_valid  (c2_valid),
@@ -145,63 +147,58 @@ module me_binarizer (
   end
 
   // Beats of one cycle in push order
-  // The end beat of a reference follows its last quarter row, and both
-  // follow every earlier beat of that reference.
+  // The end beat of a reference comes with the flush beat of its last rows
+  // and follows it. It repeats the row fields with every level invalid,
+  // which keeps the entry multiplexers down to the flags.
   typedef struct packed {
     logic        last;
     logic        ref_index;
-    logic [1:0]  level;
-    logic [5:0]  row;
-    logic [15:0] data;
+    logic        l3_valid;
+    logic [5:0]  l3_row;
+    logic [15:0] l3_data;
+    logic        l2_valid;
+    logic [4:0]  l2_row;
+    logic [7:0]  l2_data;
+    logic        l1_valid;
+    logic [3:0]  l1_row;
+    logic [3:0]  l1_data;
   } beat_t;
 
-  beat_t [3:0] source;
-  logic  [3:0] source_valid;
+  beat_t [1:0] source;
+  logic  [1:0] source_valid;
 
-  assign source[0] = '{last: 1'b0, ref_index: l1_ref, level: 2'd1, row: 6'(l1_row), data: 16'(l1_bits)};
-  assign source[1] = '{last: 1'b1, ref_index: end_ref, level: 2'd0, row: 6'd0, data: 16'd0};
-  assign source[2] = '{last: 1'b0, ref_index: l2_ref, level: 2'd2, row: 6'(l2_row), data: 16'(l2_bits)};
-  assign source[3] = '{last: 1'b0, ref_index: l3_ref, level: 2'd3, row: l3_row, data: l3_bits};
-  assign source_valid = {l3_valid, l2_valid, end_valid, l1_valid};
-
-  logic [3:0][2:0] offset;
-
-  assign offset[0] = 3'd0;
-  assign offset[1] = 3'(source_valid[0]);
-  assign offset[2] = offset[1] + 3'(source_valid[1]);
-  assign offset[3] = offset[2] + 3'(source_valid[2]);
+  assign source[0] = '{last: 1'b0, ref_index: strip_ref,
+                       l3_valid: l3_valid, l3_row: l3_row, l3_data: l3_bits,
+                       l2_valid: l2_valid, l2_row: l2_row, l2_data: l2_bits,
+                       l1_valid: l1_valid, l1_row: l1_row, l1_data: l1_bits};
+  assign source[1] = '{last: 1'b1, ref_index: strip_ref,
+                       l3_valid: 1'b0, l3_row: l3_row, l3_data: l3_bits,
+                       l2_valid: 1'b0, l2_row: l2_row, l2_data: l2_bits,
+                       l1_valid: 1'b0, l1_row: l1_row, l1_data: l1_bits};
+  assign source_valid = {end_valid, strip_valid};
 
   // Beat queue
   beat_t      queue [DEPTH];
   logic [POINTER-1:0] write_pointer;
   logic [POINTER-1:0] read_pointer;
   logic [POINTER:0]   count;
-  logic [2:0] pushes;
+  logic [1:0] pushes;
   logic       pop;
 
-  assign pushes = offset[3] + 3'(source_valid[3]);
+  assign pushes = 2'(source_valid[0]) + 2'(source_valid[1]);
   assign bits_valid = count != '0;
   assign pop = bits_valid && bits_ready;
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_queue
     logic [POINTER-1:0] position;
-    logic [3:0] hit;
+    logic [1:0] hit;
     beat_t      incoming;
     logic       gclk_entry;
 
     assign position = POINTER'(e) - write_pointer;
-
-    for (genvar i = 0; i < 4; i++) begin : g_source
-      assign hit[i] = source_valid[i] && (POINTER'(offset[i]) == position);
-    end
-
-    always_comb begin
-      incoming = source[3];
-      for (int i = 0; i < 3; i++) begin
-        if (hit[i])
-          incoming = source[i];
-      end
-    end
+    assign hit[0] = source_valid[0] && (position == '0);
+    assign hit[1] = source_valid[1] && (position == POINTER'(source_valid[0]));
+    assign incoming = hit[0] ? source[0] : source[1];
 
     me_clock_gate u_gate_entry (
       .clk       (clk),
@@ -224,15 +221,22 @@ module me_binarizer (
   assign head = queue[read_pointer];
   assign bits_end = head.last;
   assign bits_ref = head.ref_index;
-  assign bits_level = head.level;
-  assign bits_row = head.row;
-  assign bits_data = head.data;
+  assign bits_l3_valid = head.l3_valid;
+  assign bits_l3_row = head.l3_row;
+  assign bits_l3_data = head.l3_data;
+  assign bits_l2_valid = head.l2_valid;
+  assign bits_l2_row = head.l2_row;
+  assign bits_l2_data = head.l2_data;
+  assign bits_l1_valid = head.l1_valid;
+  assign bits_l1_row = head.l1_row;
+  assign bits_l1_data = head.l1_data;
   assign end_taken = pop && head.last;
 
   // Reserve queue room for every beat of an issued row
-  function automatic logic [2:0] row_beats(input logic [5:0] row);
-    row_beats = 3'(row != 6'd0) + 3'(row[0] && (row >= 6'd3)) + 3'((row[1:0] == 2'd3) && (row >= 6'd7)) +
-                ((row == 6'd63) ? 3'd4 : 3'd0);
+  // Every row but row 0 gives one beat, and row 63 also gives the flush beat
+  // and the end beat of its strip.
+  function automatic logic [1:0] row_beats(input logic [5:0] row);
+    row_beats = 2'(row != 6'd0) + ((row == 6'd63) ? 2'd2 : 2'd0);
   endfunction
 
   logic [4:0] reserved;
@@ -251,11 +255,9 @@ module me_binarizer (
 
   always_comb begin
     case (row_beats(next_row))
-      3'd0: row_fits = 1'b1;
-      3'd1: row_fits = reserved <= 5'(DEPTH - 1);
-      3'd2: row_fits = reserved <= 5'(DEPTH - 2);
-      3'd3: row_fits = reserved <= 5'(DEPTH - 3);
-      default: row_fits = reserved <= 5'(DEPTH - 7);
+      2'd0: row_fits = 1'b1;
+      2'd1: row_fits = reserved <= 5'(DEPTH - 1);
+      default: row_fits = reserved <= 5'(DEPTH - 3);
     endcase
   end
 

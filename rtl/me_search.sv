@@ -10,10 +10,16 @@ module me_search #(
   input  logic                 bits_valid,
   output logic                 bits_ready,
   input  logic                 bits_ref,
-  input  logic [1:0]           bits_level,
-  input  logic [5:0]           bits_row,
-  input  logic [15:0]          bits_data,
   input  logic                 bits_end,
+  input  logic                 bits_l3_valid,
+  input  logic [5:0]           bits_l3_row,
+  input  logic [15:0]          bits_l3_data,
+  input  logic                 bits_l2_valid,
+  input  logic [4:0]           bits_l2_row,
+  input  logic [7:0]           bits_l2_data,
+  input  logic                 bits_l1_valid,
+  input  logic [3:0]           bits_l1_row,
+  input  logic [3:0]           bits_l1_data,
   input  logic                 cur_valid,
   input  logic                 cur_buf,
   input  logic [255:0]         cur_bits3,
@@ -248,17 +254,17 @@ module me_search #(
   end
 
   // Take strip bits
+  // A beat is refused only while a search runs or while the old word of
+  // its half-resolution row is not yet at hand.
   logic       beat;
-  logic [1:0] prefetch_hit;
+  logic [1:0] lv2_hit;
   logic [1:0] write_pending;
-  logic [1:0] read_flight;
   logic [1:0] lv1_write;
   logic [2:0] fill_slot [2];
 
   assign beat = bits_valid & bits_ready;
-  assign bits_ready = ~running & ~start &
-                      ((bits_level != 2'd2) | bits_end | prefetch_hit[bits_ref]);
-  assign busy = running | (|write_pending) | (|read_flight);
+  assign bits_ready = ~running & ~start & (bits_end | ~bits_l2_valid | lv2_hit[bits_ref]);
+  assign busy = running | (|write_pending);
 
   logic [1:0]       feed_lv3_ce;
   logic [1:0][6:0]  feed_lv3_addr;
@@ -267,14 +273,15 @@ module me_search #(
 
   for (genvar reference = 0; reference < 2; reference++) begin : writer
     logic this_reference;
+    logic taken;
     logic level3;
     logic level2;
-    logic level2_waiting;
 
     assign this_reference = bits_ref == 1'(reference);
-    assign level3 = beat & this_reference & ~bits_end & (bits_level == 2'd3);
-    assign level2 = beat & this_reference & ~bits_end & (bits_level == 2'd2);
-    assign lv1_write[reference] = beat & this_reference & ~bits_end & (bits_level == 2'd1);
+    assign taken = beat & this_reference & ~bits_end;
+    assign level3 = taken & bits_l3_valid;
+    assign level2 = taken & bits_l2_valid;
+    assign lv1_write[reference] = taken & bits_l1_valid;
 
     // Advance the slot at the end of each strip
     always_ff @(posedge clk) begin
@@ -292,7 +299,7 @@ module me_search #(
 
       me_clock_gate u_gate (
         .clk       (clk),
-        .enable    ((level3 & (bits_row[1:0] == 2'(part))) | ~rst_n),
+        .enable    ((level3 & (bits_l3_row[1:0] == 2'(part))) | ~rst_n),
         .test_mode (test_mode),
         .gclk      (gclk)
       );
@@ -300,7 +307,7 @@ module me_search #(
       logic [15:0] bits;
 
       always_ff @(posedge gclk) begin
-        bits <= bits_data;
+        bits <= bits_l3_data;
       end
 
       assign staged[part] = bits;
@@ -308,42 +315,69 @@ module me_search #(
 
     logic level3_write;
 
-    assign level3_write = level3 & (bits_row[1:0] == 2'd3);
+    assign level3_write = level3 & (bits_l3_row[1:0] == 2'd3);
 
     assign lv3_ce[reference] = level3_write | feed_lv3_ce[reference];
     assign lv3_we[reference] = level3_write;
-    assign lv3_addr[reference] = level3_write ? {fill_slot[reference], bits_row[5:2]}
+    assign lv3_addr[reference] = level3_write ? {fill_slot[reference], bits_l3_row[5:2]}
                                               : feed_lv3_addr[reference];
-    assign lv3_wd[reference] = {bits_data, staged[2], staged[1], staged[0]};
+    assign lv3_wd[reference] = {bits_l3_data, staged[2], staged[1], staged[0]};
 
-    // Shift half-resolution rows by read-modify-write. The old word of the
-    // next row is read while the current row is taken, so a row costs one
-    // read and one write and its beat is taken without a wait.
-    logic        prefetch_valid;
-    logic [4:0]  prefetch_row;
-    logic [37:0] prefetch_word;
+    // Shift half-resolution rows by read-modify-write
+    // The old word of a row is either held from an earlier read or arrives
+    // from a read in the cycle before. While a row is taken the next one is
+    // read, and an idle port reads the row expected next, so that the first
+    // row of the next strip is also at hand. A row written in one cycle can
+    // be taken in the next from the read in flight, which lets the flush
+    // beat follow the last full beat of a strip without a wait.
+    logic        read_flight;
     logic [4:0]  flight_row;
-    logic [4:0]  write_row;
-    logic [45:0] write_word;
-    logic        demand;
+    logic        held_valid;
+    logic [4:0]  held_row;
+    logic [37:0] held_word;
+    logic [4:0]  expected_row;
+    logic        waiting;
+    logic        held_hit;
+    logic        flight_hit;
+    logic        expected_missing;
     logic        read;
     logic [4:0]  read_row;
+    logic [4:0]  write_row;
+    logic [45:0] write_word;
 
-    assign level2_waiting = bits_valid & this_reference & ~bits_end & (bits_level == 2'd2);
-    assign prefetch_hit[reference] = prefetch_valid & (prefetch_row == bits_row[4:0]);
-    assign demand = level2_waiting & ~prefetch_hit[reference] & ~running & ~start &
-                    ~write_pending[reference] & ~read_flight[reference];
-    assign read = level2 | demand;
-    assign read_row = level2 ? bits_row[4:0] + 5'd1 : bits_row[4:0];
+    assign waiting = bits_valid & this_reference & ~bits_end & bits_l2_valid;
+    assign held_hit = held_valid & (held_row == bits_l2_row);
+    assign flight_hit = read_flight & (flight_row == bits_l2_row);
+    assign lv2_hit[reference] = held_hit | flight_hit;
+
+    always_comb begin
+      if (level2)
+        read_row = bits_l2_row + 5'd1;
+      else if (waiting & ~lv2_hit[reference])
+        read_row = bits_l2_row;
+      else
+        read_row = expected_row;
+    end
+
+    assign expected_missing = ~(held_valid & (held_row == expected_row)) &
+                              ~(read_flight & (flight_row == expected_row));
+    assign read = ~running & ~start & ~write_pending[reference] &
+                  (level2 | (waiting & ~lv2_hit[reference]) | expected_missing);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        prefetch_valid <= 1'b0;
-        read_flight[reference] <= 1'b0;
+        read_flight <= 1'b0;
+        held_valid <= 1'b0;
+        expected_row <= 5'd0;
         write_pending[reference] <= 1'b0;
       end else begin
-        prefetch_valid <= (prefetch_valid & ~level2) | read_flight[reference];
-        read_flight[reference] <= read;
+        read_flight <= read;
+        if (read_flight)
+          held_valid <= ~(level2 & flight_hit);
+        else if (level2)
+          held_valid <= 1'b0;
+        if (level2)
+          expected_row <= bits_l2_row + 5'd1;
         write_pending[reference] <= level2;
       end
     end
@@ -353,19 +387,19 @@ module me_search #(
         flight_row <= read_row;
     end
 
-    logic prefetch_gclk;
+    logic held_gclk;
     logic write_gclk;
 
-    me_clock_gate u_gate_prefetch (
+    me_clock_gate u_gate_held (
       .clk       (clk),
-      .enable    (read_flight[reference] | ~rst_n),
+      .enable    (read_flight | ~rst_n),
       .test_mode (test_mode),
-      .gclk      (prefetch_gclk)
+      .gclk      (held_gclk)
     );
 
-    always_ff @(posedge prefetch_gclk) begin
-      prefetch_row <= flight_row;
-      prefetch_word <= lv2_rd[reference][45:8];
+    always_ff @(posedge held_gclk) begin
+      held_row <= flight_row;
+      held_word <= lv2_rd[reference][45:8];
     end
 
     me_clock_gate u_gate_write (
@@ -376,8 +410,8 @@ module me_search #(
     );
 
     always_ff @(posedge write_gclk) begin
-      write_row <= bits_row[4:0];
-      write_word <= {bits_data[7:0], prefetch_word};
+      write_row <= bits_l2_row;
+      write_word <= {bits_l2_data, flight_hit ? lv2_rd[reference][45:8] : held_word};
     end
 
     assign lv2_ce[reference] = write_pending[reference] | read | feed_lv2_ce[reference];
@@ -425,8 +459,8 @@ module me_search #(
     .rst_n      (rst_n),
     .test_mode  (test_mode),
     .write      (lv1_write),
-    .write_row  (bits_row[3:0]),
-    .write_bits (bits_data[3:0]),
+    .write_row  (bits_l1_row),
+    .write_bits (bits_l1_data),
     .load       (start),
     .shift      (chain_shift),
     .window     (lv1_window)
