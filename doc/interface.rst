@@ -383,7 +383,9 @@ all registers are cleared, and a pending BIST request is dropped. The first
 packet after reset must be a row-start packet, otherwise it is answered with
 a window error. The SRAM contents survive but are not used until a row-start
 packet has rebuilt the window. Ring requests made during the reset complete
-with status 1.
+with status 1. ``pix_ready`` rises after the third rising edge of ``clk``
+that follows the rise of ``rst_n``, so a word offered from the start is taken
+at the fourth edge.
 
 ``ring_rst_n`` alone
 ~~~~~~~~~~~~~~~~~~~~

@@ -870,6 +870,8 @@ module barite_me_tb;
     set_bias(16'(case_bias[2]));
     while (header_cycle[after_first] < 0) @(negedge clk);
     note($sformatf("first word after the reset taken at clk edge %0d after rst_n rose", header_cycle[after_first] - release_cycle + 1));
+    if (header_cycle[after_first] - release_cycle + 1 != 4)
+      fail($sformatf("first word after the reset taken at clk edge %0d, not at edge 4", header_cycle[after_first] - release_cycle + 1));
 
     wait_results("reset_after");
     note($sformatf("results before the reset: %0d of %0d matched as a prefix", taken_before, case_packets[0]));
