@@ -1,6 +1,6 @@
 // Barite-ME motion estimation engine
 module barite_me #(
-  parameter int COLUMNS = 32
+  parameter int COLUMNS = 25
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,0 +1,54 @@
+# Barite-ME flow settings
+
+export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# Design
+export DESIGN_NAME = barite_me
+export DESIGN_NICKNAME = barite_me
+export PLATFORM = asap7
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE = $(FLOW_DIR)/sdc/barite_me.sdc
+export MACROS = fakeram_256x64 fakeram7_128x64 fakeram_32x46 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# Run repeatably on a fixed share of the machine
+export NUM_CORES = 8
+export SYNTH_REPEATABLE_BUILD = 1
+
+# Synthesis
+# The slow corner sets the mapping. LVT is named first, so flops and clock buffers are LVT, and SLVT is
+# left to ABC for the critical paths only.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 888.9
+export DFF_LIB_FILE = $(WC_NLDM_DFF_LIB_FILE)
+
+# Floorplan
+export CORE_UTILIZATION = 48
+export CORE_ASPECT_RATIO = 1.6
+export CELL_AREA_GROWTH = 1.15
+export CORE_MARGIN = 2.16
+export WEST_BAND_FRACTION = 0.15
+export PIXEL_CHANNEL = 10
+export MACRO_HALO = 2
+export ROW_MIN_WIDTH = 14
+
+# Routing layers and corridors
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export CORRIDOR_WIDTH = 4.096
+export CORRIDOR_PITCH = 12.288
+
+# Power grid
+export BUMP_PITCH = 50
+export BUMP_SIZE = 15
+
+# Placement
+export PLACE_DENSITY = 0.62

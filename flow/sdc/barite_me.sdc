@@ -1,0 +1,13 @@
+# Barite-ME implementation constraints
+
+source $::env(FLOW_DIR)/sdc/barite_me_func.sdc
+
+# Test pins
+# Release test_mode and scan_en, which the functional mode holds at 0. With both free the flow times the scan
+# inputs of every flop, those behind clock gates too, and repairs hold on the shift paths.
+unset_case_analysis [get_ports {test_mode scan_en}]
+set_input_delay {*}$outside -max 355 [get_ports {test_mode scan_en}]
+set_input_delay {*}$outside -min 0 [get_ports {test_mode scan_en}]
+# The pins themselves are static in functional operation and settle between shift and capture, so their
+# own paths into SE pins and clock gates are bounded by 4 ns, not by the functional period.
+set_max_delay 4000 -from [get_ports {test_mode scan_en}]
