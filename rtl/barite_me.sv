@@ -35,18 +35,22 @@ module barite_me #(
 
   // Synchronize the resets
   logic main_reset_n;
+  logic main_port_reset_n;
   logic ring_reset_n;
+  logic ring_port_reset_n;
 
   me_reset_sync u_main_reset (
-    .clk    (clk),
-    .arst_n (rst_n),
-    .rst_n  (main_reset_n)
+    .clk        (clk),
+    .arst_n     (rst_n),
+    .rst_n      (main_reset_n),
+    .port_rst_n (main_port_reset_n)
   );
 
   me_reset_sync u_ring_reset (
-    .clk    (ring_clk),
-    .arst_n (ring_rst_n),
-    .rst_n  (ring_reset_n)
+    .clk        (ring_clk),
+    .arst_n     (ring_rst_n),
+    .rst_n      (ring_reset_n),
+    .port_rst_n (ring_port_reset_n)
   );
 
   // Tie off scan, which is inserted in the layout
@@ -190,6 +194,7 @@ module barite_me #(
   me_front u_front (
     .clk            (clk),
     .rst_n          (main_reset_n),
+    .port_rst_n     (main_port_reset_n),
     .test_mode      (test_mode),
     .pix_valid      (pix_valid),
     .pix_ready      (pix_ready),
@@ -342,6 +347,7 @@ module barite_me #(
   me_result u_result (
     .clk           (clk),
     .rst_n         (main_reset_n),
+    .port_rst_n    (main_port_reset_n),
     .test_mode     (test_mode),
     .fmt_valid     (fmt_valid),
     .fmt_ready     (fmt_ready),
@@ -380,6 +386,7 @@ module barite_me #(
   me_ring_node u_ring_node (
     .ring_clk         (ring_clk),
     .ring_rst_n       (ring_reset_n),
+    .port_rst_n       (ring_port_reset_n),
     .test_mode        (test_mode),
     .ring_in_valid    (ring_in_valid),
     .ring_in_data     (ring_in_data),

@@ -63,28 +63,20 @@ module me_argmin #(
                                              : stage[level-1].node_index[2*node];
       end
 
-      // Register after the root and every second level below it. With an
-      // odd number of levels the first stage has one level, which leaves
-      // room for the input selection in front of the tree.
-      if ((LEVELS - level) % 2 == 0) begin : registered
-        logic gclk;
+      // Register every level, so that a stage holds one compare
+      logic gclk;
 
-        me_clock_gate u_gate (
-          .clk       (clk),
-          .enable    (enable | ~rst_n),
-          .test_mode (test_mode),
-          .gclk      (gclk)
-        );
+      me_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (enable | ~rst_n),
+        .test_mode (test_mode),
+        .gclk      (gclk)
+      );
 
-        always_ff @(posedge gclk) begin
-          node_valid <= pick_valid;
-          node_cost <= pick_cost;
-          node_index <= pick_index;
-        end
-      end else begin : combinational
-        assign node_valid = pick_valid;
-        assign node_cost = pick_cost;
-        assign node_index = pick_index;
+      always_ff @(posedge gclk) begin
+        node_valid <= pick_valid;
+        node_cost <= pick_cost;
+        node_index <= pick_index;
       end
     end
   end

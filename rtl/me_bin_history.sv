@@ -59,9 +59,11 @@ module me_bin_history #(
     .gclk      (gclk_parked)
   );
 
+  // The gate opens only for an update or a swap, so without a swap the
+  // active slot takes the new row.
   always_ff @(posedge gclk_active) begin
-    newer <= swap ? parked_newer : updated_newer;
-    older <= swap ? parked_older : updated_older;
+    newer <= swap ? parked_newer : row;
+    older <= swap ? parked_older : (first ? row[NEWER-1 -: OLDER] : newer[NEWER-1 -: OLDER]);
   end
 
   always_ff @(posedge gclk_parked) begin

@@ -66,12 +66,31 @@ module me_bin_pipeline (
   // Flush after the last row of a strip or block
   // The beat of the last row needs no south row, so it takes its own slot
   // in the first stage. No row may arrive in that slot.
+  // Decode the row's position as it loads, so that the history controls
+  // leave from flops. They drive only the history, because their loads
+  // would otherwise delay the beat logic behind the same buffers.
+  logic row_load;
   logic last_row;
+  logic row_update;
+  logic row_first;
   logic flush_pending;
   logic flush_current;
   logic flush_ref;
 
-  assign last_row = row_valid && (row_current ? (row_index[3:0] == 4'd15) : (row_index == 6'd63));
+  assign row_load = nb_valid || cur_take;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_row <= 1'b0;
+      row_update <= 1'b0;
+      row_first <= 1'b0;
+    end else begin
+      last_row <= row_load && (nb_valid ? (nb_row == 6'd63) : (cur_index == 4'd15));
+      row_update <= row_load && !last_row;
+      if (row_load)
+        row_first <= nb_valid ? (nb_row == 6'd0) : (cur_index == 4'd0);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -83,8 +102,8 @@ module me_bin_pipeline (
       flush_current <= 1'b0;
       flush_ref <= 1'b0;
     end else begin
-      row_valid <= nb_valid || cur_take;
-      if (nb_valid || cur_take) begin
+      row_valid <= row_load;
+      if (row_load) begin
         row_current <= !nb_valid;
         row_ref <= nb_valid && nb_ref;
         row_index <= nb_valid ? nb_row : {2'b00, cur_index};
@@ -111,8 +130,23 @@ module me_bin_pipeline (
 
   assign flush1 = flush_pending;
   assign row1 = row_valid && !flush_pending;
-  assign ref1 = flush_pending ? flush_ref : row_ref;
-  assign current1 = flush_pending ? flush_current : row_current;
+
+  // Select the flush or row token's flags a cycle ahead
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ref1 <= 1'b0;
+      current1 <= 1'b0;
+    end else if (last_row) begin
+      ref1 <= row_valid ? row_ref : flush_ref;
+      current1 <= row_valid ? row_current : flush_current;
+    end else if (row_load) begin
+      ref1 <= nb_valid && nb_ref;
+      current1 <= !nb_valid;
+    end else begin
+      ref1 <= row_ref;
+      current1 <= row_current;
+    end
+  end
 
   me_bin_history #(
     .NEWER (24),
@@ -121,8 +155,8 @@ module me_bin_pipeline (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
-    .update     (row1),
-    .first      (row_index == 6'd0),
+    .update     (row_update),
+    .first      (row_first),
     .row        (row_pixels),
     .next_valid (last_row || nb_valid || cur_take),
     .next_ref   (last_row ? row_ref : (nb_valid && nb_ref)),

@@ -69,6 +69,33 @@ module me_binarizer (
   logic        c_done;
   logic        pipeline_busy;
 
+  // Register current rows before the pipeline
+  // The parser's take decision then drives only these flops, and not the
+  // row history multiplexers.
+  logic         cur_take;
+  logic [3:0]   cur_index;
+  logic [127:0] cur_data;
+  logic         gclk_cur;
+
+  me_clock_gate u_gate_cur (
+    .clk       (clk),
+    .enable    (cur_row_take | ~rst_n),
+    .test_mode (test_mode),
+    .gclk      (gclk_cur)
+  );
+
+  always_ff @(posedge gclk_cur) begin
+    cur_index <= cur_row_index;
+    cur_data <= cur_row_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      cur_take <= 1'b0;
+    else
+      cur_take <= cur_row_take;
+  end
+
   me_bin_pipeline u_pipeline (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -77,9 +104,9 @@ module me_binarizer (
     .nb_ref    (nb_ref),
     .nb_row    (nb_row),
     .nb_data   (nb_data),
-    .cur_take  (cur_row_take),
-    .cur_index (cur_row_index),
-    .cur_data  (cur_row_data),
+    .cur_take  (cur_take),
+    .cur_index (cur_index),
+    .cur_data  (cur_data),
     .strip_valid (strip_valid),
     .strip_ref   (strip_ref),
     .l3_valid    (l3_valid),
@@ -180,14 +207,12 @@ module me_binarizer (
   // Beat queue
   beat_t      queue [DEPTH];
   logic [POINTER-1:0] write_pointer;
-  logic [POINTER-1:0] read_pointer;
+  logic [DEPTH-1:0]   read_select;
   logic [POINTER:0]   count;
   logic [1:0] pushes;
   logic       pop;
 
   assign pushes = 2'(source_valid[0]) + 2'(source_valid[1]);
-  assign bits_valid = count != '0;
-  assign pop = bits_valid && bits_ready;
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_queue
     logic [POINTER-1:0] position;
@@ -216,9 +241,49 @@ module me_binarizer (
     assign queue[e] = stored;
   end
 
+  // Register the beat at the output
+  // The search sees only flops, and bits_ready goes only into the output
+  // and read pointer enables, so the queue multiplexer stays in this unit.
   beat_t head;
+  logic  queue_valid;
+  logic  pop_queue;
+  logic  out_load;
 
-  assign head = queue[read_pointer];
+  assign queue_valid = count != '0;
+  assign out_load = !bits_valid || bits_ready;
+  assign pop_queue = queue_valid && out_load;
+  assign pop = bits_valid && bits_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      bits_valid <= 1'b0;
+    else if (out_load)
+      bits_valid <= queue_valid;
+  end
+
+  logic gclk_out;
+
+  me_clock_gate u_gate_out (
+    .clk       (clk),
+    .enable    (pop_queue | ~rst_n),
+    .test_mode (test_mode),
+    .gclk      (gclk_out)
+  );
+
+  // Select the oldest entry with a one-hot read pointer
+  beat_t oldest;
+
+  always_comb begin
+    oldest = '0;
+    for (int e = 0; e < DEPTH; e++)
+      if (read_select[e])
+        oldest = oldest | queue[e];
+  end
+
+  always_ff @(posedge gclk_out) begin
+    head <= oldest;
+  end
+
   assign bits_end = head.last;
   assign bits_ref = head.ref_index;
   assign bits_l3_valid = head.l3_valid;
@@ -267,19 +332,19 @@ module me_binarizer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      read_pointer <= '0;
+      read_select <= DEPTH'(1);
       count <= '0;
       reserved <= 5'd0;
     end else begin
       write_pointer <= write_pointer + POINTER'(pushes);
-      if (pop)
-        read_pointer <= read_pointer + 1'b1;
-      count <= count + (POINTER + 1)'(pushes) - (POINTER + 1)'(pop);
+      if (pop_queue)
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+      count <= count + (POINTER + 1)'(pushes) - (POINTER + 1)'(pop_queue);
       reserved <= reserved_next;
     end
   end
 
-  assign strip_idle = (reserved == 5'd0) && !pipeline_busy;
+  assign strip_idle = (reserved == 5'd0) && !pipeline_busy && !cur_take;
   assign binarizer_idle = strip_idle && !cur_valid;
 
 endmodule

@@ -41,6 +41,8 @@ module me_bist (
   logic             last_address;
   logic [10:0]      in_range;
   logic             port_clk;
+  logic [10:0]      check_issue;
+  logic             issue_value;
   logic [10:0]      check;
   logic             check_value;
   logic [10:0]      check_late;
@@ -122,7 +124,7 @@ module me_bist (
       end else if (running) begin
         // Wait for the last read to reach the fail map
         drain <= drain + 2'd1;
-        if (drain == 2'd2) begin
+        if (drain == 2'd3) begin
           running <= 1'b0;
           done <= 1'b1;
         end
@@ -130,7 +132,9 @@ module me_bist (
     end
   end
 
-  assign mem_en = running;
+  // Release the wrappers a cycle before done, because their own port
+  // registers hold the enable one cycle longer.
+  assign mem_en = running & (drain != 2'd3);
 
   // Enable only the macros deep enough for the address
   assign in_range[5:0] = {6{1'b1}};
@@ -146,6 +150,8 @@ module me_bist (
     .gclk      (port_clk)
   );
 
+  // Keep one enable flop per macro, so that each wrapper gets its own net
+  (* keep *)
   always_ff @(posedge port_clk) begin
     if (!rst_n)
       mem_ce <= 11'd0;
@@ -160,18 +166,23 @@ module me_bist (
   end
 
   // Follow each read to its data
+  // A read reaches the macro one cycle after the port registers, through
+  // the wrapper's own register, and its data comes one cycle later.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      check_issue <= 11'd0;
       check <= 11'd0;
       check_late <= 11'd0;
     end else begin
-      check <= mem_ce & {11{mem_en & ~mem_we}};
+      check_issue <= mem_ce & {11{mem_en & ~mem_we}};
+      check <= check_issue;
       check_late <= check;
     end
   end
 
   always_ff @(posedge clk) begin
-    check_value <= mem_wd;
+    issue_value <= mem_wd;
+    check_value <= issue_value;
   end
 
   // Compare read data byte by byte

@@ -11,14 +11,42 @@ module me_column #(
   input  logic [1:0][15:0]      lv1_window,
   input  logic [1:0][15:0]      row_window,
   input  logic [15:0]           current,
-  input  logic [1:0]            count_mask,
+  input  logic [1:0]            row_mask,
   input  logic                  clear,
-  input  logic [1:0]            half,
-  input  logic                  half_first,
+  input  logic [1:0]            row_half,
+  input  logic                  row_first,
 
   output logic [1:0][8:0]       block_cost,
   output logic [1:0][3:0][6:0]  quadrant_cost
 );
+
+  logic [1:0] count_mask;
+  logic [1:0] half_count;
+  logic [1:0] half;
+  logic       first_count;
+  logic       half_first;
+
+  // Delay the row flags to the stages that use them
+  // Every column keeps its own copy to avoid one flop driving the array.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    count_mask <= row_mask;
+  end
+
+  if (QUADRANTS) begin : flags
+    (* keep *)
+    always_ff @(posedge clk) begin
+      half_count <= row_half;
+      half <= half_count;
+      first_count <= row_first;
+      half_first <= first_count;
+    end
+  end else begin : no_flags
+    assign half_count = 2'b00;
+    assign half = 2'b00;
+    assign first_count = 1'b0;
+    assign half_first = 1'b0;
+  end
 
   for (genvar reference = 0; reference < 2; reference++) begin : lane
     logic        gclk;

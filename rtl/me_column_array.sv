@@ -9,14 +9,14 @@ module me_column_array #(
 
   input  logic [1:0]                        lane_enable,
   input  logic [1:0]                        lv1_lane_enable,
-  input  logic                              lv1_mode,
+  input  logic [COLUMNS-1:0]                lv1_mode,
   input  logic [1:0][351:0]                 lv1_window,
   input  logic [1:0][19:0]                  row_bits,
   input  logic [4:0][15:0]                  current,
   input  logic [4:0][1:0]                   current_mask,
   input  logic [4:0][1:0]                   current_half,
   input  logic [4:0]                        current_first,
-  input  logic                              clear,
+  input  logic [COLUMNS-1:0]                clear,
 
   output logic [1:0][COLUMNS-1:0][8:0]      block_cost,
   output logic [1:0][3:0][24:0][6:0]        quadrant_cost
@@ -24,21 +24,6 @@ module me_column_array #(
 
   localparam int REFINE_COLUMNS = 25;
   localparam int NO_START = 511;
-
-  logic [4:0][1:0] mask_count;
-  logic [4:0][1:0] half_count;
-  logic [4:0][1:0] half_sum;
-  logic [4:0]      first_count;
-  logic [4:0]      first_sum;
-
-  // Delay the row flags to the stages that use them
-  always_ff @(posedge clk) begin
-    mask_count <= current_mask;
-    half_count <= current_half;
-    half_sum <= half_count;
-    first_count <= current_first;
-    first_sum <= first_count;
-  end
 
   for (genvar column = 0; column < COLUMNS; column++) begin : slice
     localparam bit REFINE = column < REFINE_COLUMNS;
@@ -72,14 +57,14 @@ module me_column_array #(
       .rst_n         (rst_n),
       .test_mode     (test_mode),
       .lane_enable   (REFINE ? lane_enable : lv1_lane_enable),
-      .lv1_mode      (lv1_mode),
+      .lv1_mode      (lv1_mode[column]),
       .lv1_window    (lv1_bits),
       .row_window    (row_window),
       .current       (current[OFFSET_Y]),
-      .count_mask    (mask_count[OFFSET_Y]),
-      .clear         (clear),
-      .half          (half_sum[OFFSET_Y]),
-      .half_first    (first_sum[OFFSET_Y]),
+      .row_mask      (current_mask[OFFSET_Y]),
+      .clear         (clear[column]),
+      .row_half      (current_half[OFFSET_Y]),
+      .row_first     (current_first[OFFSET_Y]),
       .block_cost    (block),
       .quadrant_cost (quadrant)
     );

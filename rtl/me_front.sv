@@ -2,6 +2,7 @@
 module me_front (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              port_rst_n,
   input  logic              test_mode,
 
   // pixel stream
@@ -102,7 +103,6 @@ module me_front (
   logic [5:0]       strip_row;
   logic             strip_last_row;
   logic             strip_ready;
-  logic             strip_issue;
   logic             length_error;
   logic             packet_end;
   logic             ready_int;
@@ -110,6 +110,8 @@ module me_front (
 
   // Strip path
   logic             row_ready;
+  logic             row_issue;
+  logic [5:0]       row_next;
   logic             nb_valid;
   logic             nb_ref;
   logic [5:0]       nb_row;
@@ -125,11 +127,11 @@ module me_front (
   logic [3:0][15:0] intra_quadrant;
 
   assign cur_row_take = cur_row_valid && cur_row_ready;
-  assign strip_issue = strip_valid && strip_ready;
 
   me_parser u_parser (
     .clk            (clk),
     .rst_n          (rst_n),
+    .port_rst_n     (port_rst_n),
     .test_mode      (test_mode),
     .pix_valid      (pix_valid),
     .pix_ready      (pix_ready),
@@ -157,6 +159,7 @@ module me_front (
     .strip_row      (strip_row),
     .strip_last_row (strip_last_row),
     .strip_ready    (strip_ready),
+    .store_idle     (store_idle),
     .length_error   (length_error),
     .packet_end     (packet_end),
     .ready_int      (ready_int),
@@ -231,8 +234,10 @@ module me_front (
     .strip_ref    (strip_ref),
     .strip_row    (strip_row),
     .strip_data   (word_data),
-    .strip_end    (strip_issue && strip_last_row),
+    .strip_end    (strip_last_row),
     .bin_ready    (row_ready),
+    .row_issue    (row_issue),
+    .row_next     (row_next),
     .nb_valid     (nb_valid),
     .nb_ref       (nb_ref),
     .nb_row       (nb_row),
@@ -254,8 +259,8 @@ module me_front (
     .clk            (clk),
     .rst_n          (rst_n),
     .test_mode      (test_mode),
-    .next_row       (strip_row),
-    .row_issue      (strip_issue),
+    .next_row       (row_next),
+    .row_issue      (row_issue),
     .row_ready      (row_ready),
     .nb_valid       (nb_valid),
     .nb_ref         (nb_ref),

@@ -22,6 +22,8 @@ module me_intra (
   logic [3:0] diff_index;
   logic       pair_valid;
   logic [3:0] pair_index;
+  logic       total_valid;
+  logic [3:0] total_index;
   logic       sum_valid;
   logic [3:0] sum_index;
 
@@ -33,6 +35,8 @@ module me_intra (
       diff_index <= 4'd0;
       pair_valid <= 1'b0;
       pair_index <= 4'd0;
+      total_valid <= 1'b0;
+      total_index <= 4'd0;
       sum_valid <= 1'b0;
       sum_index <= 4'd0;
       intra_valid <= 1'b0;
@@ -46,9 +50,12 @@ module me_intra (
       pair_valid <= diff_valid;
       if (diff_valid)
         pair_index <= diff_index;
-      sum_valid <= pair_valid;
+      total_valid <= pair_valid;
       if (pair_valid)
-        sum_index <= pair_index;
+        total_index <= pair_index;
+      sum_valid <= total_valid;
+      if (total_valid)
+        sum_index <= total_index;
       intra_valid <= sum_valid && (sum_index == 4'd15);
     end
   end
@@ -78,35 +85,52 @@ module me_intra (
   end
 
   // Row means in the second cycle
-  logic [7:0] mean_row;
-  logic [7:0] mean_left;
-  logic [7:0] mean_right;
-  logic [11:0] sum_left;
-  logic [11:0] sum_right;
-  logic        gclk_mean;
+  // The means are stored inverted, so that the differences are sums, and
+  // the block mean is held twice, once per half row, to halve its load.
+  logic [7:0]      mean_low_n;
+  logic [7:0]      mean_high_n;
+  logic [7:0]      mean_left_n;
+  logic [7:0]      mean_right_n;
+  logic [11:0]     sum_left;
+  logic [11:0]     sum_right;
+  logic [11:0]     sum_row;
+  logic            gclk_mean_low;
+  logic            gclk_mean_high;
 
   assign sum_left = 12'(quarter_held[0]) + 12'(quarter_held[1]);
   assign sum_right = 12'(quarter_held[2]) + 12'(quarter_held[3]);
+  assign sum_row = sum_left + sum_right + 12'd8;
 
-  me_clock_gate u_gate_mean (
+  me_clock_gate u_gate_mean_low (
     .clk       (clk),
     .enable    (mean_valid | ~rst_n),
     .test_mode (test_mode),
-    .gclk      (gclk_mean)
+    .gclk      (gclk_mean_low)
   );
 
-  always_ff @(posedge gclk_mean) begin
-    mean_row <= 8'((sum_left + sum_right + 12'd8) >> 4);
-    mean_left <= 8'((sum_left + 12'd4) >> 3);
-    mean_right <= 8'((sum_right + 12'd4) >> 3);
+  me_clock_gate u_gate_mean_high (
+    .clk       (clk),
+    .enable    (mean_valid | ~rst_n),
+    .test_mode (test_mode),
+    .gclk      (gclk_mean_high)
+  );
+
+  always_ff @(posedge gclk_mean_low) begin
+    mean_low_n <= ~sum_row[11:4];
+    mean_left_n <= ~8'((sum_left + 12'd4) >> 3);
+  end
+
+  always_ff @(posedge gclk_mean_high) begin
+    mean_high_n <= ~sum_row[11:4];
+    mean_right_n <= ~8'((sum_right + 12'd4) >> 3);
   end
 
   // Absolute differences in the third cycle
   // A negative difference is folded to its ones' complement here, and the
   // missing one is added back through the sign bits of the group.
-  function automatic logic [8:0] folded(input logic [7:0] pixel, input logic [7:0] mean);
+  function automatic logic [8:0] folded(input logic [7:0] pixel, input logic [7:0] mean_n);
     logic [8:0] difference;
-    difference = {1'b0, pixel} - {1'b0, mean};
+    difference = {1'b0, pixel} + {1'b1, mean_n} + 9'd1;
     folded = {difference[8], difference[7:0] ^ {8{difference[8]}}};
   endfunction
 
@@ -115,8 +139,8 @@ module me_intra (
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      block_part[i] = folded(row_held[i], mean_row);
-      quadrant_part[i] = folded(row_held[i], (i < 8) ? mean_left : mean_right);
+      block_part[i] = folded(row_held[i], (i < 8) ? mean_low_n : mean_high_n);
+      quadrant_part[i] = folded(row_held[i], (i < 8) ? mean_left_n : mean_right_n);
     end
   end
 
@@ -171,61 +195,72 @@ module me_intra (
     quadrant_sum <= quadrant_four;
   end
 
+  // Register the row totals ahead of the accumulators
   logic [15:0] block_row;
   logic [15:0] left_row;
   logic [15:0] right_row;
+  logic        gclk_total;
 
-  assign block_row = (16'(block_sum[0]) + 16'(block_sum[1])) + (16'(block_sum[2]) + 16'(block_sum[3]));
-  assign left_row = 16'(quadrant_sum[0]) + 16'(quadrant_sum[1]);
-  assign right_row = 16'(quadrant_sum[2]) + 16'(quadrant_sum[3]);
+  me_clock_gate u_gate_total (
+    .clk       (clk),
+    .enable    (total_valid | ~rst_n),
+    .test_mode (test_mode),
+    .gclk      (gclk_total)
+  );
+
+  always_ff @(posedge gclk_total) begin
+    block_row <= (16'(block_sum[0]) + 16'(block_sum[1])) + (16'(block_sum[2]) + 16'(block_sum[3]));
+    left_row <= 16'(quadrant_sum[0]) + 16'(quadrant_sum[1]);
+    right_row <= 16'(quadrant_sum[2]) + 16'(quadrant_sum[3]);
+  end
 
   // Accumulate over the rows
-  logic first_row;
-  logic first_half_row;
-
-  assign first_row = sum_index == 4'd0;
-  assign first_half_row = sum_index[2:0] == 3'd0;
-
+  // The accumulators are cleared while row 0 is still one stage ahead, so
+  // that no select sits in front of the adders. Rows come at most every
+  // other cycle, so a clear never meets an add.
+  logic clear;
   logic gclk_block;
   logic gclk_top;
   logic gclk_bottom;
 
+  assign clear = total_valid && (total_index == 4'd0);
+
   me_clock_gate u_gate_block (
     .clk       (clk),
-    .enable    (sum_valid | ~rst_n),
+    .enable    (sum_valid | clear | ~rst_n),
     .test_mode (test_mode),
     .gclk      (gclk_block)
   );
 
   me_clock_gate u_gate_top (
     .clk       (clk),
-    .enable    ((sum_valid && !sum_index[3]) | ~rst_n),
+    .enable    ((sum_valid && !sum_index[3]) | clear | ~rst_n),
     .test_mode (test_mode),
     .gclk      (gclk_top)
   );
 
   me_clock_gate u_gate_bottom (
     .clk       (clk),
-    .enable    ((sum_valid && sum_index[3]) | ~rst_n),
+    .enable    ((sum_valid && sum_index[3]) | clear | ~rst_n),
     .test_mode (test_mode),
     .gclk      (gclk_bottom)
   );
 
   always_ff @(posedge gclk_block) begin
-    intra_block <= (first_row ? 16'd0 : intra_block) + block_row;
+    intra_block <= clear ? 16'd0 : intra_block + block_row;
   end
 
   logic [1:0][15:0] top;
   logic [1:0][15:0] bottom;
 
   always_ff @(posedge gclk_top) begin
-    top[0] <= (first_half_row ? 16'd0 : top[0]) + left_row;
-    top[1] <= (first_half_row ? 16'd0 : top[1]) + right_row;
+    top[0] <= clear ? 16'd0 : top[0] + left_row;
+    top[1] <= clear ? 16'd0 : top[1] + right_row;
   end
 
   always_ff @(posedge gclk_bottom) begin
-    bottom[0] <= (first_half_row ? 16'd0 : bottom[0]) + left_row;
-    bottom[1] <= (first_half_row ? 16'd0 : bottom[1]) + right_row;
+    bottom[0] <= clear ? 16'd0 : bottom[0] + left_row;
+    bottom[1] <= clear ? 16'd0 : bottom[1] + right_row;
   end
 
   assign intra_quadrant = {bottom, top};

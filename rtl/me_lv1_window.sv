@@ -5,13 +5,12 @@ module me_lv1_window (
   input  logic                 test_mode,
 
   // quarter-resolution strip bits
-  input  logic [1:0]           write,
-  input  logic [3:0]           write_row,
+  input  logic [1:0][15:0]     write,
   input  logic [3:0]           write_bits,
 
   // search copy
   input  logic                 load,
-  input  logic                 shift,
+  input  logic [1:0][15:0]     shift,
   output logic [1:0][351:0]    window
 );
 
@@ -29,7 +28,7 @@ module me_lv1_window (
 
       me_clock_gate u_gate (
         .clk       (clk),
-        .enable    ((write[reference] & (write_row == 4'(row))) | ~rst_n),
+        .enable    (write[reference][row] | ~rst_n),
         .test_mode (test_mode),
         .gclk      (gclk)
       );
@@ -45,14 +44,14 @@ module me_lv1_window (
 
     // Copy the store at start, then move one column per cycle through
     // the whole raster, row after row.
-    assign chain_next = shift ? {1'b0, chain[ROWS*WIDTH-1:1]} : flat;
+    assign chain_next = {1'b0, chain[ROWS*WIDTH-1:1]};
 
     for (genvar row = 0; row < ROWS; row++) begin : chain_row
       logic gclk;
 
       me_clock_gate u_gate (
         .clk       (clk),
-        .enable    (load | shift | ~rst_n),
+        .enable    (load | shift[reference][row] | ~rst_n),
         .test_mode (test_mode),
         .gclk      (gclk)
       );
@@ -60,7 +59,7 @@ module me_lv1_window (
       logic [WIDTH-1:0] bits;
 
       always_ff @(posedge gclk) begin
-        bits <= chain_next[row*WIDTH +: WIDTH];
+        bits <= shift[reference][row] ? chain_next[row*WIDTH +: WIDTH] : flat[row*WIDTH +: WIDTH];
       end
 
       assign chain[row*WIDTH +: WIDTH] = bits;

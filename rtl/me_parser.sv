@@ -2,6 +2,7 @@
 module me_parser (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         test_mode,
 
   // pixel stream
@@ -43,6 +44,7 @@ module me_parser (
   output logic [5:0]   strip_row,
   output logic         strip_last_row,
   input  logic         strip_ready,
+  input  logic         store_idle,
 
   // packet events
   output logic         length_error,
@@ -50,6 +52,21 @@ module me_parser (
   output logic         ready_int,
   output logic         parser_idle
 );
+
+  // Reduce the reserved header bits in eight groups as a word arrives
+  function automatic logic [7:0] reserved_groups(input logic [127:0] word);
+    logic [111:0] bits;
+    bits = {3'b000, word[127:19]};
+    for (int g = 0; g < 8; g++)
+      reserved_groups[g] = |bits[14 * g +: 14];
+  endfunction
+
+  // Check a header's direction mask as the word arrives
+  // The row mask cannot change while a header waits, because the port is
+  // closed until the sequencer has taken the header before it.
+  function automatic logic mask_bad(input logic [127:0] word);
+    mask_bad = (word[18:17] == 2'b00) || (!word[16] && row_mask_valid && (word[18:17] != row_mask));
+  endfunction
 
   // Input queue of a head word and a spare word
   // The head loads from the spare whenever the spare holds a word, so the
@@ -62,6 +79,10 @@ module me_parser (
   logic         spare_last;
   logic         head_header;
   logic         spare_header;
+  logic [7:0]   head_reserved;
+  logic [7:0]   spare_reserved;
+  logic         head_mask_bad;
+  logic         spare_mask_bad;
   logic         push;
   logic         pop;
   logic         load_head;
@@ -71,7 +92,7 @@ module me_parser (
   logic         header_held;
   logic [1:0]   count_next;
 
-  assign pix_ready = ready_int & rst_n;
+  assign pix_ready = ready_int & port_rst_n;
   assign push = pix_valid & pix_ready;
   assign word_data = head_data;
   assign load_head = (pop && (spare_valid || push)) || (push && !head_valid);
@@ -111,15 +132,23 @@ module me_parser (
       spare_last <= 1'b0;
       head_header <= 1'b0;
       spare_header <= 1'b0;
+      head_reserved <= 8'd0;
+      spare_reserved <= 8'd0;
+      head_mask_bad <= 1'b0;
+      spare_mask_bad <= 1'b0;
       boundary <= 1'b1;
     end else begin
       if (load_head) begin
         head_last <= spare_valid ? spare_last : pix_last;
         head_header <= spare_valid ? spare_header : boundary;
+        head_reserved <= spare_valid ? spare_reserved : reserved_groups(pix_data);
+        head_mask_bad <= spare_valid ? spare_mask_bad : mask_bad(pix_data);
       end
       if (load_spare) begin
         spare_last <= pix_last;
         spare_header <= boundary;
+        spare_reserved <= reserved_groups(pix_data);
+        spare_mask_bad <= mask_bad(pix_data);
       end
       head_valid <= load_head || (head_valid && !pop);
       spare_valid <= load_spare || (spare_valid && !pop);
@@ -142,6 +171,8 @@ module me_parser (
   end
 
   // Packet state
+  // The word count keeps its successor in a register, so that the pop only
+  // selects and no carry chain follows it.
   typedef enum logic [1:0] {
     MODE_HEADER,
     MODE_DATA,
@@ -151,6 +182,7 @@ module me_parser (
 
   mode_t      mode;
   logic [9:0] index;
+  logic [9:0] index_next;
   logic [9:0] last_index;
   logic       both;
   logic       over;
@@ -160,7 +192,6 @@ module me_parser (
   // Decode the header word
   logic       header_word;
   logic       reserved_set;
-  logic       mask_mismatch;
   logic [1:0] word_mask;
   logic       word_row_start;
   logic       header_bad;
@@ -169,9 +200,8 @@ module me_parser (
   assign header_word = head_valid && (mode == MODE_HEADER);
   assign word_mask = word_data[18:17];
   assign word_row_start = word_data[16];
-  assign reserved_set = |word_data[127:19];
-  assign mask_mismatch = !word_row_start && row_mask_valid && (word_mask != row_mask);
-  assign header_bad = (word_mask == 2'b00) || reserved_set || mask_mismatch;
+  assign reserved_set = |head_reserved;
+  assign header_bad = head_mask_bad || reserved_set;
   assign window_bad = !word_row_start && !window_valid;
 
   assign hdr_valid = header_word;
@@ -186,7 +216,9 @@ module me_parser (
   logic strip_word;
 
   assign data_word = head_valid && (mode == MODE_DATA) && !over;
-  assign current_word = data_word && (index <= 10'd16);
+  // Hold current rows until the last strip rows of the packet before have
+  // left the pixel store, so that the two never meet in the binarizer.
+  assign current_word = data_word && (index <= 10'd16) && store_idle;
   assign strip_word = data_word && (index > 10'd16);
 
   assign cur_row_valid = current_word;
@@ -249,6 +281,7 @@ module me_parser (
     if (!rst_n) begin
       mode <= MODE_HEADER;
       index <= 10'd0;
+      index_next <= 10'd1;
       last_index <= 10'd0;
       both <= 1'b0;
       over <= 1'b0;
@@ -265,13 +298,15 @@ module me_parser (
         else
           mode <= MODE_DATA;
         index <= 10'd1;
+        index_next <= 10'd2;
         last_index <= header_last_index;
         both <= word_mask == 2'b11;
         over <= 1'b0;
         ref_now <= !word_mask[0];
         row_now <= 6'd0;
       end else begin
-        index <= index + 10'd1;
+        index <= index_next;
+        index_next <= index_next + 10'd1;
         if (counted && at_last_index)
           over <= 1'b1;
 

@@ -2,6 +2,7 @@
 module me_result (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  port_rst_n,
   input  logic                  test_mode,
 
   // block from the sequencer
@@ -49,6 +50,7 @@ module me_result (
   logic       hint_load;
   logic       sending;
   logic [3:0] word;
+  logic       word_last;
   logic       load;
   logic       out_valid;
   logic       out_last;
@@ -57,29 +59,60 @@ module me_result (
 
   assign fmt_ready = !full && rst_n;
   assign take      = fmt_valid && fmt_ready;
-  assign load      = sending && (!out_valid || res_ready);
+  assign load      = sending && (res_ready || !out_valid);
+
+  // res_ready arrives late from across the channel, so it reaches the
+  // control flops only through clock gate enables and the valid flop.
+  logic       finish;
+  logic       state_clk;
+  logic       out_clk;
+  logic [3:0] word_next;
+  logic       word_next_last;
+
+  assign finish         = load && word_last;
+  assign word_next      = word_last ? 4'd0 : word + 4'd1;
+  assign word_next_last = (word == 4'(LAST_WORD - 1));
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      full      <= 1'b0;
+    if (!rst_n)
       hint_load <= 1'b0;
-      sending   <= 1'b0;
-      word      <= 4'd0;
-    end else begin
+    else
       hint_load <= take;
-      if (take)
-        full <= 1'b1;
-      if (hint_load)
-        sending <= 1'b1;
-      if (load) begin
-        if (word == 4'(LAST_WORD)) begin
-          full    <= 1'b0;
-          sending <= 1'b0;
-          word    <= 4'd0;
-        end else begin
-          word <= word + 4'd1;
-        end
-      end
+  end
+
+  // set the buffer state on take and hint load, and clear it after the last word
+  me_clock_gate u_cg_state (
+    .clk       (clk),
+    .enable    (take | hint_load | finish | ~rst_n),
+    .test_mode (test_mode),
+    .gclk      (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
+    if (!rst_n) begin
+      full    <= 1'b0;
+      sending <= 1'b0;
+    end else begin
+      full    <= take || hint_load;
+      sending <= hint_load;
+    end
+  end
+
+  // step the word counter with each loaded word
+  me_clock_gate u_cg_out (
+    .clk       (clk),
+    .enable    (load | ~rst_n),
+    .test_mode (test_mode),
+    .gclk      (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (!rst_n) begin
+      word      <= 4'd0;
+      word_last <= 1'b0;
+    end else begin
+      word      <= word_next;
+      word_last <= word_next_last;
     end
   end
 
@@ -134,44 +167,55 @@ module me_result (
 
   assign error = |errors;
 
-  // add the bias one cycle after capture
-  logic             biased_clk;
+  // choose the hints one cycle after capture
+  logic             hint_clk;
   logic [16:0]      intra_biased;
   logic [3:0][16:0] q_intra_biased;
+  logic [1:0]       hint_any;
+  logic [3:0][1:0]  q_hint_any;
+  logic [1:0]       hint;
+  logic [3:0][1:0]  q_hint;
 
-  me_clock_gate u_cg_biased (
-    .clk       (clk),
-    .enable    (hint_load | ~rst_n),
-    .test_mode (test_mode),
-    .gclk      (biased_clk)
-  );
+  // Register the bias beside the adders. It comes from the register block
+  // across the die, and one cycle of delay is not visible from the ring.
+  logic [15:0] bias_q;
 
-  always_ff @(posedge biased_clk) begin
-    intra_biased <= 17'(intra) + 17'(bias);
-    for (int q = 0; q < 4; q++)
-      q_intra_biased[q] <= 17'(q_intra[q]) + 17'(bias);
+  always_ff @(posedge clk) begin
+    bias_q <= bias;
   end
 
-  // choose the hints
-  logic [1:0]      hint;
-  logic [3:0][1:0] q_hint;
+  assign intra_biased = 17'(intra) + 17'(bias_q);
 
   me_hint u_hint (
     .mask         (dir_mask),
     .fwd_sad      (sad[0]),
     .bwd_sad      (sad[1]),
     .intra_biased (intra_biased),
-    .hint         (hint)
+    .hint         (hint_any)
   );
 
   for (genvar q = 0; q < 4; q++) begin : g_q_hint
+    assign q_intra_biased[q] = 17'(q_intra[q]) + 17'(bias_q);
+
     me_hint u_hint (
       .mask         (dir_mask),
       .fwd_sad      (q_sad[0][q]),
       .bwd_sad      (q_sad[1][q]),
       .intra_biased (q_intra_biased[q]),
-      .hint         (q_hint[q])
+      .hint         (q_hint_any[q])
     );
+  end
+
+  me_clock_gate u_cg_hint (
+    .clk       (clk),
+    .enable    (hint_load | ~rst_n),
+    .test_mode (test_mode),
+    .gclk      (hint_clk)
+  );
+
+  always_ff @(posedge hint_clk) begin
+    hint   <= hint_any;
+    q_hint <= q_hint_any;
   end
 
   // pack the words of both directions
@@ -232,40 +276,36 @@ module me_result (
                   || ((word >= 4'd7) && !dir_mask[1]);
 
   // drive the stream from a register
-  logic out_clk;
-
-  me_clock_gate u_cg_out (
-    .clk       (clk),
-    .enable    (load | ~rst_n),
-    .test_mode (test_mode),
-    .gclk      (out_clk)
-  );
-
   always_ff @(posedge out_clk) begin
     res_data <= zero_word ? 64'd0 : next_word;
+  end
+
+  always_ff @(posedge out_clk) begin
+    if (!rst_n) begin
+      out_last  <= 1'b0;
+      out_error <= 1'b0;
+    end else begin
+      out_last  <= word_last;
+      out_error <= error;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid  <= 1'b0;
-      out_last   <= 1'b0;
-      out_error  <= 1'b0;
       sent       <= 1'b0;
       sent_error <= 1'b0;
     end else begin
-      if (load) begin
+      if (load)
         out_valid <= 1'b1;
-        out_last  <= (word == 4'(LAST_WORD));
-        out_error <= error;
-      end else if (res_ready) begin
+      else if (res_ready)
         out_valid <= 1'b0;
-      end
       sent       <= out_valid && res_ready && out_last;
       sent_error <= out_valid && res_ready && out_last && out_error;
     end
   end
 
-  assign res_valid = out_valid && rst_n;
+  assign res_valid = out_valid && port_rst_n;
   assign res_last  = out_last;
   assign busy      = full || out_valid;
 

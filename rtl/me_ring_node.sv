@@ -2,6 +2,7 @@
 module me_ring_node (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
+  input  logic        port_rst_n,
   input  logic        test_mode,
 
   // ring ports
@@ -70,6 +71,6 @@ module me_ring_node (
   end
 
   // Drop the valid as soon as the ring reset is asserted
-  assign ring_out_valid = out_valid & ring_rst_n;
+  assign ring_out_valid = out_valid & port_rst_n;
 
 endmodule

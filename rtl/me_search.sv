@@ -121,14 +121,14 @@ module me_search #(
 
   // Place the steps, in cycles after start
   localparam int TREE_LEVELS = $clog2(COLUMNS);
-  localparam int TREE_STAGES = (TREE_LEVELS + 1) / 2;
+  localparam int TREE_STAGES = TREE_LEVELS;
   localparam int STEP_LV1_TREE = 4;
   localparam int STEP_LV1_BEST = STEP_LV1_TREE + TREE_STAGES;
-  localparam int STEP_LV2_READ = STEP_LV1_BEST + LV1_CYCLES;
+  localparam int STEP_LV2_READ = STEP_LV1_BEST + LV1_CYCLES + 1;
   localparam int STEP_LV2_ROW = STEP_LV2_READ + 3;
   localparam int STEP_LV2_TREE = STEP_LV2_ROW + 14;
   localparam int STEP_LV2_BEST = STEP_LV2_TREE + TREE_STAGES;
-  localparam int STEP_LV3_READ = STEP_LV2_BEST + 1;
+  localparam int STEP_LV3_READ = STEP_LV2_BEST + 3;
   localparam int STEP_LV3_ROW = STEP_LV3_READ + 8;
   localparam int STEP_LV3_UPPER_TREE = STEP_LV3_ROW + 14;
   localparam int STEP_LV3_UPPER_RESULT = STEP_LV3_UPPER_TREE + TREE_STAGES;
@@ -170,13 +170,17 @@ module me_search #(
   end
 
   // Decode the step into registered controls
-  logic       chain_shift;
-  logic       lv1_mode;
+  // Only the controls that are set in the first step take start. The others
+  // are decoded from the step alone, because start comes only while
+  // running is low.
+  logic       continuing;
+  logic [6:0] following_step;
+
+  assign continuing = running & (step != 7'(STEP_RESULT));
+  assign following_step = step + 7'd1;
+
   logic       lv1_lanes;
   logic       tap_shift;
-  logic       clear;
-  logic       lv1_tree;
-  logic [3:0] lv1_tree_cycle;
   logic       best_update;
   logic       best_first;
   logic [3:0] best_cycle;
@@ -188,7 +192,6 @@ module me_search #(
   logic       lv3_active;
   logic [4:0] lv3_time;
   logic       upper_load;
-  logic [4:0] lower_select;
   logic       result_load;
   logic       row_lv2;
   logic       row_lv3;
@@ -200,12 +203,8 @@ module me_search #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      chain_shift <= 1'b0;
-      lv1_mode <= 1'b0;
       lv1_lanes <= 1'b0;
       tap_shift <= 1'b0;
-      clear <= 1'b0;
-      lv1_tree <= 1'b0;
       best_update <= 1'b0;
       best_first <= 1'b0;
       lv2_read <= 1'b0;
@@ -214,57 +213,288 @@ module me_search #(
       centre_load <= 1'b0;
       lv3_active <= 1'b0;
       upper_load <= 1'b0;
-      lower_select <= 5'b00000;
       result_load <= 1'b0;
       row_lv2 <= 1'b0;
       row_lv3 <= 1'b0;
     end else begin
-      chain_shift <= next_running & between(next_step, 1, LV1_CYCLES - 1);
-      lv1_mode <= next_running & between(next_step, 1, LV1_CYCLES);
-      lv1_lanes <= next_running & between(next_step, 1, LV1_CYCLES + 2);
-      tap_shift <= next_running & between(next_step, LV1_CYCLES, STEP_DONE);
-      clear <= next_running & (between(next_step, 3, LV1_CYCLES + 2) |
-                               (next_step == 7'(STEP_LV2_ROW + 2)) |
-                               (next_step == 7'(STEP_LV3_ROW + 2)));
-      lv1_tree <= next_running & between(next_step, STEP_LV1_TREE, STEP_LV1_TREE + LV1_CYCLES - 1);
-      best_update <= next_running & between(next_step, STEP_LV1_BEST, STEP_LV1_BEST + LV1_CYCLES - 1);
-      best_first <= next_running & (next_step == 7'(STEP_LV1_BEST));
-      lv2_read <= next_running & between(next_step, STEP_LV2_READ, STEP_LV2_READ + 11);
-      lv2_capture <= next_running & between(next_step, STEP_LV2_READ + 1, STEP_LV2_READ + 12);
-      lv2_load <= next_running & between(next_step, STEP_LV2_READ + 2, STEP_LV2_READ + 13);
-      centre_load <= next_running & (next_step == 7'(STEP_LV2_BEST));
-      lv3_active <= next_running & between(next_step, STEP_LV3_READ, STEP_LV3_READ + 28);
-      upper_load <= next_running & (next_step == 7'(STEP_LV3_UPPER_RESULT));
-      for (int group = 0; group < 5; group++)
-        lower_select[group] <= next_running & (next_step > 7'(STEP_LV3_UPPER_TREE + group));
-      result_load <= next_running & (next_step == 7'(STEP_RESULT));
-      row_lv2 <= next_running & between(next_step, STEP_LV2_ROW - 1, STEP_LV2_ROW + 6);
-      row_lv3 <= next_running & between(next_step, STEP_LV3_ROW - 1, STEP_LV3_ROW + 14);
+      lv1_lanes <= start | (continuing & between(following_step, 1, LV1_CYCLES + 2));
+      tap_shift <= continuing & between(following_step, LV1_CYCLES, STEP_DONE);
+      best_update <= continuing & between(following_step, STEP_LV1_BEST, STEP_LV1_BEST + LV1_CYCLES - 1);
+      best_first <= continuing & (following_step == 7'(STEP_LV1_BEST));
+      lv2_read <= continuing & between(following_step, STEP_LV2_READ, STEP_LV2_READ + 11);
+      lv2_capture <= continuing & between(following_step, STEP_LV2_READ + 1, STEP_LV2_READ + 12);
+      lv2_load <= continuing & between(following_step, STEP_LV2_READ + 2, STEP_LV2_READ + 13);
+      centre_load <= continuing & (following_step == 7'(STEP_LV2_BEST));
+      lv3_active <= continuing & between(following_step, STEP_LV3_READ, STEP_LV3_READ + 28);
+      upper_load <= continuing & (following_step == 7'(STEP_LV3_UPPER_RESULT));
+      result_load <= continuing & (following_step == 7'(STEP_RESULT));
+      row_lv2 <= continuing & between(following_step, STEP_LV2_ROW - 1, STEP_LV2_ROW + 6);
+      row_lv3 <= continuing & between(following_step, STEP_LV3_ROW - 1, STEP_LV3_ROW + 14);
     end
   end
 
   always_ff @(posedge clk) begin
-    lv1_tree_cycle <= 4'(next_step - 7'(STEP_LV1_TREE));
-    best_cycle <= 4'(next_step - 7'(STEP_LV1_BEST));
-    lv2_offset <= 4'(next_step - 7'(STEP_LV2_READ));
-    lv3_time <= 5'(next_step - 7'(STEP_LV3_READ));
-    row_index <= between(next_step, STEP_LV2_ROW - 1, STEP_LV2_ROW + 6)
-                 ? 4'(next_step - 7'(STEP_LV2_ROW - 1))
-                 : 4'(next_step - 7'(STEP_LV3_ROW - 1));
+    best_cycle <= 4'(following_step - 7'(STEP_LV1_BEST));
+    lv2_offset <= 4'(following_step - 7'(STEP_LV2_READ));
+    lv3_time <= 5'(following_step - 7'(STEP_LV3_READ));
+    row_index <= between(following_step, STEP_LV2_ROW - 1, STEP_LV2_ROW + 6)
+                 ? 4'(following_step - 7'(STEP_LV2_ROW - 1))
+                 : 4'(following_step - 7'(STEP_LV3_ROW - 1));
   end
 
-  // Take strip bits
-  // A beat is refused only while a search runs or while the old word of
-  // its half-resolution row is not yet at hand.
-  logic       beat;
+  // Copy high-fanout controls per slice
+  // Each copy is kept, so that synthesis does not merge the copies back
+  // into one flop with hundreds of loads.
+  logic                           next_shift;
+  logic                           next_lv1_mode;
+  logic                           next_clear;
+  logic [4:0]                     next_lower;
+  logic [1:0][15:0]               chain_shift;
+  logic [COLUMNS-1:0]             lv1_mode;
+  logic [COLUMNS-1:0]             clear;
+  logic [1:0][REFINE_COLUMNS-1:0] lower_select;
+
+  // Decode the LV1 shift and mode one step early as well. Only the first
+  // step comes from start directly.
+  logic early_shift;
+  logic early_mode;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      early_shift <= 1'b0;
+      early_mode <= 1'b0;
+    end else begin
+      early_shift <= start | (running & between(step + 7'd2, 2, LV1_CYCLES - 1));
+      early_mode <= start | (running & between(step + 7'd2, 2, LV1_CYCLES));
+    end
+  end
+
+  assign next_shift = start | early_shift;
+  assign next_lv1_mode = start | early_mode;
+
+  // Decode the clear and the quadrant selects one step early, so that
+  // their copies load from a flop. Neither is set before step 3.
+  logic [6:0] later_step;
+  logic       early_clear;
+  logic [4:0] early_lower;
+
+  assign later_step = step + 7'd2;
+  assign next_clear = running & (between(later_step, 3, LV1_CYCLES + 2) |
+                                 (later_step == 7'(STEP_LV2_ROW + 2)) |
+                                 (later_step == 7'(STEP_LV3_ROW + 2)));
+
+  for (genvar group = 0; group < 5; group++) begin : lower_next
+    assign next_lower[group] = running & (later_step > 7'(STEP_LV3_UPPER_TREE + group)) &
+                               (later_step <= 7'(STEP_RESULT));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      early_clear <= 1'b0;
+      early_lower <= 5'b00000;
+    end else begin
+      early_clear <= next_clear;
+      early_lower <= next_lower;
+    end
+  end
+
+  for (genvar index = 0; index < 32; index++) begin : shift_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        chain_shift[index / 16][index % 16] <= 1'b0;
+      else
+        chain_shift[index / 16][index % 16] <= next_shift;
+    end
+  end
+
+  // Copy the clear and the selects without a reset of their own. They
+  // follow reset flops, so they are clear one cycle into reset, and the
+  // reset tree stays off their inputs.
+  // Columns past the refinement set use neither the clear nor the mode.
+  for (genvar column = 0; column < COLUMNS; column++) begin : column_copy
+    if (column < REFINE_COLUMNS) begin : refine
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (!rst_n)
+          lv1_mode[column] <= 1'b0;
+        else
+          lv1_mode[column] <= next_lv1_mode;
+      end
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        clear[column] <= early_clear;
+      end
+    end else begin : unused
+      assign lv1_mode[column] = 1'b0;
+      assign clear[column] = 1'b0;
+    end
+  end
+
+  for (genvar index = 0; index < 2 * REFINE_COLUMNS; index++) begin : lower_copy
+    localparam int REFERENCE = index / REFINE_COLUMNS;
+    localparam int COLUMN = index % REFINE_COLUMNS;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      lower_select[REFERENCE][COLUMN] <= early_lower[COLUMN / 5];
+    end
+  end
+
+  // Select current rows as one-hot buffer and row
+  logic [1:0][15:0] select3;
+  logic [1:0][7:0]  select2;
+
+  always_ff @(posedge clk) begin
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      for (int row = 0; row < 16; row++) begin
+        select3[buffer][row] <= continuing & (following_step == 7'(STEP_LV3_ROW - 1 + row)) &
+                                (search_buf == 1'(buffer));
+      end
+      for (int row = 0; row < 8; row++) begin
+        select2[buffer][row] <= continuing & (following_step == 7'(STEP_LV2_ROW - 1 + row)) &
+                                (search_buf == 1'(buffer));
+      end
+    end
+  end
+
+  // Register the bit beats
+  // bits_ready is a flop of its own. A beat that arrives while the held
+  // beat waits is kept in a spare register.
+  typedef struct packed {
+    logic        reference_index;
+    logic        last;
+    logic        l3_valid;
+    logic [5:0]  l3_row;
+    logic [15:0] l3_data;
+    logic [4:0]  l2_row;
+    logic [4:0]  l2_next;
+    logic [7:0]  l2_data;
+    logic [3:0]  l1_data;
+    logic [1:0]  owner;
+    logic [1:0]  l2_owner;
+    logic [1:0]  l1_owner;
+    logic [15:0] l1_select;
+  } beat_t;
+
+  // Decode the reference and the LV1 row of a row beat ahead of the register
+  logic [1:0] row_owner;
+
+  assign row_owner = bits_end ? 2'b00 : bits_ref ? 2'b10 : 2'b01;
+
+  beat_t      arriving;
+  beat_t      hold;
+  beat_t      spare;
+  logic       hold_valid;
+  logic       spare_valid;
+  logic       arrive;
+  logic       take;
+  logic       hold_load;
+  logic       next_spare_valid;
   logic [1:0] lv2_hit;
   logic [1:0] write_pending;
-  logic [1:0] lv1_write;
+  logic       lv1_pending;
   logic [2:0] fill_slot [2];
 
-  assign beat = bits_valid & bits_ready;
-  assign bits_ready = ~running & ~start & (bits_end | ~bits_l2_valid | lv2_hit[bits_ref]);
-  assign busy = running | (|write_pending);
+  assign arriving = '{
+    reference_index: bits_ref,
+    last:            bits_end,
+    l3_valid:        bits_l3_valid,
+    l3_row:          bits_l3_row,
+    l3_data:         bits_l3_data,
+    l2_row:          bits_l2_row,
+    l2_next:         bits_l2_row + 5'd1,
+    l2_data:         bits_l2_data,
+    l1_data:         bits_l1_data,
+    owner:           row_owner,
+    l2_owner:        row_owner & {2{bits_l2_valid}},
+    l1_owner:        row_owner & {2{bits_l1_valid}},
+    l1_select:       16'(1) << bits_l1_row
+  };
+
+  assign arrive = bits_valid & bits_ready;
+  assign hold_load = ~hold_valid | take;
+  assign next_spare_valid = (spare_valid | arrive) & ~hold_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+      spare_valid <= 1'b0;
+      bits_ready <= 1'b0;
+    end else begin
+      if (hold_load)
+        hold_valid <= spare_valid | arrive;
+      spare_valid <= next_spare_valid;
+      bits_ready <= ~next_spare_valid;
+    end
+  end
+
+  logic hold_gclk;
+  logic spare_gclk;
+
+  me_clock_gate u_gate_hold (
+    .clk       (clk),
+    .enable    (hold_load | ~rst_n),
+    .test_mode (test_mode),
+    .gclk      (hold_gclk)
+  );
+
+  me_clock_gate u_gate_spare (
+    .clk       (clk),
+    .enable    (~spare_valid | ~rst_n),
+    .test_mode (test_mode),
+    .gclk      (spare_gclk)
+  );
+
+  always_ff @(posedge hold_gclk) begin
+    hold <= spare_valid ? spare : arriving;
+  end
+
+  always_ff @(posedge spare_gclk) begin
+    spare <= arriving;
+  end
+
+  // Give the writers the half row that the held beat is about to carry
+  logic [4:0] next_hold_row;
+
+  assign next_hold_row = !hold_load  ? hold.l2_row
+                       : spare_valid ? spare.l2_row
+                       :               bits_l2_row;
+
+  // Take the held beat
+  // The sequencer starts a search only while busy is low, so no beat is
+  // held when a search starts and none arrives while it runs.
+  assign take = hold_valid & ~running & ~(|(hold.l2_owner & ~lv2_hit));
+  assign busy = running | hold_valid | spare_valid | (|write_pending) | lv1_pending;
+
+  // Register LV1 row writes
+  // The row and reference are captured every cycle and only the take is
+  // registered alone, so that take drives one flop here.
+  logic             lv1_taken;
+  logic [1:0]       lv1_owner;
+  logic [15:0]      lv1_select;
+  logic [1:0][15:0] lv1_write;
+  logic [3:0]       lv1_bits;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      lv1_taken <= 1'b0;
+    else
+      lv1_taken <= take;
+  end
+
+  always_ff @(posedge clk) begin
+    lv1_owner <= hold.l1_owner;
+    lv1_select <= hold.l1_select;
+    lv1_bits <= hold.l1_data;
+  end
+
+  assign lv1_pending = lv1_taken & (|lv1_owner);
+
+  for (genvar reference = 0; reference < 2; reference++) begin : lv1_row_write
+    assign lv1_write[reference] = {16{lv1_taken & lv1_owner[reference]}} & lv1_select;
+  end
 
   logic [1:0]       feed_lv3_ce;
   logic [1:0][6:0]  feed_lv3_addr;
@@ -272,26 +502,22 @@ module me_search #(
   logic [1:0][4:0]  feed_lv2_addr;
 
   for (genvar reference = 0; reference < 2; reference++) begin : writer
-    logic this_reference;
-    logic taken;
-    logic level3;
+    logic present;
     logic level2;
 
-    assign this_reference = bits_ref == 1'(reference);
-    assign taken = beat & this_reference & ~bits_end;
-    assign level3 = taken & bits_l3_valid;
-    assign level2 = taken & bits_l2_valid;
-    assign lv1_write[reference] = taken & bits_l1_valid;
+    assign present = hold_valid & hold.owner[reference];
 
     // Advance the slot at the end of each strip
     always_ff @(posedge clk) begin
       if (!rst_n)
         fill_slot[reference] <= 3'd0;
-      else if (beat & this_reference & bits_end)
+      else if (take & (hold.reference_index == 1'(reference)) & hold.last)
         fill_slot[reference] <= fill_slot[reference] + 3'd1;
     end
 
     // Collect four full-resolution rows per word
+    // The staged rows and the memory write do not wait for the beat to be
+    // taken. A held beat repeats them with the same data, which is harmless.
     logic [2:0][15:0] staged;
 
     for (genvar part = 0; part < 3; part++) begin : stage
@@ -299,7 +525,7 @@ module me_search #(
 
       me_clock_gate u_gate (
         .clk       (clk),
-        .enable    ((level3 & (bits_l3_row[1:0] == 2'(part))) | ~rst_n),
+        .enable    ((present & hold.l3_valid & (hold.l3_row[1:0] == 2'(part))) | ~rst_n),
         .test_mode (test_mode),
         .gclk      (gclk)
       );
@@ -307,7 +533,7 @@ module me_search #(
       logic [15:0] bits;
 
       always_ff @(posedge gclk) begin
-        bits <= bits_l3_data;
+        bits <= hold.l3_data;
       end
 
       assign staged[part] = bits;
@@ -315,13 +541,13 @@ module me_search #(
 
     logic level3_write;
 
-    assign level3_write = level3 & (bits_l3_row[1:0] == 2'd3);
+    assign level3_write = present & ~running & hold.l3_valid & (hold.l3_row[1:0] == 2'd3);
 
     assign lv3_ce[reference] = level3_write | feed_lv3_ce[reference];
     assign lv3_we[reference] = level3_write;
-    assign lv3_addr[reference] = level3_write ? {fill_slot[reference], bits_l3_row[5:2]}
+    assign lv3_addr[reference] = level3_write ? {fill_slot[reference], hold.l3_row[5:2]}
                                               : feed_lv3_addr[reference];
-    assign lv3_wd[reference] = {bits_l3_data, staged[2], staged[1], staged[0]};
+    assign lv3_wd[reference] = {hold.l3_data, staged[2], staged[1], staged[0]};
 
     // Shift half-resolution rows by read-modify-write
     // The old word of a row is either held from an earlier read or arrives
@@ -330,6 +556,9 @@ module me_search #(
     // row of the next strip is also at hand. A row written in one cycle can
     // be taken in the next from the read in flight, which lets the flush
     // beat follow the last full beat of a strip without a wait.
+    // Both hits are compared a cycle ahead, on the values that the held
+    // beat and the read registers are about to take, so that the memory
+    // address does not wait for a compare.
     logic        read_flight;
     logic [4:0]  flight_row;
     logic        held_valid;
@@ -344,25 +573,26 @@ module me_search #(
     logic [4:0]  read_row;
     logic [4:0]  write_row;
     logic [45:0] write_word;
+    logic        next_held_valid;
+    logic [4:0]  next_held_row;
+    logic [4:0]  next_flight_row;
 
-    assign waiting = bits_valid & this_reference & ~bits_end & bits_l2_valid;
-    assign held_hit = held_valid & (held_row == bits_l2_row);
-    assign flight_hit = read_flight & (flight_row == bits_l2_row);
+    assign waiting = hold_valid & hold.l2_owner[reference];
     assign lv2_hit[reference] = held_hit | flight_hit;
+    assign level2 = waiting & lv2_hit[reference] & ~running;
 
     always_comb begin
-      if (level2)
-        read_row = bits_l2_row + 5'd1;
-      else if (waiting & ~lv2_hit[reference])
-        read_row = bits_l2_row;
-      else
+      if (!waiting)
         read_row = expected_row;
+      else if (lv2_hit[reference])
+        read_row = hold.l2_next;
+      else
+        read_row = hold.l2_row;
     end
 
     assign expected_missing = ~(held_valid & (held_row == expected_row)) &
                               ~(read_flight & (flight_row == expected_row));
-    assign read = ~running & ~start & ~write_pending[reference] &
-                  (level2 | (waiting & ~lv2_hit[reference]) | expected_missing);
+    assign read = ~running & ~write_pending[reference] & (waiting | expected_missing);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -372,12 +602,9 @@ module me_search #(
         write_pending[reference] <= 1'b0;
       end else begin
         read_flight <= read;
-        if (read_flight)
-          held_valid <= ~(level2 & flight_hit);
-        else if (level2)
-          held_valid <= 1'b0;
+        held_valid <= next_held_valid;
         if (level2)
-          expected_row <= bits_l2_row + 5'd1;
+          expected_row <= hold.l2_next;
         write_pending[reference] <= level2;
       end
     end
@@ -385,6 +612,28 @@ module me_search #(
     always_ff @(posedge clk) begin
       if (read)
         flight_row <= read_row;
+    end
+
+    always_comb begin
+      if (read_flight)
+        next_held_valid = ~(level2 & flight_hit);
+      else if (level2)
+        next_held_valid = 1'b0;
+      else
+        next_held_valid = held_valid;
+    end
+
+    assign next_held_row = read_flight ? flight_row : held_row;
+    assign next_flight_row = read ? read_row : flight_row;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        held_hit <= 1'b0;
+        flight_hit <= 1'b0;
+      end else begin
+        held_hit <= next_held_valid & (next_held_row == next_hold_row);
+        flight_hit <= read & (next_flight_row == next_hold_row);
+      end
     end
 
     logic held_gclk;
@@ -410,15 +659,24 @@ module me_search #(
     );
 
     always_ff @(posedge write_gclk) begin
-      write_row <= bits_l2_row;
-      write_word <= {bits_l2_data, flight_hit ? lv2_rd[reference][45:8] : held_word};
+      write_row <= hold.l2_row;
+      write_word <= {hold.l2_data, flight_hit ? lv2_rd[reference][45:8] : held_word};
     end
 
     assign lv2_ce[reference] = write_pending[reference] | read | feed_lv2_ce[reference];
     assign lv2_we[reference] = write_pending[reference];
-    assign lv2_addr[reference] = write_pending[reference] ? write_row
-                               : read                     ? read_row
-                               :                            feed_lv2_addr[reference];
+    // Put the row hit last in the address select. The address is free
+    // whenever the port is idle, because ce is then low.
+    logic [4:0] base_row;
+    logic       next_row;
+
+    assign base_row = write_pending[reference] ? write_row
+                    : running                  ? feed_lv2_addr[reference]
+                    : waiting                  ? hold.l2_row
+                    :                            expected_row;
+    assign next_row = waiting & lv2_hit[reference] & ~running & ~write_pending[reference];
+
+    assign lv2_addr[reference] = next_row ? hold.l2_next : base_row;
     assign lv2_wd[reference] = write_word;
   end
 
@@ -452,16 +710,29 @@ module me_search #(
   end
 
   // Store and shift the LV1 window
+  // The search copy is reloaded from the store whenever it is stale and
+  // the unit is not busy. That is always so when start arrives, so the
+  // reload does not wait for start and its gate enable comes from flops.
   logic [1:0][351:0] lv1_window;
+  logic              lv1_stale;
+  logic              lv1_load;
+
+  assign lv1_load = lv1_stale & ~busy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      lv1_stale <= 1'b1;
+    else
+      lv1_stale <= lv1_pending | running | (lv1_stale & busy);
+  end
 
   me_lv1_window u_lv1_window (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
     .write      (lv1_write),
-    .write_row  (bits_l1_row),
-    .write_bits (bits_l1_data),
-    .load       (start),
+    .write_bits (lv1_bits),
+    .load       (lv1_load),
     .shift      (chain_shift),
     .window     (lv1_window)
   );
@@ -474,22 +745,21 @@ module me_search #(
   logic [15:0]      next_bits;
   logic [1:0]       next_mask;
   logic [1:0]       next_half;
-  logic [255:0]     search3;
-  logic [63:0]      search2;
-
-  assign search3 = search_buf ? current3[1] : current3[0];
-  assign search2 = search_buf ? current2[1] : current2[0];
   logic             tap_gclk;
 
   always_comb begin
     next_bits = '0;
     next_mask = 2'b00;
     next_half = 2'b00;
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      for (int row = 0; row < 16; row++)
+        next_bits = next_bits | ({16{select3[buffer][row]}} & current3[buffer][16*row +: 16]);
+      for (int row = 0; row < 8; row++)
+        next_bits[7:0] = next_bits[7:0] | ({8{select2[buffer][row]}} & current2[buffer][8*row +: 8]);
+    end
     if (row_lv2) begin
-      next_bits = {8'd0, search2[8*row_index[2:0] +: 8]};
       next_mask = 2'b01;
     end else if (row_lv3) begin
-      next_bits = search3[16*row_index +: 16];
       next_mask = 2'b11;
       next_half = row_index[3] ? 2'b10 : 2'b01;
     end
@@ -581,17 +851,36 @@ module me_search #(
   );
 
   // Mark candidates of the block tree
+  logic               lv1_candidates;
+  logic [3:0]         lv1_cycle;
   logic [COLUMNS-1:0] block_valid;
+
+  assign lv1_candidates = continuing & between(following_step, STEP_LV1_TREE, STEP_LV1_TREE + LV1_CYCLES - 1);
+  assign lv1_cycle = 4'(following_step - 7'(STEP_LV1_TREE));
 
   for (genvar column = 0; column < COLUMNS; column++) begin : candidate
     localparam logic [15:0] PATTERN = LV1_PATTERNS[column*16 +: 16];
 
-    assign block_valid[column] = lv1_tree ? PATTERN[lv1_tree_cycle] : (column < REFINE_COLUMNS);
+    always_ff @(posedge clk) begin
+      block_valid[column] <= lv1_candidates ? PATTERN[lv1_cycle] : (column < REFINE_COLUMNS);
+    end
   end
 
-  // Decode a refinement column into (du + 2) and (dv + 2)
+  // Decode a refinement column into (du + 2) and (dv + 2) from a table
+  localparam int TREE_LEAVES = 1 << TREE_LEVELS;
+
+  function automatic logic [TREE_LEAVES*6-1:0] refine_codes();
+    logic [TREE_LEAVES*6-1:0] codes;
+    codes = '0;
+    for (int index = 0; index < TREE_LEAVES; index++)
+      codes[index*6 +: 6] = {3'(index / 5), 3'(index % 5)};
+    return codes;
+  endfunction
+
+  localparam logic [TREE_LEAVES*6-1:0] REFINE_CODES = refine_codes();
+
   function automatic logic [5:0] refine_offset(logic [TREE_LEVELS-1:0] index);
-    return {3'(index / 5), 3'(index % 5)};
+    return REFINE_CODES[index*6 +: 6];
   endfunction
 
   // Choose the best candidates per reference
@@ -636,6 +925,8 @@ module me_search #(
     );
 
     // Turn the LV2 best into the LV3 centre
+    // The LV2 vector is registered before the clamp, and the centre follows
+    // it one cycle later.
     logic [5:0]        lv2_offset_code;
     logic signed [6:0] lv2_x;
     logic signed [5:0] lv2_y;
@@ -643,8 +934,13 @@ module me_search #(
     logic signed [5:0] next_centre_y;
 
     assign lv2_offset_code = refine_offset(block_best_index);
-    assign lv2_x = 7'(lv2_centre_x[reference]) + 7'(lv2_offset_code[2:0]) - 7'sd2;
-    assign lv2_y = 6'(lv2_centre_y[reference]) + 6'(lv2_offset_code[5:3]) - 6'sd2;
+
+    always_ff @(posedge clk) begin
+      if (centre_load) begin
+        lv2_x <= 7'(lv2_centre_x[reference]) + 7'(lv2_offset_code[2:0]) - 7'sd2;
+        lv2_y <= 6'(lv2_centre_y[reference]) + 6'(lv2_offset_code[5:3]) - 6'sd2;
+      end
+    end
 
     always_comb begin
       if (lv2_x < -7'sd18)
@@ -663,18 +959,14 @@ module me_search #(
     end
 
     always_ff @(posedge clk) begin
-      if (centre_load) begin
-        lv3_centre_x[reference] <= next_centre_x;
-        lv3_centre_y[reference] <= next_centre_y;
-      end
+      lv3_centre_x[reference] <= next_centre_x;
+      lv3_centre_y[reference] <= next_centre_y;
     end
 
     // Share one tree between quadrants 0 and 2 and one between 1 and 3.
     // The upper quadrant sums are final eight rows before the lower ones,
     // so each tree takes its upper quadrant first and its lower one with
-    // the block, and no cycle is added. The select is split into five
-    // registers that switch one step apart, so that synthesis keeps them
-    // apart and each drives only five columns.
+    // the block, and no cycle is added. Each column has its own select.
     logic [1:0]                  quadrant_best_valid;
     logic [1:0][6:0]             quadrant_best_cost;
     logic [1:0][TREE_LEVELS-1:0] quadrant_best_index;
@@ -683,7 +975,7 @@ module me_search #(
       logic [REFINE_COLUMNS-1:0][6:0] side_cost;
 
       for (genvar column = 0; column < REFINE_COLUMNS; column++) begin : select
-        assign side_cost[column] = lower_select[column / 5] ? quadrant_cost[reference][side + 2][column]
+        assign side_cost[column] = lower_select[reference][column] ? quadrant_cost[reference][side + 2][column]
                                                             : quadrant_cost[reference][side][column];
       end
 

@@ -51,21 +51,34 @@ module me_search_feed (
     lv2_word <= lv2_rd;
   end
 
-  assign lv2_shift = 6'd17 + $unsigned(lv2_centre_x);
+  // Register the shift, because the centre settles two cycles before the
+  // first row is loaded
+  always_ff @(posedge clk) begin
+    lv2_shift <= 6'd17 + $unsigned(lv2_centre_x);
+  end
+
   assign lv2_shifted = lv2_word >> lv2_shift;
 
   // Locate the LV3 span in rows, slots and bits
-  logic [5:0]  first_row;
+  // The span is registered, and the search reads level 3 two cycles after
+  // it loads the centre.
   logic [6:0]  first_column;
+  logic [5:0]  first_row;
   logic [3:0]  bit_offset;
   logic [2:0]  first_slot;
+  logic        third_word;
   logic        late_start;
   logic [2:0]  groups;
 
-  assign first_row = 6'd22 + $unsigned(lv3_centre_y);
   assign first_column = 7'd39 + $unsigned(lv3_centre_x);
-  assign bit_offset = first_column[3:0];
-  assign first_slot = fill_slot + 3'd2 + first_column[6:4];
+
+  always_ff @(posedge clk) begin
+    first_row <= 6'd22 + $unsigned(lv3_centre_y);
+    bit_offset <= first_column[3:0];
+    first_slot <= fill_slot + 3'd2 + first_column[6:4];
+    third_word <= first_column[3:0] >= 4'd13;
+  end
+
   assign late_start = first_row[1];
   assign groups = late_start ? 3'd6 : 3'd5;
 
@@ -77,13 +90,11 @@ module me_search_feed (
   logic [1:0] phase;
   logic [2:0] group;
   logic       read;
-  logic       third_word;
 
   assign time_valid = lv3_active & (late_start | (lv3_time >= 5'd2));
   assign phase_time = late_start ? lv3_time : lv3_time - 5'd2;
   assign phase = phase_time[1:0];
   assign group = phase_time[4:2];
-  assign third_word = bit_offset >= 4'd13;
   assign read = enable & time_valid & (phase != 2'd3) & (group < groups) &
                 ((phase != 2'd2) | third_word);
 

@@ -20,7 +20,7 @@ module me_search_lv1_best #(
 );
 
   localparam int ENTRIES = 1 << INDEX_WIDTH;
-  localparam int KEY_WIDTH = 1 + 9 + INDEX_WIDTH + 4;
+  localparam int KEY_WIDTH = 1 + 9 + INDEX_WIDTH;
 
   // Tabulate the first candidate of each column as (u + 9, v + 6)
   function automatic logic [ENTRIES*9-1:0] start_positions();
@@ -39,6 +39,29 @@ module me_search_lv1_best #(
 
   localparam logic [ENTRIES*9-1:0] START_POSITIONS = start_positions();
 
+  // Register the tree output before the table lookup
+  logic                   update_late;
+  logic                   first_late;
+  logic [3:0]             cycle_late;
+  logic                   valid_late;
+  logic [8:0]             cost_late;
+  logic [INDEX_WIDTH-1:0] index_late;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      update_late <= 1'b0;
+    else
+      update_late <= update;
+  end
+
+  always_ff @(posedge clk) begin
+    first_late <= first;
+    cycle_late <= cycle;
+    valid_late <= candidate_valid;
+    cost_late <= candidate_cost;
+    index_late <= candidate_index;
+  end
+
   logic [4:0]           start_column;
   logic [3:0]           start_row;
   logic [5:0]           column_sum;
@@ -54,9 +77,9 @@ module me_search_lv1_best #(
   logic                 gclk;
 
   // Locate the candidate of this cycle
-  assign start_column = START_POSITIONS[candidate_index*9 +: 5];
-  assign start_row = START_POSITIONS[candidate_index*9 + 5 +: 4];
-  assign column_sum = {1'b0, start_column} + {2'b00, cycle};
+  assign start_column = START_POSITIONS[index_late*9 +: 5];
+  assign start_row = START_POSITIONS[index_late*9 + 5 +: 4];
+  assign column_sum = {1'b0, start_column} + {2'b00, cycle_late};
   assign column_wrapped = column_sum - 6'd22;
   assign wrap = column_sum >= 6'd22;
   assign column = wrap ? column_wrapped[4:0] : column_sum[4:0];
@@ -79,9 +102,11 @@ module me_search_lv1_best #(
       next_y = 5'($signed({1'b0, row, 1'b0}) - 6'sd12);
   end
 
-  // Order by cost, then by column, then by cycle
-  assign key = {~candidate_valid, candidate_cost, candidate_index, cycle};
-  assign take = update & (first | (key < best_key));
+  // Order by cost, then by column, then by cycle. The cycle only grows
+  // during a search, so a later candidate never wins a tie and the cycle
+  // is left out of the key.
+  assign key = {~valid_late, cost_late, index_late};
+  assign take = update_late & (first_late | (key < best_key));
 
   me_clock_gate u_gate (
     .clk       (clk),

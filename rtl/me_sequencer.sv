@@ -163,11 +163,25 @@ module me_sequencer (
   end
 
   // Start the search when the last end beat is taken
-  assign search_start = !search_active && !search_busy && entry_valid[strip_entry] &&
+  // The start and its buffer and mask leave from flops, because they fan
+  // out across the whole search unit.
+  logic search_ready;
+
+  assign search_ready = !search_active && !search_busy && !search_start && entry_valid[strip_entry] &&
                         entry_bits_done[strip_entry] && !entry_searched[strip_entry] &&
                         (entry_errors[strip_entry] == 3'b000);
-  assign search_buf = entry_buf[strip_entry];
-  assign search_mask = entry_mask[strip_entry];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      search_start <= 1'b0;
+      search_buf <= 1'b0;
+      search_mask <= 2'b00;
+    end else begin
+      search_start <= search_ready;
+      search_buf <= entry_buf[strip_entry];
+      search_mask <= entry_mask[strip_entry];
+    end
+  end
 
   // Start the sweep of the head block once the one before it is formatted
   assign sp_start = !sp_active && !sp_busy && entry_valid[head] && entry_searched[head] &&

@@ -16,12 +16,34 @@ module me_sram_128x64 (
   output logic [63:0] rd
 );
 
+  // Register the BIST port next to the macro
+  // The control copies are kept apart from those of the other wrappers.
+  // Masking the data with this wrapper's own enable does the same for the
+  // data flop, which synthesis reduces to one per wrapper.
+  logic        stage_en;
+  logic        stage_ce;
+  logic        stage_we;
+  logic [6:0]  stage_addr;
+  logic [63:0] stage_wd;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    stage_en <= bist_en;
+    stage_ce <= bist_ce;
+    stage_we <= bist_we;
+    stage_addr <= bist_addr;
+  end
+
+  always_ff @(posedge clk) begin
+    stage_wd <= bist_wd & {64{bist_ce}};
+  end
+
   fakeram7_128x64 u_macro (
     .clk     (clk),
-    .ce_in   (bist_en ? bist_ce : ce),
-    .we_in   (bist_en ? bist_we : we),
-    .addr_in (bist_en ? bist_addr : addr),
-    .wd_in   (bist_en ? bist_wd : wd),
+    .ce_in   (stage_en ? stage_ce : ce),
+    .we_in   (stage_en ? stage_we : we),
+    .addr_in (stage_en ? stage_addr : addr),
+    .wd_in   (stage_en ? stage_wd : wd),
     .rd_out  (rd)
   );
 

@@ -151,11 +151,9 @@ module me_subpel (
     end
   end
 
-  // capture the current row
+  // capture the low half of the current row
   logic        cur_lo_clk;
-  logic        cur_hold_clk;
   logic [63:0] cur_lo;
-  logic [15:0][7:0] cur_pixels;
 
   me_clock_gate u_cg_cur_lo (
     .clk       (clk),
@@ -164,19 +162,8 @@ module me_subpel (
     .gclk      (cur_lo_clk)
   );
 
-  me_clock_gate u_cg_cur_hold (
-    .clk       (clk),
-    .enable    (cur_hi_capture | ~rst_n),
-    .test_mode (test_mode),
-    .gclk      (cur_hold_clk)
-  );
-
   always_ff @(posedge cur_lo_clk) begin
     cur_lo <= cur_rd;
-  end
-
-  always_ff @(posedge cur_hold_clk) begin
-    cur_pixels <= {cur_rd, cur_lo};
   end
 
   // score pipeline control
@@ -195,7 +182,6 @@ module me_subpel (
   logic       p4_valid;
   logic [1:0] p4_hy;
   logic       p4_lower;
-  logic [5:0] p4_bank;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -223,38 +209,35 @@ module me_subpel (
     p3_first <= p2_first;
     p4_hy    <= p3_hy;
     p4_lower <= p3_lower;
-    p4_bank  <= p3_first ? 6'd0 : 6'(1 << {p3_hy, p3_lower});
   end
 
   // argmin control, one rank per cycle in the documented order
   logic       rank_run;
+  logic       rank_start;
   logic [3:0] rank;
-  logic [8:0] rank_select;
   logic       a2_valid;
   logic       a3_valid;
   logic [3:0] a2_rank;
   logic [3:0] a3_rank;
 
-  assign done_next = a3_valid && (a3_rank == 4'(LAST_RANK));
+  assign done_next  = a3_valid && (a3_rank == 4'(LAST_RANK));
+  assign rank_start = active && (slot == 5'(ARGMIN_SLOT)) && (phase == 2'd1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rank_run    <= 1'b0;
       rank        <= 4'd0;
-      rank_select <= 9'd0;
       a2_valid    <= 1'b0;
       a3_valid    <= 1'b0;
       done        <= 1'b0;
     end else begin
       if (start) begin
         rank_run <= 1'b0;
-      end else if (active && (slot == 5'(ARGMIN_SLOT)) && (phase == 2'd1)) begin
+      end else if (rank_start) begin
         rank_run    <= 1'b1;
         rank        <= 4'd0;
-        rank_select <= 9'd1;
       end else if (rank_run) begin
         rank        <= rank + 4'd1;
-        rank_select <= rank_select << 1;
         if (rank == 4'(LAST_RANK))
           rank_run <= 1'b0;
       end
@@ -342,26 +325,70 @@ module me_subpel (
 
     // walk the reference rows
     logic signed [7:0] read_row;
+    logic signed [7:0] read_row_next;
+    logic [3:0]        word_col_plus;
+    logic              rd_req_q;
+    logic [5:0]        rd_row_q;
+    logic [3:0]        rd_col_q;
+
+    always_ff @(posedge latch_clk) begin
+      word_col_plus <= col_start[6:3] + 4'd1;
+    end
+
+    always_comb begin
+      if (start)
+        read_row_next = 8'(row_start);
+      else if (reading && (phase == 2'd2))
+        read_row_next = read_row + 8'sd1;
+      else
+        read_row_next = read_row;
+    end
 
     always_ff @(posedge clk) begin
-      if (start)
-        read_row <= 8'(row_start);
-      else if (reading && (phase == 2'd2))
-        read_row <= read_row + 8'sd1;
+      read_row <= read_row_next;
+    end
+
+    // Drive the read port from flops, one cycle ahead of the sweep. A split
+    // row asks for its second read in phase 1.
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        rd_req_q <= 1'b0;
+      else if (start)
+        rd_req_q <= start_mask[r];
+      else if (active && (phase == 2'd2))
+        rd_req_q <= mask_q[r] && (slot < 5'(LAST_READ_SLOT));
+      else if (active && (phase == 2'd0))
+        rd_req_q <= mask_q[r] && reading && split;
+      else
+        rd_req_q <= 1'b0;
     end
 
     // Rows above and below the window are clamped. Only excluded positions use them.
-    assign rd_req[r] = mask_q[r] && reading && ((phase == 2'd0) || ((phase == 2'd1) && split));
-    assign rd_col[r] = word_col + {3'd0, (phase == 2'd1)};
-
-    always_comb begin
-      if (read_row < 8'sd0)
-        rd_row[r] = 6'd0;
-      else if (read_row > 8'sd63)
-        rd_row[r] = 6'd63;
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        rd_row_q <= 6'd0;
+      else if (read_row_next < 8'sd0)
+        rd_row_q <= 6'd0;
+      else if (read_row_next > 8'sd63)
+        rd_row_q <= 6'd63;
       else
-        rd_row[r] = read_row[5:0];
+        rd_row_q <= read_row_next[5:0];
     end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        rd_col_q <= 4'd0;
+      else if (start)
+        rd_col_q <= col_start[6:3];
+      else if (active && (phase == 2'd0))
+        rd_col_q <= word_col_plus;
+      else
+        rd_col_q <= word_col;
+    end
+
+    assign rd_req[r] = rd_req_q;
+    assign rd_row[r] = rd_row_q;
+    assign rd_col[r] = rd_col_q;
 
     // Raise the fence in phase 1, after the last read of the row was issued.
     // It stays at 63 until slot 17 because a clamped row 64 re-reads row 63.
@@ -388,6 +415,22 @@ module me_subpel (
 
     // The fence drops in the start cycle itself to cover a strip write in that cycle.
     assign fence_row[r] = (start && start_mask[r]) ? first_row : fence_q;
+
+    // Hold a copy of the current row beside each reference. The copy of a
+    // reference outside the mask is never used, so its gate follows the mask.
+    logic             cur_hold_clk;
+    logic [15:0][7:0] cur_pixels;
+
+    me_clock_gate u_cg_cur_hold (
+      .clk       (clk),
+      .enable    ((cur_hi_capture && mask_q[r]) | ~rst_n),
+      .test_mode (test_mode),
+      .gclk      (cur_hold_clk)
+    );
+
+    always_ff @(posedge cur_hold_clk) begin
+      cur_pixels <= {cur_rd, cur_lo};
+    end
 
     // capture read data
     logic              capture_a;
@@ -432,6 +475,8 @@ module me_subpel (
 
     // align, and keep each row with the sums of its neighbours
     logic             rows_clk;
+    logic             sum_clk;
+    logic             rotated;
     logic [17:0][7:0] aligned;
     logic [17:0][7:0] row_mid;
     logic [17:0][7:0] row_last;
@@ -447,14 +492,32 @@ module me_subpel (
       .gclk      (rows_clk)
     );
 
-    // The vertical sums carry the +1 of the rounding. They are formed once per
-    // reference row, which keeps one adder out of the scoring cycle.
     always_ff @(posedge rows_clk) begin
       row_mid   <= row_last;
       row_last  <= aligned;
       sum_upper <= sum_lower;
+    end
+
+    // Form the lower vertical sum the cycle after the rotate, off the alignment
+    // shifter. It is first used in phase 0 of the next slot. The sums carry
+    // the +1 of the rounding, which keeps one adder out of the scoring cycle.
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        rotated <= 1'b0;
+      else
+        rotated <= rotate && mask_q[r];
+    end
+
+    me_clock_gate u_cg_sum (
+      .clk       (clk),
+      .enable    (rotated | ~rst_n),
+      .test_mode (test_mode),
+      .gclk      (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk) begin
       for (int x = 0; x < 18; x++)
-        sum_lower[x] <= {1'b0, row_last[x]} + {1'b0, aligned[x]} + 9'd1;
+        sum_lower[x] <= {1'b0, row_mid[x]} + {1'b0, row_last[x]} + 9'd1;
     end
 
     // interpolate three horizontal positions
@@ -467,10 +530,33 @@ module me_subpel (
 
     // A one-row offset doubles the row, so centre and between round as the
     // two-row cases do.
-    for (genvar x = 0; x < 18; x++) begin : g_vertical
-      assign vertical[x] = (score_hy == 2'd0) ? sum_upper[x]
-                         : (score_hy == 2'd1) ? {row_mid[x], 1'b1}
-                         : sum_lower[x];
+    // Each group of six columns steps its own one-hot copy of the phase.
+    // The copies feed back on themselves, so synthesis cannot merge them
+    // into one select net across the row. A copy waits at phase 0 while the
+    // unit is idle, because start only comes then.
+    for (genvar group = 0; group < 3; group++) begin : g_select
+      logic take_upper;
+      logic take_mid;
+      logic take_lower;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n || !active) begin
+          take_upper <= 1'b0;
+          take_mid   <= 1'b0;
+          take_lower <= 1'b1;
+        end else begin
+          take_upper <= take_lower;
+          take_mid   <= take_upper;
+          take_lower <= take_mid;
+        end
+      end
+
+      for (genvar k = 0; k < 6; k++) begin : g_vertical
+        localparam int X = 6 * group + k;
+        assign vertical[X] = (sum_upper[X] & {9{take_upper}})
+                           | ({row_mid[X], 1'b1} & {9{take_mid}})
+                           | (sum_lower[X] & {9{take_lower}});
+      end
     end
 
     for (genvar x = 0; x < 17; x++) begin : g_between
@@ -564,6 +650,17 @@ module me_subpel (
       half_q <= half;
     end
 
+    // Select the bank to add to. A reference outside the mask never
+    // accumulates, so its copy is held at zero.
+    logic [5:0] p4_bank;
+
+    always_ff @(posedge clk) begin
+      if (p3_first || !mask_q[r])
+        p4_bank <= 6'd0;
+      else
+        p4_bank <= 6'(1 << {p3_hy, p3_lower});
+    end
+
     // accumulate quadrant SADs, indexed [hy][hx][quadrant]
     logic [2:0][2:0][3:0][13:0] acc;
     logic [2:0][1:0][13:0]      total;
@@ -601,6 +698,19 @@ module me_subpel (
           assign acc[hy][hx][2 * lower + 1] = bank[hx][1];
         end
       end
+    end
+
+    // Step a one-hot rank select of this reference. Only a searched
+    // reference loads it, which also keeps synthesis from merging the copies.
+    logic [8:0] rank_select;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        rank_select <= 9'd0;
+      else if (rank_start && mask_q[r])
+        rank_select <= 9'd1;
+      else if (rank_run)
+        rank_select <= rank_select << 1;
     end
 
     // select one position per cycle, in rank order
