@@ -26,14 +26,17 @@ floorplan_inputs := $(BUILD)/synth/barite_me.odb flow/floorplan.tcl flow/stage.t
 scan_inputs := $(BUILD)/floorplan/barite_me.odb flow/scan.tcl flow/stage.tcl
 grid_inputs := $(BUILD)/scan/barite_me.odb flow/grid.tcl flow/stage.tcl flow/config.mk
 place_inputs := $(BUILD)/grid/barite_me.odb flow/place.tcl flow/stage.tcl flow/config.mk $(sort $(wildcard flow/sdc/*.sdc))
+repair_inputs := $(PLACED) flow/repair.tcl flow/stage.tcl
 
-.PHONY: synth floorplan scan grid place early check bench ci ci-function ci-flow clean FORCE
+
+.PHONY: synth floorplan scan grid place repair early check bench ci ci-function ci-flow columns clean FORCE
 
 synth: $(BUILD)/synth/barite_me.odb
 floorplan: $(BUILD)/floorplan/barite_me.odb
 scan: $(BUILD)/scan/barite_me.odb
 grid: $(BUILD)/grid/barite_me.odb
 place: $(PLACED)
+repair: $(BUILD)/repair/barite_me.odb
 
 # Record the content of each stage's inputs, and touch the record only when it changes
 $(BUILD)/%.inputs: FORCE
@@ -45,6 +48,7 @@ $(BUILD)/floorplan.inputs: $(BUILD)/synth/barite_me.odb
 $(BUILD)/scan.inputs: $(BUILD)/floorplan/barite_me.odb
 $(BUILD)/grid.inputs: $(BUILD)/scan/barite_me.odb
 $(BUILD)/place.inputs: $(BUILD)/grid/barite_me.odb
+$(BUILD)/repair.inputs: $(PLACED)
 
 # Synthesis
 $(BUILD)/synth/barite_me.odb: $(BUILD)/synth.inputs
@@ -80,6 +84,12 @@ $(PLACED): $(BUILD)/place.inputs
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place.tcl RUN_LOG_NAME_STEM=3_place
 	cp $(ORFS_LOGS)/3_place.log $(@D)/
 
+$(BUILD)/repair/barite_me.odb: $(BUILD)/repair.inputs
+	@echo "== repair"
+	mkdir -p $(@D)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/repair.tcl RUN_LOG_NAME_STEM=3_repair
+	cp $(ORFS_LOGS)/3_repair.log $(@D)/
+
 # Checks
 early: $(PLACED)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED) -j 4
@@ -99,8 +109,20 @@ ci-function:
 
 ci-flow:
 	$(MAKE) place
+	$(MAKE) repair
 	$(MAKE) early
 	$(MAKE) check
+
+# Cell count of synthesis for each column count tried
+COLUMN_COUNTS := 25 32 40
+columns:
+	for count in $(COLUMN_COUNTS); do \
+	  $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	    WORK_HOME=$(BUILD)/columns/$$count DONT_USE_CELLS="$(DONT_USE)" VERILOG_TOP_PARAMS="COLUMNS $$count" synth \
+	    > $(BUILD)/columns/$$count.log 2>&1 || exit 1; \
+	  echo "COLUMNS $$count: $$(grep -E '^ +[0-9]+ +[0-9.E+]+ +cells$$' \
+	    $(BUILD)/columns/$$count/reports/asap7/barite_me/base/synth_stat.txt | tail -1)"; \
+	done
 
 clean:
 	rm -rf $(BUILD)

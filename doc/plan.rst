@@ -113,13 +113,15 @@ window, which the previous block's sweep still reads when its vector is below
 period is the search plus the strip, about 200 cycles, and the fence adds at
 most about 36 cycles in the worst case (a sweep that starts low in the window
 and needs two reads per row), for a worst case near 240 cycles against the
-limit of 256. At 1.125 GHz, 256 cycles give 4.39 million blocks per second,
+limit of 256. The RTL spends about 12 more cycles in registered interfaces
+and argmin stages, and a strip row also waits while the sweep reads its
+reference, so the workload run measures 247 cycles at 25 columns. At 1.125 GHz, 256 cycles give 4.39 million blocks per second,
 which covers 3840 x 2160 at 120 frames per second (3.89 million blocks per
 second).
 
 The latency from a block's last input word to its last result word is the
-search, the sweep and the 12 result words, about 150 cycles, against the
-limit of 780.
+search, the sweep and the 12 result words, about 150 cycles in the plan and
+189 measured, against the limit of 780.
 
 Column count
 ------------
@@ -197,9 +199,11 @@ macro get no tap cells. Soft blockages keep logic out of the channels between
 macros.
 
 The macros take 5,305 um2. With about 8,000 um2 of standard cells after scan
-and the clock tree, 48% utilization needs a core of 27,700 um2, which at 1.6:1
-is about 210 x 132 um. The outline is fixed from the cell area measured at RTL
-freeze.
+and the clock tree, 48% utilization would need a core of 27,700 um2, which at
+1.6:1 is about 210 x 132 um. Synthesis gives about 13,300 um2 of cells, and
+the floorplan sizes the core from that area with 15% for growth, which gives
+259.2 x 162.0 um at 49% after placement. The outline is fixed from the cell
+area measured at RTL freeze.
 
 Power grid
 ----------
@@ -213,9 +217,10 @@ because static drop is linear in current.
 
 VDD and VSS bumps alternate column by column on a 50 um pitch, with a bump
 every 50 um along each column, and the array is centred on the die, so the
-worst corner is as close to a bump as the outline allows. On a 210 x 132 um
-die that is four bump columns, at 30, 80, 130 and 180 um, and three bumps per
-column, at 16, 66 and 116 um, which gives six bumps per rail. Each bump lands
+worst corner is as close to a bump as the outline allows. On the
+263.5 x 166.3 um die that is five bump columns, at 31.76 to 231.76 um, and
+four bumps per column, at 8.16 to 158.16 um. With an odd number of columns,
+VDD gets three columns (12 bumps) and VSS two (8 bumps). Each bump lands
 on parallel M9 straps of at most 2 um (the deck's M9 width limit) under its
 footprint, with the supply pin on them. These are the block's only supply pins.
 
@@ -232,5 +237,5 @@ Signals use M1 to M7. A third of the M7 tracks is kept for the top's encoder
 buses: vertical corridors of 64 tracks (4.096 um) every 192 tracks
 (12.288 um), from the core's west edge, as M7 routing blockages that appear in
 the LEF abstract. Neither signals nor power straps use them, and the global
-router's M7 capacity is reduced to match. On a 210 um core that is 17
-corridors, 70 um of the width.
+router's M7 capacity is reduced to match. On the 259.2 um core that is 22
+corridors.

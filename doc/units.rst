@@ -158,18 +158,19 @@ least 3, and level-1 row r / 4 - 1 when r is 3 modulo 4 and at least 7
 63, level-2 row 31 and level-1 row 15, followed by the end beat. A strip of
 one reference is therefore 65 beats, and a bidirectional strip 130.
 
-Apart from a running search, ``bits_ready`` is low only for a beat whose
-level-2 row cannot be written yet. The search unit shifts each level-2 row by
-a read-modify-write on the single-port memory, so it takes a level-2 row of a
-reference only when the old word of that row is held from an earlier read, or
-arrives from a read made in the cycle before. Whenever it takes a level-2 row
-it reads the next one, and whenever the memory is otherwise free it reads the
-row it expects next (the last row taken plus one, row 0 after row 31). Level-3
-rows are collected four to a memory word and level-1 rows are shifted into
-flip-flops, so neither ever waits. With the binarizer's order above, every
-beat is taken in the cycle it is offered. A level-2 row offered in the cycle
-after the previous row of its reference is still taken at once, but a third
-row in the cycle after that waits two cycles.
+Both ends of the interface are registered. Every ``bits_*`` signal leaves a
+flop at the binarizer's output, and ``bits_ready`` leaves a flop in the search
+unit, which holds taken beats in a two-entry register (one beat and one spare)
+and lowers ``bits_ready`` only when the spare is full or a search runs. A held
+beat keeps ``busy`` high, so a search never starts on a half-written strip.
+The sequencer counts end beats at this handshake.
+
+The search unit shifts each level-2 row by a read-modify-write on the
+single-port memory. It reads the row that it expects next whenever the memory
+is free, and compares the row hits a cycle ahead, so that with the
+binarizer's order every beat moves on in the cycle after it is taken.
+Level-3 rows are collected four to a memory word and level-1 rows are shifted
+into flip-flops through registers, so neither ever waits.
 
 Sequencer and search
 ~~~~~~~~~~~~~~~~~~~~
@@ -248,13 +249,18 @@ signal             dir  width    meaning
 ``nb_row``
 ``nb_data``        out  192      window column 9's word in bits 63:0 and the
                                  strip row in bits 191:64
-``strip_end``      in   1        one cycle: advance ``base`` by 2
+``strip_end``      in   1        with a strip row: the last row of its
+                                 strip, after which ``base`` advances by 2
 ``sp_*``           in/out        the sub-pel read ports and ``fence_row``
 ``mem_*``          out/in        six memory ports, index 3r + m
 =================  ===  =======  =============================================
 
-A strip row of reference r and window row y is written only when y is below
+Strip rows pass a two-entry buffer, so ``strip_ready`` comes from a flop and
+a row is written one or two cycles after the parser hands it over. A strip row
+of reference r and window row y is written only when y is below
 ``fence_row[r]``, and when no sub-pel read uses the same memory in that cycle.
+The parser hands over current rows only while the store is empty, so strip
+and current rows never meet in the binarizer.
 
 Result unit
 ~~~~~~~~~~~
@@ -297,4 +303,18 @@ Wrappers
 
 Each wrapper has the functional port, a BIST port (``bist_en``, ``bist_ce``,
 ``bist_we``, ``bist_addr``, ``bist_wd``) and one read data output. With
-``bist_en`` high the BIST port drives the macro.
+``bist_en`` high the BIST port drives the macro. The wrapper registers the
+BIST port beside its macro, so a BIST access reaches the macro one cycle after
+the controller issues it, and the controller compares one cycle later to
+match.
+
+Resets
+~~~~~~
+
+``me_reset_sync`` gives two outputs. ``rst_n`` is the synchronous reset of the
+domain's control registers, and ``port_rst_n``, one flop further down the
+same chain, gates ``pix_ready``, ``res_valid`` and ``ring_out_valid``. Both
+fall asynchronously with the reset input. ``port_rst_n`` rises one edge after
+``rst_n``, which no port sees, because every handshake register leaves reset
+one edge after ``rst_n``. The separate flop keeps the reset tree off the port
+paths.
