@@ -1,0 +1,188 @@
+# Barite-ME clock tree
+
+source $::env(FLOW_DIR)/corners.tcl
+load_corners repair
+set block [ord::get_db_block]
+set report_dir $::env(FLOW_BUILD)/cts
+file mkdir $report_dir
+
+# Take the macro clock pins off the tree
+# The tree builder gives macros a tree of their own, which clocks them well ahead of the registers. Their
+# pins are hung on the register tree's leaves once it is built.
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] eq "clk"} {
+      lappend macro_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+puts "macro clock pins taken off the tree: [llength $macro_pins]"
+
+# Build the trees
+step "clock tree synthesis"
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+  -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_size 20 -sink_clustering_max_diameter 40
+
+# Find the ungated leaf nets of the clk tree
+# A leaf net is driven by a tree buffer and clocks registers, and its driver reaches the clk port through
+# buffers only.
+proc reaches_port {net port} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks [lrange [$iterm getAvgXY] 1 2]
+    }
+  }
+  if {[llength $sinks] && [reaches_port [[$inst findITerm A] getNet] clk]} {
+    lappend leaves [list $net $sinks]
+  }
+}
+puts "ungated clk leaf nets: [llength $leaves]"
+
+# Hang each macro clock pin on the nearest leaf
+# The nearest leaf is the one with a register clock pin closest to the macro pin. The macro gets a copy of
+# that leaf's buffer, driven from the same net and placed at the macro pin, so that it is clocked with the
+# leaf's registers without the leaf's wire growing across the macro rows. The register file's two clock
+# pins share one copy.
+set copies {}
+foreach iterm $macro_pins {
+  lassign [$iterm getAvgXY] found x y
+  set inst_name [[$iterm getInst] getName]
+  if {![dict exists $copies $inst_name]} {
+    set best ""
+    set best_distance 1e18
+    foreach leaf $leaves {
+      lassign $leaf net sinks
+      foreach sink $sinks {
+        set distance [expr {abs([lindex $sink 0] - $x) + abs([lindex $sink 1] - $y)}]
+        if {$distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
+      }
+    }
+    set leaf_buffer ""
+    foreach candidate [$best getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set leaf_buffer [$candidate getInst]
+      }
+    }
+    set copy [odb::dbInst_create $block [$leaf_buffer getMaster] macro_clock_buffer_[dict size $copies]]
+    [$copy findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    set copy_net [odb::dbNet_create $block macro_clock_[dict size $copies]]
+    $copy_net setSigType CLOCK
+    [$copy findITerm Y] connect $copy_net
+    $copy setLocation [expr {$x - 2000}] $y
+    $copy setPlacementStatus PLACED
+    dict set copies $inst_name $copy_net
+    puts [format "%s: copy of %s (%s), leaf register %.1f um away" $inst_name [$leaf_buffer getName] \
+      [[$leaf_buffer getMaster] getName] [um $best_distance]]
+  }
+  $iterm connect [dict get $copies $inst_name]
+}
+
+# Reorder the scan chains by leaf
+# The chains were stitched by location before the tree existed, so neighbours in a chain often hang on
+# different leaves, whose skew makes a hold miss on almost every shift path. Each chain keeps its flops, its
+# ends and its length, and takes its flops leaf by leaf, the leaves in the order the chain first reaches them.
+proc scan_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend loads $inst
+    } elseif {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend loads {*}[scan_loads [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $loads
+}
+
+step "scan reordering"
+set reordered 0
+for {set index 0} {$index < 16} {incr index} {
+  set chain {}
+  set first [scan_loads [[$block findBTerm scan_in\[$index\]] getNet]]
+  while {[llength $first] == 1} {
+    set flop [lindex $first 0]
+    lappend chain $flop
+    set first [lsearch -all -inline -not -exact [scan_loads [[$flop findITerm QN] getNet]] $flop]
+    if {[llength $chain] > 5000} {
+      error "scan chain $index does not end"
+    }
+  }
+  set scan_out [[$block findInst scan_out_buffer_$index] findITerm A]
+  if {[llength $first] || [[[lindex $chain end] findITerm QN] getNet] ne [$scan_out getNet]} {
+    error "scan chain $index is not a simple chain"
+  }
+  set groups [dict create]
+  foreach flop $chain {
+    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set order [concat {*}[dict values $groups]]
+  if {[llength $order] > 1 && [string match *sync*.stage* [[lindex $order end] getName]]} {
+    set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+  }
+  set head [[[lindex $chain 0] findITerm SI] getNet]
+  set previous $head
+  foreach flop $order {
+    set si [$flop findITerm SI]
+    if {[$si getNet] ne $previous} {
+      $si disconnect
+      $si connect $previous
+      incr reordered
+    }
+    set previous [[$flop findITerm QN] getNet]
+  }
+  $scan_out disconnect
+  $scan_out connect $previous
+  puts [format "scan chain %2d: %5d flops on %4d leaves" $index [llength $order] [dict size $groups]]
+}
+puts "scan inputs moved: $reordered"
+
+# Legalize the tree
+step "detailed placement"
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency -include_internal_latency -clocks clk
+report_clock_latency -include_internal_latency -clocks ring_clk
+
+check_placement -verbose
+save_stage cts

@@ -1,0 +1,28 @@
+# Barite-ME final database
+
+source $::env(FLOW_DIR)/corners.tcl
+load_corners route
+read_tree_constraints
+set final_dir $::env(FLOW_BUILD)/final
+file mkdir $final_dir
+
+# Fill the rows
+step "fill"
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Write the database, DEF and netlist
+# They are written before extraction, which drops the router's patches.
+step "write"
+save_stage final
+write_def $final_dir/barite_me.def
+write_verilog $final_dir/barite_me.v
+write_verilog -include_pwr_gnd $final_dir/barite_me_power.v
+
+# Report timing on extracted parasitics
+step "extraction"
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $final_dir/barite_me.spef
+report_corners $final_dir/timing.rpt
+report_design_area
