@@ -27,9 +27,14 @@ scan_inputs := $(BUILD)/floorplan/barite_me.odb flow/scan.tcl flow/stage.tcl
 grid_inputs := $(BUILD)/scan/barite_me.odb flow/grid.tcl flow/stage.tcl flow/config.mk
 place_inputs := $(BUILD)/grid/barite_me.odb flow/place.tcl flow/stage.tcl flow/config.mk $(sort $(wildcard flow/sdc/*.sdc))
 repair_inputs := $(PLACED) flow/repair.tcl flow/stage.tcl
+cts_inputs := $(BUILD)/repair/barite_me.odb flow/cts.tcl flow/corners.tcl flow/stage.tcl $(sort $(wildcard flow/sdc/*.sdc))
+cts_repair_inputs := $(BUILD)/cts/barite_me.odb flow/cts_repair.tcl flow/corners.tcl flow/stage.tcl $(sort $(wildcard flow/sdc/*.sdc))
+groute_inputs := $(BUILD)/cts_repair/barite_me.odb flow/groute.tcl flow/corners.tcl flow/stage.tcl $(sort $(wildcard flow/sdc/*.sdc))
+route_inputs := $(BUILD)/groute/barite_me.odb flow/route.tcl flow/corners.tcl flow/stage.tcl
+final_inputs := $(BUILD)/route/barite_me.odb flow/final.tcl flow/corners.tcl flow/stage.tcl $(sort $(wildcard flow/sdc/*.sdc))
 
 
-.PHONY: synth floorplan scan grid place repair early check bench ci ci-function ci-flow columns clean FORCE
+.PHONY: synth floorplan scan grid place repair cts cts_repair groute route final gds signoff early check check-layout check-negative views scan-shift reset-x bist-netlist netlist-checks bench ci ci-function ci-flow columns clean FORCE
 
 synth: $(BUILD)/synth/barite_me.odb
 floorplan: $(BUILD)/floorplan/barite_me.odb
@@ -37,6 +42,12 @@ scan: $(BUILD)/scan/barite_me.odb
 grid: $(BUILD)/grid/barite_me.odb
 place: $(PLACED)
 repair: $(BUILD)/repair/barite_me.odb
+cts: $(BUILD)/cts/barite_me.odb
+cts_repair: $(BUILD)/cts_repair/barite_me.odb
+groute: $(BUILD)/groute/barite_me.odb
+route: $(BUILD)/route/barite_me.odb
+final: $(BUILD)/final/barite_me.odb
+gds: $(BUILD)/final/barite_me.gds
 
 # Record the content of each stage's inputs, and touch the record only when it changes
 $(BUILD)/%.inputs: FORCE
@@ -49,6 +60,11 @@ $(BUILD)/scan.inputs: $(BUILD)/floorplan/barite_me.odb
 $(BUILD)/grid.inputs: $(BUILD)/scan/barite_me.odb
 $(BUILD)/place.inputs: $(BUILD)/grid/barite_me.odb
 $(BUILD)/repair.inputs: $(PLACED)
+$(BUILD)/cts.inputs: $(BUILD)/repair/barite_me.odb
+$(BUILD)/cts_repair.inputs: $(BUILD)/cts/barite_me.odb
+$(BUILD)/groute.inputs: $(BUILD)/cts_repair/barite_me.odb
+$(BUILD)/route.inputs: $(BUILD)/groute/barite_me.odb
+$(BUILD)/final.inputs: $(BUILD)/route/barite_me.odb
 
 # Synthesis
 $(BUILD)/synth/barite_me.odb: $(BUILD)/synth.inputs
@@ -60,35 +76,35 @@ $(BUILD)/synth/barite_me.odb: $(BUILD)/synth.inputs
 	mv $(@D)/1_synth.odb $@
 
 # OpenROAD stages
-$(BUILD)/floorplan/barite_me.odb: $(BUILD)/floorplan.inputs
-	@echo "== floorplan"
-	mkdir -p $(@D)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/floorplan.tcl RUN_LOG_NAME_STEM=2_floorplan
-	cp $(ORFS_LOGS)/2_floorplan.log $(@D)/
+# Each stage runs its own script from flow/ on the database of the stage before.
+STAGES := floorplan scan grid place repair cts cts_repair groute route final
+STAGE_DATABASES := $(foreach stage,$(STAGES),$(BUILD)/$(stage)/barite_me.odb)
 
-$(BUILD)/scan/barite_me.odb: $(BUILD)/scan.inputs
-	@echo "== scan"
+$(STAGE_DATABASES): $(BUILD)/%/barite_me.odb: $(BUILD)/%.inputs
+	@echo "== $*"
 	mkdir -p $(@D)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan.tcl RUN_LOG_NAME_STEM=2_scan
-	cp $(ORFS_LOGS)/2_scan.log $(@D)/
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$*.tcl RUN_LOG_NAME_STEM=$*
+	cp $(ORFS_LOGS)/$*.log $(@D)/
 
-$(BUILD)/grid/barite_me.odb: $(BUILD)/grid.inputs
-	@echo "== grid"
-	mkdir -p $(@D)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grid.tcl RUN_LOG_NAME_STEM=2_grid
-	cp $(ORFS_LOGS)/2_grid.log $(@D)/
+# Stream the GDS
+# The flow's own merge streams the final DEF with the platform's layer map. The fakeram and fakeregfile
+# macros have no layout, so they are allowed to stay empty.
+$(BUILD)/final/barite_me.gds: $(BUILD)/final/barite_me.odb
+	@echo "== gds"
+	cp $(BUILD)/final/barite_me.odb $(ORFS_RESULTS)/6_final.odb
+	cp $(BUILD)/final/barite_me.def $(ORFS_RESULTS)/6_final.def
+	$(ORFS) do-gds GDS_ALLOW_EMPTY="fake.*"
+	cp $(ORFS_RESULTS)/6_final.gds $@
 
-$(PLACED): $(BUILD)/place.inputs
-	@echo "== place"
-	mkdir -p $(@D)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place.tcl RUN_LOG_NAME_STEM=3_place
-	cp $(ORFS_LOGS)/3_place.log $(@D)/
-
-$(BUILD)/repair/barite_me.odb: $(BUILD)/repair.inputs
-	@echo "== repair"
-	mkdir -p $(@D)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/repair.tcl RUN_LOG_NAME_STEM=3_repair
-	cp $(ORFS_LOGS)/3_repair.log $(@D)/
+# Sign-off
+# Rebuilds every stage whose inputs changed, down to the GDS, then runs the project's own checks and the
+# whole sign-off. It runs outside CI, taking about five hours from a clean checkout.
+signoff: $(BUILD)/final/barite_me.gds
+	$(MAKE) check-layout
+	$(MAKE) check-negative
+	$(MAKE) netlist-checks
+	$(MAKE) views
+	signoff run $(SIGNOFF_CONFIG) -j 8
 
 # Checks
 early: $(PLACED)
@@ -97,21 +113,61 @@ early: $(PLACED)
 check: $(PLACED)
 	PLACED_DB=$(PLACED) FLOW_CONFIG=flow/config.mk openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
+# Layout checks of the final database
+FINAL := $(BUILD)/final/barite_me.odb
+VIEWS := $(CURDIR)/build/views
+
+check-layout: $(FINAL)
+	PLACED_DB=$(FINAL) FLOW_CONFIG=flow/config.mk openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	LAYOUT_DB=$(FINAL) FLOW_CONFIG=flow/config.mk openroad -no_init -no_splash -exit scripts/check_layout.tcl
+
+# Every bad copy of the repaired database must fail its check
+check-negative: $(BUILD)/repair/barite_me.odb
+	NEGATIVE_DB=$< NEGATIVE_DIR=$(VIEWS)/negative FLOW_CONFIG=flow/config.mk \
+	  openroad -threads 1 -no_init -no_splash -exit scripts/check_negative.tcl
+
+# Hand-off views, one corner a session
+views: $(FINAL) $(BUILD)/final/barite_me.gds
+	@echo "== views"
+	for corner in slow fast; do \
+	  VIEW_CORNER=$$corner VIEW_DB=$(FINAL) VIEW_GDS=$(BUILD)/final/barite_me.gds VIEWS_DIR=$(VIEWS)/handoff \
+	    $(ORFS) NUM_CORES=2 run RUN_SCRIPT=$(CURDIR)/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+
+# Netlist checks of the project
+# Each Verilator build takes up to 3 threads, so the checks run one after the other.
+CHECK_NETLIST ?= build/flow/final/barite_me.v
+
+scan-shift:
+	python3 scripts/scan_shift.py $(CHECK_NETLIST)
+
+reset-x:
+	python3 scripts/reset_x.py $(CHECK_NETLIST)
+
+bist-netlist:
+	python3 scripts/bist_netlist.py $(CHECK_NETLIST)
+
+netlist-checks:
+	$(MAKE) scan-shift
+	$(MAKE) reset-x
+	$(MAKE) bist-netlist
+
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # The function checks run beside the flow, which takes 8 of the 15 cores.
 ci:
 	$(MAKE) -j2 ci-function ci-flow
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci -j 6
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 6
 
 ci-flow:
 	$(MAKE) place
 	$(MAKE) repair
 	$(MAKE) early
 	$(MAKE) check
+	$(MAKE) check-negative
 
 # Cell count of synthesis for each column count tried
 COLUMN_COUNTS := 25 32 40

@@ -79,7 +79,9 @@
       "+test=reset_main",
       "+test=reset_ring",
       "+test=bist",
-      "+test=ring"
+      "+test=ring",
+      "+test=protocol",
+      "+test=headers"
     ]
   },
   "spec": "doc/interface.rst",

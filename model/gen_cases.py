@@ -551,6 +551,59 @@ def errors_case():
     return case
 
 
+def headers_case():
+    rng = random.Random(0x5EED000A)
+    case = Case("headers", 0x0000)
+    tags = TagCounter(0xA000)
+    row = build_row(rng, 20, BACKWARD_ONLY, texture_background)
+
+    def normal(index, mask=None, bit=None):
+        reserved = 0 if bit is None else 1 << (bit - 19)
+        return packet_words(row, index, tags.next(), mask, reserved, row_start=0)
+
+    def start(index, mask=None, bit=None):
+        reserved = 0 if bit is None else 1 << (bit - 19)
+        return packet_words(row, index, tags.next(), mask, reserved, row_start=1)
+
+    def valid_normal(index):
+        add_packet(case, normal(index), row.targets[index])
+
+    def valid_start(index):
+        add_packet(case, row_start_at(row, index, tags.next()), row.targets[index])
+
+    # Set one reserved bit in each group of the parser's reduction, at both
+    # ends of the field, on normal and row-start packets of any length
+    valid_start(0)
+    valid_normal(1)
+    add_packet(case, normal(2, bit=32))
+    add_packet(case, finish(start(3, bit=46)[:17]))
+    add_packet(case, normal(4, bit=47))
+    valid_start(5)
+    valid_normal(6)
+    add_packet(case, finish(normal(7, bit=74)[:30]))
+    add_packet(case, start(8, bit=75))
+    add_packet(case, normal(9, bit=102))
+    add_packet(case, finish(start(10, bit=110)[:1]))
+    add_packet(case, normal(11, bit=127))
+
+    # Send a row start with an error, which still sets the row mask
+    add_packet(case, finish(start(12, mask=FORWARD_ONLY)[:100]))
+    add_packet(case, normal(12, mask=FORWARD_ONLY))
+    add_packet(case, normal(13))
+
+    # Cut a packet inside its current block while the window is valid
+    valid_start(13)
+    valid_normal(14)
+    add_packet(case, finish(normal(15)[:10]))
+    add_packet(case, normal(15))
+
+    # Recover with a row start and normal packets
+    valid_start(16)
+    for index in range(17, 20):
+        valid_normal(index)
+    return case
+
+
 def short_traffic(seed, name, bias, tag, mask, count):
     rng = random.Random(seed)
     case = Case(name, bias)
@@ -565,6 +618,7 @@ CASES = (
     ("strips", strips_case),
     ("rows", rows_case),
     ("errors", errors_case),
+    ("headers", headers_case),
     ("reset_before", lambda: short_traffic(0x5EED0006, "reset_before", 0x0020, 0x6000, BOTH, 7)),
     ("reset_after", lambda: short_traffic(0x5EED0007, "reset_after", 0x0000, 0x7000, FORWARD_ONLY, 5)),
     ("bist_before", lambda: short_traffic(0x5EED0008, "bist_before", 0x0080, 0x8000, BOTH, 5)),

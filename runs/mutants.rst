@@ -2,15 +2,33 @@ Mutants
 =======
 
 ``signoff run signoff/barite_me.toml --only lock,design,bench,mutants`` draws
-30 mutants over all modules and 20 more in control logic.
+30 mutants over all modules and 20 more in control logic. The bars are 26 of
+30 and 14 of 20.
 
 ================================  ===========  ===========  =========
-RTL                               all (of 30)  control      verdict
+RTL and bench                     all (of 30)  control      verdict
 ================================  ===========  ===========  =========
 commit 7462a97                    25           14           fail
 commit 3c19bf0                    27           14           pass
 commit 321abc9 (new draw)         25           10           fail
+commit b7c8eac, 9 runs            25           10           fail
+commit b7c8eac, 11 runs           25           10           fail
 ================================  ===========  ===========  =========
+
+The last two rows come from
+``signoff run signoff/barite_me.toml --only lock,design,bench,coverage,mutants
+--out build/verify/run1 -j 3`` and the same command with ``--out
+build/verify/run4``. The RTL of commit b7c8eac is that of commit 321abc9, so
+the draw is the same. ``run4`` adds the ``protocol`` and ``headers``
+runs to the bench, and they catch none of the 15 survivors:
+
+.. code-block:: text
+
+   fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+   fail control: 50 % (at least 70), 10 of 20 caught (0 others proved equivalent)
+
+Earlier draws
+-------------
 
 At commit 7462a97, five of the 30 survived. One forced a clock gate's test
 enable low, which only shows when ``test_mode`` rises. ``test_mode`` only
@@ -21,24 +39,110 @@ edge at which ``pix_ready`` first rises after ``rst_n`` (the fourth), and
 ``reset_main`` fails on any other edge, which catches it.
 
 The timing fixes of commit 321abc9 changed the text of many expressions, so
-the draw changed. Its survivors:
+the draw changed.
 
-* Clock-gate enables forced on during reset (``| ~rst_n``) over register
-  banks that have no reset (``me_subpel``, ``me_argmin``, ``me_column``,
-  ``me_pixel_store``): five mutants. Removing the force changes no output,
-  and the sign-off proof that would set them aside does not finish at this
-  size.
-* Memory enables and extra reads that no output uses (``me_pixel_store``
-  ``strip_here`` twice, ``me_search_feed`` ``third_word`` and ``group <
-  groups``): four mutants.
-* ``me_search`` level-2 prefetch test inverted, ``me_subpel`` rank start and
-  ``me_bin_history`` reset of ``active_ref``: the bench sees no difference in
-  results or in the block period.
-* ``me_parser`` spare header stuck at 1, the BIST address range of the
-  32-word macros, and bit 1 of the pixel store's physical column arithmetic.
-  These change behaviour that the bench does not reach: the spare register
-  is never loaded in mid-packet, the bench cannot inject a memory fault, and
-  the affected column occurs in no case. Each needs a directed test.
+Survivors
+---------
 
-The item stands in ``signoff/pending`` until the bench catches enough of
-them.
+Every survivor passed all 11 runs of ``run4``, with every
+result word, register read and ring message as expected. Mutants 1, 8, 95 and
+102 were also run alone on the mutant bench to compare cycle counts with the
+unmutated design. The survivors fall into four groups.
+
+Equivalent at the ports. The first five stop clocking a bank without reset
+during reset, and the bank is loaded again before anything reads it. Mutant 96
+loses the reset of a label whose slots hold no defined history after a reset
+anyway. The sign-off proof that would replace these does not finish at this
+size.
+
+============  ==========================================  =====================
+mutant        place                                       why nothing changes
+============  ==========================================  =====================
+18            ``me_subpel`` accumulator gate,             accumulators restart
+              ``| ~rst_n`` removed                        at the first row
+98            ``me_argmin`` stage 5 gate of a quadrant    results are taken
+              tree, ``| ~rst_n`` removed                  by count, after the
+                                                          tree has refilled
+99, 108       ``me_column`` quadrant bank gate,           ``half_first``
+              ``~rst_n`` stuck at 0                       clears the sums
+106           ``me_pixel_store`` return select gate,      the select loads
+              ``| ~rst_n`` removed                        with every request
+96            ``me_bin_history`` reset of                 both slots are
+              ``active_ref`` lost                         rewritten by each
+                                                          reference's first row
+1             ``me_pixel_store`` bit 1 of                 see below
+              ``column - 12`` stuck at 0
+============  ==========================================  =====================
+
+Mutant 1 acts on the neighbour slot decoded for one memory. ``base`` is always
+even, so the wrapped neighbour column is 1, 3, 5, 7, 9 or 11. A stuck bit 1
+changes only columns 3 and 7, which belong to memories 0 and 1. Synthesis
+expands the function once per memory, so each memory has its own subtractor. A wrong neighbour word there would change level-3 bits in
+every case, and no run changes, so this subtractor is that of memory 2, whose
+neighbour columns are 5 and 11.
+
+Reads that no output uses. The mutant adds memory reads, and every
+consumer of the read data samples it only in the cycle after its own read.
+
+============  ============================================================
+mutant        place
+============  ============================================================
+2             ``me_search_feed`` ``third_word`` stuck at 1 (the third word
+              is read, but its bits are shifted out unless the offset is
+              13 or more)
+107           ``me_search_feed`` ``group < groups`` stuck at 1 (reads after
+              the last group land after the last group load)
+92, 105       ``me_pixel_store`` ``strip_here`` stuck at 1 in ``mem_ce``
+              (reads while a pixel memory is idle)
+============  ============================================================
+
+Cycle timing only. The interface guide leaves these cycles free, and the
+bench checks only the limits of 256 cycles per block and 780 cycles of
+latency, which these mutants stay well inside.
+
+============  ==========================================  =====================
+mutant        place                                       change measured
+============  ==========================================  =====================
+95            ``me_subpel`` ``rank_start`` fires in       latency +1 cycle in
+              every phase of the argmin slot              ``workload``
+102           ``me_search`` level-2 prefetch test         latency +6 cycles in
+              inverted                                    ``workload``
+8             ``me_parser`` ``spare_header`` stuck at 1   none in any run
+============  ==========================================  =====================
+
+Mutant 8 closes ``pix_ready`` for a cycle or two when the last word of a
+packet waits in the spare entry while the next header could already be
+taken. In every stream the last word leaves at once, or the next header is
+held back anyway by the block two packets earlier, so even the timing does
+not change. Catching it would need a check of the exact cycle at which
+``pix_ready`` rises between packets, which the interface guide does not
+give.
+
+A test that the bench cannot build. Mutant 14 keeps the BIST from enabling
+the two half-resolution bit memories (32 words). A healthy macro passes
+either way, and a row start rewrites all 46 bits of every row before a search
+reads them, so only a faulty memory would show the difference. The bench may
+not reach inside the design, and the macro models belong to the sign-off
+configuration, so no fault can be injected.
+
+Open bars
+---------
+
+Better tests cannot catch any of the 15 survivors, so both bars stay open in
+``signoff/pending``. Eleven are equivalent to the design at its ports, three
+change only cycles that the interface guide leaves free, and one needs a
+faulty memory. A new draw (``--seed``) would mostly move the problem, because
+gated banks without reset and memory enables make up much of the design.
+
+Checks of the new runs
+----------------------
+
+Each caught mutant of ``run4`` was also run alone on the two new runs.
+``protocol`` catches 29 of the 35 and ``headers`` 22. Mutant 22 holds
+``bist_request`` high, so that a BIST run is requested again and again. It
+fails the check of ``protocol`` that a second BIST request joins the first
+run:
+
+.. code-block:: text
+
+   BENCH FAIL: STATUS 0x1e after BIST, expected done and passed (test protocol, 2373.4 ns, cycle 2670)

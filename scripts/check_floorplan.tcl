@@ -3,37 +3,13 @@
 set database [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "build/flow/place/barite_me.odb"}]
 set config [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "flow/config.mk"}]
 
-# Read the flow settings
-set settings [dict create]
-set handle [open $config]
-foreach line [split [read $handle] "\n"] {
-  if {[regexp {^export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
-  }
-}
-close $handle
+source [file join [file dirname [info script]] check_common.tcl]
+set settings [read_settings $config]
 
 read_db $database
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 puts "checking $database against $config"
-
-set passed 0
-set failed 0
-proc verdict {ok what {detail ""}} {
-  global passed failed
-  if {$ok} {
-    incr passed
-    puts "PASS $what"
-  } else {
-    incr failed
-    puts "FAIL $what: $detail"
-  }
-}
-
-proc um {value} {
-  return [ord::dbu_to_microns $value]
-}
 
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -41,16 +17,29 @@ set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 
 # Outline
+# The floorplan snaps the core height to 2.16 um and the width to the 0.054 um site, which moves the ratio by
+# at most 0.01%, so 0.1% is allowed. The die adds the core margin on every side and is reported only.
 set aspect [dict get $settings CORE_ASPECT_RATIO]
 set ratio [expr {$core_width / $core_height}]
-verdict [expr {abs($ratio - $aspect) < 0.01 * $aspect}] "outline is $aspect:1, wider than tall" \
-  [format "core %.3f x %.3f um is %.3f:1" $core_width $core_height $ratio]
+set die_ratio [expr {double([$die dx]) / [$die dy]}]
+verdict [expr {abs($ratio - $aspect) <= 0.001 * $aspect}] "core outline is $aspect:1 within 0.1%, wider than tall" \
+  [format "core %.3f x %.3f um is %.4f:1, die %.3f x %.3f um is %.4f:1" $core_width $core_height $ratio \
+    [um [$die dx]] [um [$die dy]] $die_ratio]
 
 # Utilization
+# Standard cells and macros over the core, without fill. The core is sized for the synthesized cells grown by
+# CELL_AREA_GROWTH (15%, about 4.6 points), so 4 points either way fails a design whose cells did not grow at
+# all or grew by more than about 27%.
 set used 0.0
+set fill 0
+set fill_slvt 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] in {CORE_SPACER}} {
+  if {[$master getType] eq "CORE_SPACER"} {
+    incr fill
+    if {[string match *_SL [$master getName]]} {
+      incr fill_slvt
+    }
     continue
   }
   set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
@@ -58,7 +47,7 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $used / ($core_width * $core_height)}]
 set target [dict get $settings CORE_UTILIZATION]
 verdict [expr {abs($utilization - $target) <= 4.0}] "utilization within 4 points of $target%" \
-  [format "%.1f%% of the core" $utilization]
+  [format "%.2f%%, %.0f of %.0f um2" $utilization $used [expr {$core_width * $core_height}]]
 
 # Macro places, orientations and keep-outs
 # Forward bit memories sit at the north edge and backward ones at the south edge, pins east. Pixel memories
@@ -109,6 +98,41 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {$macro_count == 11}] "11 macros" "$macro_count found"
 
+# Keep-outs free of cells
+# A cell that touches a keep-out edge is allowed, one that overlaps it is not.
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [$inst getHalo] eq "NULL"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set keepout [$inst getHalo]
+  lappend keepouts [list [$inst getName] [expr {[$box xMin] - [$keepout xMin]}] [expr {[$box yMin] - [$keepout yMin]}] \
+    [expr {[$box xMax] + [$keepout xMax]}] [expr {[$box yMax] + [$keepout yMax]}]]
+}
+set intruders {}
+set placed_cells 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  incr placed_cells
+  set box [$inst getBBox]
+  set x1 [$box xMin]
+  set y1 [$box yMin]
+  set x2 [$box xMax]
+  set y2 [$box yMax]
+  foreach keepout $keepouts {
+    lassign $keepout macro left bottom right top
+    if {$x1 < $right && $x2 > $left && $y1 < $top && $y2 > $bottom} {
+      lappend intruders [format "%s at %.3f %.3f in %s" [$inst getName] [um $x1] [um $y1] $macro]
+    }
+  }
+}
+verdict [expr {[llength $keepouts] == $macro_count && [llength $intruders] == 0}] "no cell in a macro keep-out" \
+  [format "%d placed cells, %d keep-outs%s" $placed_cells [llength $keepouts] \
+    [expr {[llength $intruders] ? ", [llength $intruders] inside: [lrange $intruders 0 4]" : ""}]]
+
 # Pin sides
 # Clocks and resets must also lie within 10 um of the middle of the south edge.
 set sides {
@@ -153,8 +177,68 @@ foreach bterm [$block getBTerms] {
 verdict [expr {[llength $misplaced] == 0}] "$pin_count signal pins on their sides" [lrange $misplaced 0 9]
 verdict [expr {[llength $off_centre] == 0}] "clocks and resets near the middle of the south edge" $off_centre
 
+# Pin order
+# Pins are placed once, in the floorplan stage, and the order along each edge is the one handed to the chip.
+# Every later database must keep it, so the order is compared with that of the floorplan database.
+proc edge_order {block} {
+  set die [$block getDieArea]
+  set order [dict create west {} east {} south {} north {}]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[$box xMin] == [$die xMin]} {
+        dict lappend order west [list $y [$bterm getName]]
+      } elseif {[$box xMax] == [$die xMax]} {
+        dict lappend order east [list $y [$bterm getName]]
+      } elseif {[$box yMin] == [$die yMin]} {
+        dict lappend order south [list $x [$bterm getName]]
+      } elseif {[$box yMax] == [$die yMax]} {
+        dict lappend order north [list $x [$bterm getName]]
+      }
+    }
+  }
+  dict for {side pins} $order {
+    set names {}
+    foreach pin [lsort -integer -index 0 $pins] {
+      lappend names [lindex $pin 1]
+    }
+    dict set order $side $names
+  }
+  return $order
+}
+set reference_path [expr {[info exists ::env(PIN_REFERENCE)] ? $::env(PIN_REFERENCE) : "build/flow/floorplan/barite_me.odb"}]
+set differences {}
+if {[file exists $reference_path]} {
+  set reference [odb::dbDatabase_create]
+  odb::read_db $reference $reference_path
+  set wanted [edge_order [[$reference getChip] getBlock]]
+  set actual [edge_order $block]
+  foreach side {west east south north} {
+    set have [dict get $actual $side]
+    set want [dict get $wanted $side]
+    for {set index 0} {$index < max([llength $have], [llength $want])} {incr index} {
+      if {[lindex $have $index] ne [lindex $want $index]} {
+        lappend differences "$side pin $index is '[lindex $have $index]', not '[lindex $want $index]'"
+        break
+      }
+    }
+  }
+  set counts [lmap side {west east south north} {format "%s %d" $side [llength [dict get $actual $side]]}]
+} else {
+  set differences "no reference database $reference_path"
+  set counts ""
+}
+verdict [expr {[llength $differences] == 0}] "pin order along every edge as in the floorplan database" \
+  [expr {[llength $differences] ? [join $differences "; "] : [join $counts ", "]}]
+
 # Routing layers
-# Signals use M1 to M7, M8 and M9 carry supplies only, and the supply pins are bump landings on M9.
+# Signals use M1 to M7, M8 and M9 carry supplies only, and the supply pins are bump landings on M9. Routed
+# wires are checked by check_layout.tcl.
 set top_signal [$tech findLayer [dict get $settings MAX_ROUTING_LAYER]]
 set m7 [$tech findLayer M7]
 verdict [expr {[$top_signal getRoutingLevel] <= [$m7 getRoutingLevel]}] "flow routes signals no higher than M7" \
@@ -173,18 +257,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  foreach shape [[$net getWire] getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > [$m7 getRoutingLevel]} {
-      lappend high [$net getName]
-      break
-    }
-  }
-}
-verdict [expr {[llength $high] == 0}] "signal pins and wires on M1 to M7, supply pins on M9" [lrange [lsort -unique $high] 0 9]
+verdict [expr {[llength $high] == 0}] "signal pins on M1 to M7, supply pins on M9" [lrange [lsort -unique $high] 0 9]
 
 # Supply bumps
 # Bumps alternate VDD and VSS by column on the bump pitch, and each lands on straps no wider than 2 um.
@@ -285,7 +358,8 @@ for {set start $left} {$start < [um [$core xMax]]} {set start [expr {$start + $c
 }
 set share [expr {$blocked / $core_width}]
 verdict [expr {[llength $missing] == 0 && abs($share - 1.0 / 3) < 0.02}] "M7 corridors block a third of the M7 tracks" \
-  [format "%.1f%% blocked, missing at %s" [expr {100 * $share}] $missing]
+  [format "%d corridors, %.1f%% of the core width blocked%s" [llength $corridors] [expr {100 * $share}] \
+    [expr {[llength $missing] ? ", missing at $missing" : ""}]]
 set in_corridor {}
 foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {
@@ -384,11 +458,12 @@ verdict [expr {$chained == $scan_flops && $plain_flops == 0}] "every flop but th
   "$chained of $scan_flops scan flops chained, $plain_flops plain flops"
 
 # Threshold voltage mix
+# The share is taken over the netlist's cells. Taps and fill are left out, and the fill is reported beside it.
 set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
     continue
   }
   incr cells
@@ -397,7 +472,8 @@ foreach inst [$block getInsts] {
   }
 }
 set slvt_share [expr {100.0 * $slvt / max(1, $cells)}]
-verdict [expr {$slvt_share <= 32.0}] "SLVT at most 32% of cells" [format "%.1f%% of %d cells" $slvt_share $cells]
+verdict [expr {$cells > 0 && $slvt_share <= 32.0}] "SLVT at most 32% of cells" \
+  [format "%d of %d cells, %.2f%%; fill %d cells, %d SLVT" $slvt $cells $slvt_share $fill $fill_slvt]
 
 puts "$passed passed, $failed failed"
 if {$failed} {

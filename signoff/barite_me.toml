@@ -1,5 +1,7 @@
 include = "signoff/barite_me.limits.toml"
 design = "design.json"
+# The block is flat at about 100,000 cells, so every tool gets three times its usual time.
+patience = 3
 
 [files]
 synth = "build/flow/synth/1_2_yosys.v"
@@ -126,6 +128,12 @@ modes = ["shift"]
 output_ns = [0.0, 4.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# Coverage
+[[coverage.exclude]]
+module = "me_bin_pipeline"
+text = ["ref1 <= row_valid ? row_ref : flush_ref;", "current1 <= row_valid ? row_current : flush_current;"]
+reason = "last_row and row_valid are both loaded from row_load in the same cycle and both cleared by rst_n, so row_valid is always high while last_row is, and the flush arm of these two selects is never taken"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -715,23 +715,20 @@ module barite_me_tb;
     check_registers(case_packets[0], count_errors(first, last), {30'd0, 1'b1, window_after(first, last, 1'b0)});
   endtask
 
-  task automatic run_workload();
-    int first;
-    int last;
-    int period_max;
+  // Measure the period between headers of consecutive bidirectional blocks
+  // Only blocks from the third normal packet of a row on are counted, because
+  // the row start and the first normal packet fill the pipeline.
+  int period_max = 0;
+  real steady_start_ns = 0.0;
+  real steady_end_ns = 0.0;
+
+  task automatic measure_periods(input int first, input int last);
     int period_sum;
     int periods;
     int normal_index;
     logic [127:0] header;
     logic [127:0] previous;
     string periods_text;
-    real steady_start_ns;
-    real steady_end_ns;
-    run_stream("workload", 0, 100);
-    first = case_first[0];
-    last = first + case_packets[0];
-
-    // Measure the period between headers of consecutive bidirectional blocks
     period_max = 0;
     period_sum = 0;
     periods = 0;
@@ -757,9 +754,19 @@ module barite_me_tb;
       periods_text = {periods_text, $sformatf(" %0d", header_cycle[p] - header_cycle[p - 1])};
       if (header_cycle[p] - header_cycle[p - 1] > period_max) period_max = header_cycle[p] - header_cycle[p - 1];
     end
-    if (periods == 0) fail("workload has no steady-state bidirectional blocks");
+    if (periods == 0) fail("no steady-state bidirectional blocks to measure");
     note($sformatf("block periods in cycles:%s", periods_text));
     note($sformatf("block period over %0d blocks: mean %0.1f, largest %0d cycles", periods, real'(period_sum) / periods, period_max));
+    if (period_max > BLOCK_PERIOD_LIMIT) note($sformatf("warning: block period %0d cycles exceeds %0d", period_max, BLOCK_PERIOD_LIMIT));
+  endtask
+
+  task automatic run_workload();
+    int first;
+    int last;
+    run_stream("workload", 0, 100);
+    first = case_first[0];
+    last = first + case_packets[0];
+    measure_periods(first, last);
     note($sformatf("pixel words waited for pix_ready in %0d of %0d cycles: %0d at headers, %0d in current blocks, %0d in strips",
                    pixel_waits, cycle, header_waits, current_waits, pixel_waits - header_waits - current_waits));
     $display("FIGURE cycles_per_block %0d", period_max);
@@ -767,6 +774,18 @@ module barite_me_tb;
     $display("FIGURE steady_start_ns %0.1f", steady_start_ns);
     $display("FIGURE steady_end_ns %0.1f", steady_end_ns);
     if (period_max > BLOCK_PERIOD_LIMIT) fail($sformatf("block period %0d cycles exceeds %0d", period_max, BLOCK_PERIOD_LIMIT));
+    if (latency_max > LATENCY_LIMIT) fail($sformatf("latency %0d cycles exceeds %0d", latency_max, LATENCY_LIMIT));
+  endtask
+
+  // Measure the period and latency on vectors at every edge of the range
+  // The block period is printed and not enforced here. Blocks whose vectors
+  // lie at a multiple of 8 pixels in both references take up to 264 cycles,
+  // a known miss of the 256-cycle limit.
+  task automatic run_edges();
+    run_stream("edges", 0, 100);
+    measure_periods(case_first[0], case_first[0] + case_packets[0]);
+    $display("FIGURE cycles_per_block %0d", period_max);
+    $display("FIGURE latency_max_cycles %0d", latency_max);
     if (latency_max > LATENCY_LIMIT) fail($sformatf("latency %0d cycles exceeds %0d", latency_max, LATENCY_LIMIT));
   endtask
 
@@ -1121,6 +1140,125 @@ module barite_me_tb;
     check_registers(2 * (last - first), 2 * count_errors(first, last), {30'd0, 1'b1, window_after(first, last, 1'b0)});
   endtask
 
+  // Wait for a BIST run to end and check that it passed
+  task automatic wait_bist(output int polls);
+    logic [31:0] status;
+    logic [31:0] fails;
+    polls = 0;
+    status = '0;
+    while (!status[3]) begin
+      ring_read(REG_STATUS, status);
+      polls++;
+      if (polls > POLL_LIMIT) fail("BIST did not finish");
+    end
+    if (!status[4] || status[2]) fail($sformatf("STATUS 0x%02h after BIST, expected done and passed", status));
+    ring_read(REG_BIST_FAIL, fails);
+    if (fails != 0) fail($sformatf("BIST_FAIL reads %08h", fails));
+  endtask
+
+  // Send a second request for this node before the first is answered
+  // The node holds the first access, so the second must be dropped without
+  // a response, and its write must have no effect.
+  task automatic ring_overlap(input logic [15:0] bias);
+    int waited;
+    ring_drive(1'b1, ring_request(1'b0, REG_ID, '0));
+    response_seen = 1'b0;
+    access_open = 1'b1;
+    ring_drive(1'b1, ring_request(1'b1, REG_INTRA_BIAS, {16'h0000, ~bias}));
+    ring_drive(1'b0, 48'({$urandom, $urandom}));
+    waited = 0;
+    while (!response_seen) begin
+      @(posedge ring_clk);
+      #0.1;
+      waited++;
+      if (!response_seen && waited >= RING_TIMEOUT) fail("no ring response to the first of two overlapping requests");
+    end
+    ring_accesses++;
+    if (response_message != {1'b1, 1'b0, NODE, DONE, REG_ID, ID_VALUE})
+      fail($sformatf("response %012h to the first of two overlapping requests, expected the read of ID", response_message));
+
+    // A response to the dropped request would arrive with no access open
+    repeat (2 * RING_TIMEOUT) @(posedge ring_clk);
+    ring_expect(REG_INTRA_BIAS, {16'h0000, bias});
+    note("second request sent while the node held an access was dropped without a response");
+  endtask
+
+  // Exercise BIST joins, a reset during BIST, long result back-pressure and overlapping ring requests
+  task automatic run_protocol();
+    int first;
+    int middle;
+    int last;
+    int polls;
+    int stall_cycle;
+    int words_before;
+    logic [31:0] status;
+    load_case("bist_before");
+    load_case("reset_after");
+    set_limits();
+    cycle_limit += 200000;
+    reset_both();
+    first = case_first[0];
+    middle = case_first[1];
+    last = middle + case_packets[1];
+
+    // Request BIST twice on an idle engine. The second request joins the first run.
+    ring_write(REG_CONTROL, 32'h0000_0001);
+    ring_write(REG_CONTROL, 32'h0000_0001);
+    ring_read(REG_STATUS, status);
+    if (!status[2]) fail($sformatf("STATUS 0x%02h does not show the BIST run", status));
+    wait_bist(polls);
+    repeat (3000) @(negedge clk);
+    ring_expect(REG_STATUS, 32'h0000_001A);
+    note($sformatf("BIST requested twice on an idle engine: one run, done and passed after %0d polls", polls));
+
+    // Stream with res_ready held low for a long time in mid-packet
+    set_bias(16'(case_bias[0]));
+    @(negedge clk);
+    expect_results(first, middle);
+    start_stream(first, middle, 0);
+    note($sformatf("streaming bist_before: %0d packets", case_packets[0]));
+    while (expect_result < first + 1 || expect_word < 5) @(negedge clk);
+    ready_hold_low = 1'b1;
+    stall_cycle = cycle;
+    words_before = words_accepted;
+    ring_overlap(16'(case_bias[0]));
+    while (cycle - stall_cycle < 4000) @(negedge clk);
+    if (!res_valid) fail("no result word offered after a long stall of res_ready");
+    if (pix_ready && drive_word < drive_end) fail("pix_ready still high after a long stall of res_ready");
+    note($sformatf("res_ready held low for %0d cycles: %0d pixel words taken meanwhile, %0d hold checks",
+                   cycle - stall_cycle, words_accepted - words_before, hold_checks));
+    last_progress = cycle;
+    ready_hold_low = 1'b0;
+    wait_results("bist_before");
+
+    // Assert rst_n while a BIST run is in progress
+    ring_write(REG_CONTROL, 32'h0000_0001);
+    repeat (1200) @(negedge clk);
+    ring_read(REG_STATUS, status);
+    if (!status[2]) fail($sformatf("STATUS 0x%02h while BIST should be running", status));
+    #(low_ns / 2.0);
+    rst_n = 1'b0;
+    note("rst_n asserted during a BIST run");
+    repeat (4) @(negedge clk);
+    #(low_ns / 2.0);
+    rst_n = 1'b1;
+    repeat (4) @(negedge clk);
+    ring_expect(REG_STATUS, 32'h0000_0002);
+    ring_expect(REG_BIST_FAIL, 32'h0000_0000);
+    ring_expect(REG_RESULTS, 32'h0000_0000);
+    note("BIST run abandoned by rst_n: STATUS shows idle only");
+
+    // Rebuild the window and search after the abandoned run
+    results_since_reset = 0;
+    set_bias(16'(case_bias[1]));
+    @(negedge clk);
+    expect_results(middle, last);
+    start_stream(middle, last, 0);
+    note($sformatf("streaming reset_after: %0d packets", case_packets[1]));
+    wait_results("reset_after");
+    check_registers(last - middle, count_errors(middle, last), {30'd0, 1'b1, window_after(middle, last, 1'b0)});
+  endtask
+
   // Select the test
   initial begin
     string test;
@@ -1131,7 +1269,7 @@ module barite_me_tb;
     note($sformatf("test %s, clk period %0.4f ns, ring_clk period 10 ns", test, period_ns));
 
     if (test == "workload") run_workload();
-    else if (test == "edges") run_stream("edges", 0, 100);
+    else if (test == "edges") run_edges();
     else if (test == "strips") run_stream("strips", 0, 100);
     else if (test == "rows") run_stream("rows", 20, 70);
     else if (test == "errors") run_stream("errors", 0, 100);
@@ -1139,6 +1277,8 @@ module barite_me_tb;
     else if (test == "reset_ring") run_reset_ring();
     else if (test == "bist") run_bist();
     else if (test == "ring") run_ring();
+    else if (test == "protocol") run_protocol();
+    else if (test == "headers") run_stream("headers", 0, 100);
     else fail({"unknown test ", test});
 
     summary();
