@@ -203,7 +203,9 @@ and the clock tree, 48% utilization would need a core of 27,700 um2, which at
 1.6:1 is about 210 x 132 um. Synthesis gives about 13,300 um2 of cells, and
 the floorplan sizes the core from that area with 15% for growth, which gives
 259.2 x 162.0 um at 49% after placement. The outline is fixed from the cell
-area measured at RTL freeze.
+area measured at RTL freeze. After scan, the clock tree and repair the cells
+and macros take 21,878 um2, which at 48% and 1.6:1 gives a core of
+270.0 x 168.8 um.
 
 Power grid
 ----------

@@ -8,9 +8,7 @@ file mkdir $report_dir
 
 # Route in detail
 step "detailed route"
-detailed_route -output_drc $report_dir/drc.rpt -output_maze $report_dir/maze.log \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $report_dir/drc.rpt -output_maze $report_dir/maze.log -drc_report_iter_step 5 -verbose 1
 
 # Fail on an open net or an antenna
 step "checks"

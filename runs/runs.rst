@@ -2,10 +2,11 @@ Runs
 ====
 
 Every implementation run that decided something, newest last. Timing is at
-the SS corner (``CORNER = WC`` libraries) with 5% derates on cells and nets,
-25 ps setup uncertainty and ideal clocks, from the flow's own constraints.
-Overflow is global placement's routability estimate (GPL-0041). No run has
-reached routing yet, so there is no DRC count.
+the SS corner with 5% derates on cells and nets and 25 ps setup uncertainty,
+from the flow's own constraints. P1 to P4 have ideal clocks and overflow from
+global placement's routability estimate (GPL-0041). From C1 on the clocks are
+propagated, hold is at the FF corner (8 ps uncertainty), and overflow is the
+global router's.
 
 .. list-table::
    :header-rows: 1
@@ -60,12 +61,46 @@ reached routing yet, so there is no DRC count.
      - not routed
      - 20513 (49%)
      - 88711
+   * - C3, R2
+     - 321abc9, 25 columns
+     - clock tree and repair (``make cts cts_repair``)
+     - +0.1 (placement parasitics)
+     - 0
+     - +5.0 (FF, 5 ps margin)
+     - not routed
+     - not routed
+     - 21842 (52%)
+     - 98025
+   * - G2
+     - 321abc9, 25 columns
+     - global route and repair (``make groute``)
+     - -0.6
+     - -0.001
+     - +0.2 (FF)
+     - 0
+     - not routed
+     - 21878 (52%)
+     - 98375
 
 P1 and P2 are the flow's development runs on the RTL of the commit named, P3
 and P4 runs of ``make place`` and ``make repair`` at commit 321abc9 with the
 flow of the commit that adds ``flow/repair.tcl``.
 
-Records: ``placement_timing.rst`` (P1 to P4), ``synthesis_size.rst`` (cell
+C1 to C3 and R1, R2 are described in ``clock_tree.rst``. G1 was the first
+global-route run: with a 10 ps hold margin, ``repair_timing`` found 1,567 hold
+endpoints on the routed estimate and had not finished after 25 minutes, so it
+was stopped. G2 repairs hold without margin there (31 buffers) and setup
+(-96.5 ps to +0.05 ps, 247 buffers), with no overflow on any layer (M2 at
+34.8%, M7 at 0.4% of its resources).
+
+Detailed routing of G2 stopped at a pixel memory's pin edge (D1, D2 in
+``routing.rst``), so no run has a DRC count yet. G3 repeats the global route
+with no signal guides on M5 and M6 over the macros.
+
+Records: ``placement_timing.rst`` (P1 to P4), ``clock_tree.rst`` (C1 to R2),
+``routing.rst`` (G1 to D2), ``signoff_partial.rst`` (sign-off without a routed
+layout), ``checks.rst`` and ``checks_layout.rst`` (the project's checks),
+``coverage.rst``, ``synthesis_size.rst`` (cell
 counts per ``COLUMNS``), ``bench_throughput.rst`` (block period) and
 ``mutants.rst``. ``place.png`` is the layout of P3 and P4, drawn by
 ``scripts/layout_image.py``.

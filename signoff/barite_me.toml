@@ -148,8 +148,8 @@ reason = "request and acknowledge levels of the register crossing, each through 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_cdc.held_write", "u_ring_cdc.held_address", "u_ring_cdc.held_data", "u_ring_cdc.reply_status", "u_ring_cdc.reply_data"]
-reason = "held buses, sampled only while the synchronized request or acknowledge says they are stable"
+from = ["access_write", "access_address", "access_data", "response_status", "response_data"]
+reason = "held request (ring_clk) and reply (clk) buses of the register crossing, which synthesis names after the nets they drive; each is sampled only while the synchronized request or acknowledge says it is stable"
 
 [[crossing]]
 scheme = "reset"

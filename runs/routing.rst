@@ -1,0 +1,80 @@
+Routing
+=======
+
+Global routing (``flow/groute.tcl``) and detailed routing (``flow/route.tcl``)
+run on M2 to M7 with the M7 corridors held as obstructions, on the database of
+run R2 (``clock_tree.rst``), RTL 321abc9.
+
+Global route
+------------
+
+Run G2 routed every net with no overflow on any layer (GRT-0096). The
+routed estimate then read -76.1 ps of setup and -5.7 ps of hold. Design repair
+added 61 buffers and setup repair 247 more (WNS -96.5 ps after design repair,
++0.05 ps after), and hold repair without margin added 31::
+
+    M2              952893        331823           34.82%             0 /  0 /  0
+    M7              457980          1767            0.39%             0 /  0 /  0
+    Total          5522494       1070490           19.38%             0 /  0 /  0
+    worst slack max -0.55
+    worst slack min 0.24
+
+The first global-route run (G1) repaired hold with a 10 ps margin. It found
+1,567 hold endpoints on the routed estimate, and ``repair_timing`` had not
+finished after 25 minutes, because each buffer costs an incremental route at
+this stage, so the run was stopped.
+
+Detailed route
+--------------
+
+Run D1 stopped at once: this OpenROAD takes the routing layers from
+``set_routing_layers`` and refuses ``-bottom_routing_layer``
+(DRT-0509). Run D2 finished pin access (14 minutes, no pin without an access
+point) and stopped in the first iteration, at 20% of the die, on six nets::
+
+    [ERROR DRT-0255] Maze Route cannot find path of net u_pixel_1_1.rd\[61\] in worker of routeBox ( 215460 23940 ) ( 219450 27930 ).
+    Failed to find a path between pin u_pixel_1_1.u_macro/rd_out[61] and source aps:
+    ( 616 577 5 ) (Idx) / ( 219450 26256 ) (coords)
+
+All six lie in the column of route boxes over the west edge of
+``u_pixel_1_1`` (x = 217.92 um), where the memory has its pins on M4. Four
+are that memory's read-data and clock nets and two are its input nets. The
+macro grid (``flow/grid.tcl``) puts a VSS and a VDD strap on M5 at 218.16 and
+218.35 um, 0.24 um inside the pin edge, with M6 straps across the macro above
+them. The guides of these nets left the pins eastward over the macro, so the
+router had to reach M5 or M6 between the pin edge and the first strap, and
+found no path.
+
+Run G3 keeps signals off M5 and M6 over every macro in global routing
+(``set_global_routing_region_adjustment`` of 1.0), so that the pins leave on
+M4 through the channel and turn up there. A lasting cure is the macro grid's
+first strap further from the pin edge, which changes the grid stage and every
+stage after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - result
+   * - G1
+     - global route, hold repaired with 10 ps margin
+     - stopped after 25 minutes in hold repair
+   * - G2
+     - hold repaired without margin
+     - no overflow, setup -0.6 ps, hold +0.2 ps on the routed estimate
+   * - D1
+     - detailed route on G2
+     - DRT-0509 at the first command
+   * - D2
+     - routing layers from ``set_routing_layers``
+     - DRT-0255 on six nets at the west edge of ``u_pixel_1_1``, 28 minutes in
+   * - G3, D3
+     - no signal guides on M5 and M6 over the macros
+     - see the README for the state of this run
+
+Not run yet on a routed database: antenna check, fill, GDS, extraction, the
+routed layout checks and the whole sign-off. The GDS path itself was tried on
+the database of run R2 (``make gds`` recipe in a scratch folder), which
+streamed with the four macro types left empty as ``GDS_ALLOW_EMPTY``
+allows.

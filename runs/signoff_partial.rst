@@ -1,0 +1,79 @@
+Sign-off before routing
+=======================
+
+The whole sign-off needs the routed database, which does not exist yet
+(``routing.rst``). These runs judge what can be judged without it. None of
+them is a sign-off: each ends in ``SIGNOFF PARTIAL``.
+
+Function
+--------
+
+``signoff run signoff/barite_me.toml --only lock,design,bench,coverage,mutants
+--out build/signoff/func -j 4``, on the bench of commit bc6d8d8 (11 runs) and
+the RTL of commit 321abc9::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 37 s
+    PASS  bench        15 of 15 items passed, 229 s
+    PASS  coverage     5 of 5 items passed, 238 s
+    OPEN  mutants      0 of 2 items passed, 1029 s
+    figures: bench_cycles_per_block=247 bench_latency_max_cycles=189
+
+Mutants stay at 25 of 30 and 10 of 20 (``mutants.rst``), which
+``signoff/pending`` lists.
+
+Logic and placement on the global-route netlist
+-----------------------------------------------
+
+A scratch copy of the configuration under ``build/`` differs from
+``signoff/barite_me.toml`` only in pointing ``files.odb`` at the database of
+run G2 and in having no GDS. Its netlist is that of the final layout but for
+fill, because detailed routing changes no cell. ``--only
+gatesim,size,equiv,rtl,structure,crossings,placement,macros,grid --out
+build/signoff/groute -j 4``::
+
+    PASS  placement    4 of 4 items passed, 51 s
+    PASS  size         2 of 2 items passed, 72 s
+    PASS  structure    6 of 6 items passed, 82 s
+    FAIL  grid         6 of 7 items passed, 184 s
+            fail pins: 24984 supply pins are on no net of their kind (global_connect ties cells that were added late)
+    FAIL  crossings    3 of 5 items passed, 192 s
+            fail unlisted/func: 397 crossings with no [[crossing]] entry: access_address[7] (ring_clk) to u_regs.u_bias_gate.u_icg.ENA (clk), ...
+    PASS  equiv        6 of 6 items passed, 192 s
+    PASS  macros       19 of 19 items passed, 200 s
+    PASS  gatesim      22 of 22 items passed, 719 s
+
+Gate simulation covers the synthesized netlist and the G2 netlist, every run
+from three random starts and from all ones. The ``rtl`` check (random cycles
+of the RTL against the netlist) had not ended when this record was written.
+
+The grid miss comes from the cells that the clock tree and repair add after
+the grid stage, whose supply pins no ``global_connect`` has tied. The final
+stage (``flow/final.tcl``) runs ``global_connect`` after fill, so the miss is
+expected to clear there. This has not been seen yet.
+
+The crossings miss is one of names. Synthesis names the held registers of the
+register crossing after the nets they drive (``access_write``,
+``access_address``, ``access_data`` in ``ring_clk``, ``response_status`` and
+``response_data`` in ``clk``), not after their RTL names
+(``u_ring_cdc.held_*``, ``reply_*``), so the ``qualified`` entry matched
+nothing. With the entry naming them, ``--only crossings --out
+build/signoff/groute_cross`` passes::
+
+    PASS  crossings    5 of 5 items passed, 143 s
+
+Netlist checks
+--------------
+
+The project's own simulations (``runs/checks.rst``) ran on the netlist of run
+G2 with ``CHECK_NETLIST`` set to a netlist written from that database: the
+scan shift passes on all 16 chains, the four-state reset check passes on the
+RTL and on the netlist, and the memory BIST passes on all 11 macros and
+reports each of the 11 injected faults by its own bit.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.tcl`` on the database of run R2 passes 47 of 48
+checks. Utilization is 52.02% against 48% within 4 points, which
+``signoff/pending`` lists.

@@ -18,24 +18,59 @@ in orange and the pin groups in red.
 
 ## Status
 
-The RTL, testbench, reference model, constraints and the flow through
-placement are complete at full size. The block is placed on its designed
-floorplan and grid and meets setup at placement. It is not signed off: clock
-tree, routing, GDS and the full sign-off run have not been made yet.
+The RTL, testbench, reference model, constraints and the flow are complete at
+full size, and the RTL is frozen (see below). The block has its clock trees,
+scan chains reordered after the tree, hold and setup repair at both corners,
+and a global route without overflow that meets setup and hold on the routed
+estimate. It is not routed in detail and not signed off: the first detailed
+route stopped at the pin edge of a pixel memory (`runs/routing.rst`), so there
+is no GDS yet, and timing, routing, power, IR drop, DRC and LVS have not been
+judged on a routed layout. The second attempt (runs G3 and D3) was still
+running when these figures were written.
+
+Flow figures come from runs on the RTL of commit 321abc9 with the flow of
+commit 0188962 (`runs/runs.rst`); function figures from the sign-off run
+`build/signoff/func` on the bench of commit bc6d8d8.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| block period, bidirectional | at most 256 cycles | 247 cycles | bench `workload`, 321abc9 |
-| latency, last input word to last result word | at most 780 cycles | 189 cycles | bench `workload`, 321abc9 |
-| setup at SS, 888.9 ps, 5% derate, 25 ps uncertainty | WNS no worse than about -45 ps at placement | +1.1 ps (ideal clocks) | P4, 321abc9 |
-| hold, 8 ps uncertainty | not negative at SS and FF | +14.5 ps at SS, ideal clocks; FF not timed | P3, 321abc9 |
-| SLVT share | at most 32% of cells | 5.3% | P4, 321abc9 |
-| outline | 1.6:1, 48% utilization | 259.2 x 162.0 um core, 49% | P3, 321abc9 |
-| signal layers | M1 to M7, a third of M7 free | 22 corridors of 4.096 um every 12.288 um, checked | floorplan check, P3 |
-| cells | about 50,000 planned, 100,000 in the limits | 90,148 synthesized, 88,711 placed | P4, 321abc9 |
-| mutants | 26 of 30, 14 of 20 | 25 of 30, 10 of 20 | `runs/mutants.rst`, 321abc9 |
+| block period, bidirectional | at most 256 cycles | 247 cycles in `workload`; up to 264 in `edges` (listed miss) | bench, bc6d8d8 |
+| latency, last input word to last result word | at most 780 cycles | 189 cycles | bench `workload`, bc6d8d8 |
+| setup at SS, 888.9 ps, 5% derate, 25 ps uncertainty | not negative after routing | -0.6 ps on the global-route estimate, not extracted | G2, 0188962 |
+| hold at FF, 8 ps uncertainty | not negative after routing | +0.2 ps on the global-route estimate, not extracted | G2, 0188962 |
+| clock tree | port registers within the sign-off bound, SRAMs on the register tree | registers 460 to 545 ps at SS, macros 544 to 574 ps; not judged by sign-off | C3, 0188962 |
+| SLVT share | at most 32% of cells | 5.3% | floorplan check on R2 |
+| outline | 1.6:1, 48% utilization | 259.2 x 162.0 um core, 52.0% after the tree and repair (listed miss) | floorplan check on R2 |
+| signal layers | M1 to M7, a third of M7 free | 22 corridors of 4.096 um every 12.288 um; routed wiring not checked | floorplan check on R2 |
+| cells | about 50,000 planned, 100,000 in the limits | 90,148 synthesized, 98,375 after the tree and repair | G2, 0188962 |
+| coverage | 90% of lines and branches | 100% of lines, 100% of branches (2 unreachable arms excluded, 99.7% without) | `build/signoff/func`, bc6d8d8 |
+| mutants | 26 of 30, 14 of 20 | 25 of 30, 10 of 20 (listed miss) | `build/signoff/func`, bc6d8d8 |
+| scan chains | every chain returns a flushed pattern | 16 of 16 pass, 6 reset-synchronizer flops off the chains | `make scan-shift` on the G2 netlist |
+| reset | no control output unknown after reset | pass on the RTL and on the G2 netlist | `make reset-x` |
+| memory BIST | all 11 macros pass, an injected fault is reported | pass, and each of 11 injected faults reported by its own bit | `make bist-netlist` on the G2 netlist |
 | static IR drop | 3% per rail at 1.25 x peak power | not run | |
 | DRC, LVS, routing | clean | not run | |
+
+Sign-off items checked so far on the G2 netlist (`build/signoff/groute`, a
+scratch copy of the configuration that points `files.odb` at the global-route
+database): placement, size, structure, equivalence, macros and gate
+simulation pass; crossings pass once the held buses are named as synthesis
+names them; grid fails until `global_connect` ties the supply pins of cells
+added after the grid stage, which the final stage does. The design is flat,
+so no flat-timing script across a hierarchy applies. Open items are in
+`signoff/pending`.
+
+### RTL freeze
+
+The RTL is frozen at commit 321abc9 (`rtl/` is unchanged since then). Later
+RTL changes need a reason from a report, a review or a failing test. One is
+known: the block period of up to 264 cycles in the bench run `edges`.
+
+After scan, the clock tree and repair (run G2) the block holds 21,878 um2 of
+cells and macros: 16,447 um2 of standard cells, 125 um2 of taps and
+5,306 um2 of macros. At 48% utilization and 1.6:1 this needs a core of
+45,580 um2, or 270.0 x 168.8 um, against the 259.2 x 162.0 um of the present
+floorplan.
 
 The design is about 1.8 times the planned cell count. `COLUMNS` is set to 25,
 the value nearest the plan (see `runs/synthesis_size.rst`), and the sub-pel
@@ -53,15 +88,20 @@ OpenROAD-flow-scripts (`$FLOW_HOME`, asap7 platform), OpenROAD, Yosys with
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off function checks (lock, design, bench, mutants), the flow through placement and timing repair, `signoff run --early` on the placed database, and the floorplan check |
+| `make ci` | the test command: sign-off function checks (lock, design, bench, coverage, mutants), the flow through placement and timing repair, `signoff run --early` on the placed database, the floorplan check, and the check that every bad copy of the placed database fails its layout check |
 | `make synth`, `floorplan`, `scan`, `grid`, `place`, `repair` | one flow stage each, restarted from the saved database of the stage before |
+| `make cts`, `cts_repair`, `groute`, `route`, `final`, `gds` | clock trees, repair against them, global route with repair, detailed route, fill with the final netlist, DEF and extraction, and the GDS |
+| `make signoff` | every stage whose inputs changed down to the GDS, then the project's checks, the hand-off views and `signoff run` on the whole configuration (outside CI, about five hours from a clean checkout) |
 | `make early`, `make check` | the early sign-off check and the project's floorplan check on the placed database |
+| `make check-layout`, `make check-negative` | the floorplan and routed-wiring checks of the final database, and the bad copies that must fail them |
+| `make scan-shift`, `reset-x`, `bist-netlist`, `netlist-checks` | the project's netlist simulations (`CHECK_NETLIST`, default the final netlist) |
+| `make views` | the hand-off views of the final database: GDS, LEF, Liberty and SPEF for each corner, netlists and SDC |
 | `make bench` | the sign-off function checks alone |
 | `make columns` | synthesis at each `COLUMNS` value of `COLUMN_COUNTS` |
 | `scripts/run_bench.sh all` | the testbench in Verilator outside the sign-off tool |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` |
 
-`.ci/run` calls `make ci`, which took 2,549 s on a fresh clone of commit c77562c (15 cores), above the 20 minutes aimed at. Build results go to `build/`.
+`.ci/run` calls `make ci`, which took 2,549 s on a fresh clone of commit c77562c (15 cores), above the 20 minutes aimed at, before coverage and the bad-copy check joined it. Build results go to `build/`.
 
 ## Contents
 
@@ -69,12 +109,12 @@ OpenROAD-flow-scripts (`$FLOW_HOME`, asap7 platform), OpenROAD, Yosys with
 |---|---|
 | `doc/` | `plan.rst` (specification, floorplan and clocking), `interface.rst` (ports, packets, registers, algorithm), `units.rst` (RTL units), `design_review.rst` |
 | `rtl/` | SystemVerilog, one module per file; `rtl/macros/` holds the project's models of the four macro types |
-| `tb/` | the self-checking testbench and the clock-gate cell model for own simulations |
+| `tb/` | the self-checking testbench, the testbenches of the netlist checks and the clock-gate cell model for own simulations |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/` | generated test cases |
 | `flow/` | synthesis script, Tcl stages and constraints by mode (`flow/sdc/`) |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
-| `scripts/` | the floorplan check, the bench runner and the layout picture |
+| `scripts/` | the layout and netlist checks, the hand-off views, the bench runner and the layout picture |
 | `runs/` | the run table and the records of runs that decided something |
 
 The design is flat, so no flat-timing script across a hierarchy applies.
