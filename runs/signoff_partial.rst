@@ -43,9 +43,23 @@ build/signoff/groute -j 4``::
     PASS  macros       19 of 19 items passed, 200 s
     PASS  gatesim      22 of 22 items passed, 719 s
 
+    FAIL  rtl          4 of 6 items passed, 1074 s
+            fail registers: 1900 of 22208 registers' next states differ from the RTL: u_search.lane[0].u_block_tree.stage[1].node_cost[100], ...
+            fail macros: 673 of 850 macro inputs differ from the RTL: u_pixel_1_2.u_macro/wd_in[1], ...
+            note: 716 registers of the RTL have no partner: u_search.lane[1].quadrant[1].u_tree.best_index[3], ...
+            note: 73 registers of the final netlist have no partner: _148442_, _148443_, ...
+
 Gate simulation covers the synthesized netlist and the G2 netlist, every run
-from three random starts and from all ones. The ``rtl`` check (random cycles
-of the RTL against the netlist) had not ended when this record was written.
+from three random starts and from all ones.
+
+The ``rtl`` check compares each register's next state in the netlist with the
+RTL's. Of the 3,384 points in ``rtl/points.txt``, 308 registers differ, 22 are
+undecided, 1,592 registers and 673 macro inputs are unmatched, and 789 points
+exist on one side only. The equivalence of the final netlist with the
+synthesized one passes, and gate simulation passes on both, so the suspected
+cause is synthesis: it merges registers that the RTL keeps apart and leaves
+73 registers without their RTL names, so that a partner's inputs refer to
+registers that have none. This has not been traced register by register.
 
 The grid miss comes from the cells that the clock tree and repair add after
 the grid stage, whose supply pins no ``global_connect`` has tied. The final

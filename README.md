@@ -25,8 +25,10 @@ and a global route without overflow that meets setup and hold on the routed
 estimate. It is not routed in detail and not signed off: the first detailed
 route stopped at the pin edge of a pixel memory (`runs/routing.rst`), so there
 is no GDS yet, and timing, routing, power, IR drop, DRC and LVS have not been
-judged on a routed layout. The second attempt (runs G3 and D3) was still
-running when these figures were written.
+judged on a routed layout. The second attempt keeps signal guides off M5 and
+M6 over the macros: its global route (G3) has no overflow and reads +0.3 ps
+of setup and +0.1 ps of hold on the routed estimate, and its detailed route
+(D3) was still running when these figures were written.
 
 Flow figures come from runs on the RTL of commit 321abc9 with the flow of
 commit 0188962 (`runs/runs.rst`); function figures from the sign-off run
@@ -56,7 +58,10 @@ scratch copy of the configuration that points `files.odb` at the global-route
 database): placement, size, structure, equivalence, macros and gate
 simulation pass; crossings pass once the held buses are named as synthesis
 names them; grid fails until `global_connect` ties the supply pins of cells
-added after the grid stage, which the final stage does. The design is flat,
+added after the grid stage, which the final stage does; and the comparison of
+the netlist's registers with the RTL (`rtl`) fails on 1,900 of 22,208
+registers, most of them without a partner after synthesis merged or renamed
+registers (`runs/signoff_partial.rst`). The design is flat,
 so no flat-timing script across a hierarchy applies. Open items are in
 `signoff/pending`.
 
