@@ -81,6 +81,16 @@ global router's.
      - not routed
      - 21878 (52%)
      - 98375
+   * - G3
+     - 321abc9, 25 columns
+     - global route and repair, no signal guides on M5 and M6 over macros
+     - +0.3
+     - 0
+     - +0.1 (FF)
+     - 0
+     - not routed
+     - 21886 (52%)
+     - not counted
 
 P1 and P2 are the flow's development runs on the RTL of the commit named, P3
 and P4 runs of ``make place`` and ``make repair`` at commit 321abc9 with the
