@@ -87,7 +87,7 @@ estimates. Open items are listed in `signoff/pending`.
 The project needs the machine's `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` from it is signed off. It also needs
 OpenROAD-flow-scripts (`$FLOW_HOME`, asap7 platform), OpenROAD, Yosys with
-`read_slang`, Verilator, KLayout and Python 3.
+`read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 
 ## Use
 
@@ -121,5 +121,3 @@ OpenROAD-flow-scripts (`$FLOW_HOME`, asap7 platform), OpenROAD, Yosys with
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `scripts/` | the layout and netlist checks, the hand-off views, the bench runner and the layout picture |
 | `runs/` | the run table and the records of runs that decided something |
-
-The design is flat, so no flat-timing script across a hierarchy applies.
