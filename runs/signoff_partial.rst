@@ -57,9 +57,14 @@ RTL's. Of the 3,384 points in ``rtl/points.txt``, 308 registers differ, 22 are
 undecided, 1,592 registers and 673 macro inputs are unmatched, and 789 points
 exist on one side only. The equivalence of the final netlist with the
 synthesized one passes, and gate simulation passes on both, so the suspected
-cause is synthesis: it merges registers that the RTL keeps apart and leaves
-73 registers without their RTL names, so that a partner's inputs refer to
-registers that have none. This has not been traced register by register.
+cause is synthesis: it merges registers that the RTL keeps apart, removes
+registers whose next state it finds constant (the argmin trees, for example,
+register padding nodes of constant cost with no reset), and leaves 73
+registers without their RTL names, so that a partner's inputs refer to
+registers that have none or that the check sets at random. This has not been
+traced register by register. The first register named,
+``u_search.lane[0].u_block_tree.stage[1].node_cost[100]``, is a bit of a node
+fed by two used leaves, so it is not one of the constant ones itself.
 
 The grid miss comes from the cells that the clock tree and repair add after
 the grid stage, whose supply pins no ``global_connect`` has tied. The final
