@@ -11,19 +11,6 @@ file mkdir $report_dir
 # the layers below it.
 step "global route"
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-
-# Keep signals off M5 and M6 over the macros
-# The macro grid puts M5 straps 0.24 um inside each macro's pin edge and M6 straps across it. Guides that
-# left a pin eastward over the macro on these layers could not be routed in detail (DRT-0255 at the pixel
-# memory's pin edge), so the pins leave through the channel on M4 and turn up there.
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    set region [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
-    set_global_routing_region_adjustment $region -layer M5 -adjustment 1.0
-    set_global_routing_region_adjustment $region -layer M6 -adjustment 1.0
-  }
-}
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max

@@ -42,14 +42,30 @@ are that memory's read-data and clock nets and two are its input nets. The
 macro grid (``flow/grid.tcl``) puts a VSS and a VDD strap on M5 at 218.16 and
 218.35 um, 0.24 um inside the pin edge, with M6 straps across the macro above
 them. The guides of these nets left the pins eastward over the macro, so the
-router had to reach M5 or M6 between the pin edge and the first strap, and
-found no path.
+first diagnosis was that the router had to reach M5 or M6 between the pin
+edge and the first strap.
 
-Run G3 keeps signals off M5 and M6 over every macro in global routing
-(``set_global_routing_region_adjustment`` of 1.0), so that the pins leave on
-M4 through the channel and turn up there. A lasting cure is the macro grid's
-first strap further from the pin edge, which changes the grid stage and every
-stage after it.
+Run G3 kept signals off M5 and M6 over every macro in global routing
+(``set_global_routing_region_adjustment`` of 1.0), so that the guides would
+not leave the pins eastward over the macro. It routed with no overflow and
+read +0.3 ps of setup and +0.1 ps of hold on the routed estimate, but its
+detailed route (D3) stopped in the same six route boxes, on the same
+memory. This time the guides came from the west on M4, and the router found
+no path over the last 2.5 um of M4 from the box edge at x = 215.46 um to the
+pins at 217.92 um::
+
+    Failed to find a path between pin u_pixel_1_1.u_macro/wd_in[18] and source aps:
+    ( 308 735 3 ) (Idx) / ( 215460 19884 ) (coords)
+    [ERROR DRT-0255] Maze Route cannot find path of net _025254_ in worker of routeBox ( 215460 7980 ) ( 219450 11970 ).
+
+The M5 and M6 guides were therefore not the cause, and the change is taken
+out again. What blocks M4 at this edge is not found yet. Every memory has
+its macro grid's first M5 straps 0.24 um inside its pin edge, so the straps
+alone do not explain why only ``u_pixel_1_1`` fails. Its channel to the west
+(207.92 to 217.92 um) holds no cells and one pair of core M5 straps at
+213.0 um. Both failed runs stopped at the first failing band of route boxes,
+so the other memories' edges were not reached in the y range above 44 um.
+The next step is to route that box alone and read its markers.
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +87,7 @@ stage after it.
      - DRT-0255 on six nets at the west edge of ``u_pixel_1_1``, 28 minutes in
    * - G3, D3
      - no signal guides on M5 and M6 over the macros
-     - see the README for the state of this run
+     - no overflow, setup +0.3 ps, hold +0.1 ps; DRT-0255 again in the same boxes, on M4 from the west, 23 minutes in
 
 Not run yet on a routed database: antenna check, fill, GDS, extraction, the
 routed layout checks and the whole sign-off. The GDS path itself was tried on

@@ -104,11 +104,12 @@ was stopped. G2 repairs hold without margin there (31 buffers) and setup
 34.8%, M7 at 0.4% of its resources).
 
 Detailed routing of G2 stopped at a pixel memory's pin edge (D1, D2 in
-``routing.rst``), so no run has a DRC count yet. G3 repeats the global route
-with no signal guides on M5 and M6 over the macros.
+``routing.rst``), so no run has a DRC count yet. G3 repeated the global route
+with no signal guides on M5 and M6 over the macros, and its detailed route
+(D3) stopped at the same pin edge.
 
 Records: ``placement_timing.rst`` (P1 to P4), ``clock_tree.rst`` (C1 to R2),
-``routing.rst`` (G1 to D2), ``signoff_partial.rst`` (sign-off without a routed
+``routing.rst`` (G1 to D3), ``signoff_partial.rst`` (sign-off without a routed
 layout), ``checks.rst`` and ``checks_layout.rst`` (the project's checks),
 ``coverage.rst``, ``synthesis_size.rst`` (cell
 counts per ``COLUMNS``), ``bench_throughput.rst`` (block period) and

@@ -25,10 +25,11 @@ and a global route without overflow that meets setup and hold on the routed
 estimate. It is not routed in detail and not signed off: the first detailed
 route stopped at the pin edge of a pixel memory (`runs/routing.rst`), so there
 is no GDS yet, and timing, routing, power, IR drop, DRC and LVS have not been
-judged on a routed layout. The second attempt keeps signal guides off M5 and
-M6 over the macros: its global route (G3) has no overflow and reads +0.3 ps
-of setup and +0.1 ps of hold on the routed estimate, and its detailed route
-(D3) was still running when these figures were written.
+judged on a routed layout. A second attempt kept signal guides off M5 and M6
+over the macros (G3, no overflow, +0.3 ps of setup and +0.1 ps of hold on the
+routed estimate), but its detailed route (D3) stopped in the same place, so
+that change was taken out again. What blocks M4 at that pin edge is not found
+yet.
 
 Flow figures come from runs on the RTL of commit 321abc9 with the flow of
 commit 0188962 (`runs/runs.rst`); function figures from the sign-off run
