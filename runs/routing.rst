@@ -59,13 +59,35 @@ pins at 217.92 um::
     [ERROR DRT-0255] Maze Route cannot find path of net _025254_ in worker of routeBox ( 215460 7980 ) ( 219450 11970 ).
 
 The M5 and M6 guides were therefore not the cause, and the change is taken
-out again. What blocks M4 at this edge is not found yet. Every memory has
-its macro grid's first M5 straps 0.24 um inside its pin edge, so the straps
-alone do not explain why only ``u_pixel_1_1`` fails. Its channel to the west
-(207.92 to 217.92 um) holds no cells and one pair of core M5 straps at
-213.0 um. Both failed runs stopped at the first failing band of route boxes,
-so the other memories' edges were not reached in the y range above 44 um.
-The next step is to route that box alone and read its markers.
+out again. Every memory has its macro grid's first M5 straps 0.24 um inside
+its pin edge, so the straps alone do not explain the failure either.
+
+Cause
+-----
+
+The memory pins are 0.024 um squares on M4, whose tracks lie at
+y = 0.012 + 0.048 k um. A count of the pin centres of the R2 database against
+that grid shows that every pin of the five memories mirrored in y lies
+exactly half a track off it, and every pin of the six others on it:
+
+==================  ===========  ========  ==============  ===============
+macro               orientation  y (um)    pins on track   pins off track
+==================  ===========  ========  ==============  ===============
+``u_pixel_0_*``     R0           122.160   139 each        0
+``u_current``       R0           69.168    208             0
+``u_lv2_0``         MY           131.328   100             0
+``u_lv3_0``         MY           142.560   138             0
+``u_pixel_1_*``     MX           2.160     0               139 each
+``u_lv2_1``         R180         23.760    0               100
+``u_lv3_1``         R180         2.160     0               138
+==================  ===========  ========  ==============  ===============
+
+So a wire on an M4 track cannot end on these pins, which is what the router
+reported at ``u_pixel_1_1``; the two failed runs stopped at the first failing
+band of route boxes, before the other mirrored memories were reached. The
+cure is in the floorplan: a macro mirrored in y must sit where its pins land
+on the M4 tracks, 0.024 um from the present places. That changes every stage
+from the floorplan on, which did not fit in this session.
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +109,7 @@ The next step is to route that box alone and read its markers.
      - DRT-0255 on six nets at the west edge of ``u_pixel_1_1``, 28 minutes in
    * - G3, D3
      - no signal guides on M5 and M6 over the macros
-     - no overflow, setup +0.3 ps, hold +0.1 ps; DRT-0255 again in the same boxes, on M4 from the west, 23 minutes in
+     - no overflow, setup +0.3 ps, hold +0.1 ps; DRT-0255 again in the same boxes, on M4 from the west, 23 minutes in; cause found afterwards: pins of y-mirrored macros half an M4 track off the grid
 
 Not run yet on a routed database: antenna check, fill, GDS, extraction, the
 routed layout checks and the whole sign-off. The GDS path itself was tried on
