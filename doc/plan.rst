@@ -195,7 +195,8 @@ sub-pel unit to the result pins.
   registers, reset synchronizers and BIST controller.
 
 Macros sit flush with the core edge, because rows shorter than 14 um beside a
-macro get no tap cells. Soft blockages keep logic out of the channels between
+macro get no tap cells. A macro mirrored in y sits up to one M4 track above
+that place, so that its pins lie on the M4 tracks. Soft blockages keep logic out of the channels between
 macros.
 
 The macros take 5,305 um2. With about 8,000 um2 of standard cells after scan

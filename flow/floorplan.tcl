@@ -147,6 +147,47 @@ set current_bottom [snap [expr {($core_bottom + $core_top - $current_height) / 2
 place_macro -macro_name [[find_macro *current* fakeregfile_64x64] getName] -orientation R0 -exact \
   -location [list $current_left $current_bottom]
 
+# Put the macro pins on the M4 tracks
+# The memory pins are 0.024 um squares on M4. A macro mirrored in y at a place snapped to the M4 pitch has
+# every pin half a track off the grid, where no track wire can end on it (DRT-0255 in detailed routing).
+# Each such macro moves up by the rest of a track, and by whole tracks more while it overlaps another.
+set m4_tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4_tracks getGridPatternY 0] track_origin track_count track_step
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [list [lindex [$inst getLocation] 1] $inst]
+  }
+}
+set placed {}
+foreach entry [lsort -integer -index 0 $macros] {
+  set inst [lindex $entry 1]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      set box [$iterm getBBox]
+      break
+    }
+  }
+  set offset [expr {(([$box yMin] + [$box yMax]) / 2 - $track_origin) % $track_step}]
+  lassign [$inst getLocation] x y
+  set shift [expr {$offset ? $track_step - $offset : 0}]
+  set height [[$inst getMaster] getHeight]
+  set width [[$inst getMaster] getWidth]
+  foreach other $placed {
+    set other_box [$other getBBox]
+    while {$x < [$other_box xMax] && [$other_box xMin] < $x + $width
+           && $y + $shift < [$other_box yMax] && [$other_box yMin] < $y + $shift + $height} {
+      incr shift $track_step
+    }
+  }
+  if {$shift != 0} {
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y + $shift}]
+    puts [format "macro %s moved up %.3f um to put its pins on the M4 tracks" [$inst getName] [um $shift]]
+  }
+  lappend placed $inst
+}
+
 # Fix macros and give them halos
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

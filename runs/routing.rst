@@ -84,10 +84,13 @@ macro               orientation  y (um)    pins on track   pins off track
 
 So a wire on an M4 track cannot end on these pins, which is what the router
 reported at ``u_pixel_1_1``; the two failed runs stopped at the first failing
-band of route boxes, before the other mirrored memories were reached. The
-cure is in the floorplan: a macro mirrored in y must sit where its pins land
-on the M4 tracks, 0.024 um from the present places. That changes every stage
-from the floorplan on, which did not fit in this session.
+band of route boxes, before the other mirrored memories were reached.
+
+``flow/floorplan.tcl`` now moves each macro whose pins lie off the M4 tracks
+up by the rest of a track, and by whole tracks more while it would overlap
+another macro. The four memories on the south edge move up 0.024 um and
+``u_lv2_1``, stacked on ``u_lv3_1``, 0.056 um. The new floorplan has been run
+through placement and the project's checks, not yet through routing.
 
 .. list-table::
    :header-rows: 1

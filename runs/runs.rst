@@ -91,6 +91,16 @@ global router's.
      - not routed
      - 21886 (52%)
      - not counted
+   * - P5
+     - 321abc9, 25 columns
+     - placement and repair with the mirrored macros on the M4 tracks
+     - -0.4 (ideal clocks; -257 before repair)
+     - -0.0004
+     - +14.4 (SS, ideal clocks)
+     - not measured
+     - not routed
+     - 20517 (49%)
+     - 88750
 
 P1 and P2 are the flow's development runs on the RTL of the commit named, P3
 and P4 runs of ``make place`` and ``make repair`` at commit 321abc9 with the
@@ -106,7 +116,9 @@ was stopped. G2 repairs hold without margin there (31 buffers) and setup
 Detailed routing of G2 stopped at a pixel memory's pin edge (D1, D2 in
 ``routing.rst``), so no run has a DRC count yet. G3 repeated the global route
 with no signal guides on M5 and M6 over the macros, and its detailed route
-(D3) stopped at the same pin edge.
+(D3) stopped at the same pin edge. The cause was pins half an M4 track off
+the grid on every macro mirrored in y; P5 is the first placement of the
+floorplan that moves those macros onto the tracks.
 
 Records: ``placement_timing.rst`` (P1 to P4), ``clock_tree.rst`` (C1 to R2),
 ``routing.rst`` (G1 to D3), ``signoff_partial.rst`` (sign-off without a routed

@@ -29,9 +29,9 @@ judged on a routed layout. A second attempt kept signal guides off M5 and M6
 over the macros (G3, no overflow, +0.3 ps of setup and +0.1 ps of hold on the
 routed estimate), but its detailed route (D3) stopped in the same place, so
 that change was taken out again. The cause was found afterwards: every pin of
-the five macros mirrored in y lies half an M4 track off the track grid, so
-the floorplan has to move those macros by 0.024 um and every stage has to be
-run again.
+the five macros mirrored in y lies half an M4 track off the track grid. The
+floorplan now moves those macros onto the tracks, which has been run through
+placement but not yet through routing.
 
 Flow figures come from runs on the RTL of commit 321abc9 with the flow of
 commit 0188962 (`runs/runs.rst`); function figures from the sign-off run
