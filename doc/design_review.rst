@@ -22,9 +22,12 @@ rows R1 to R4 from a second one.
        span four words, and the first and last word are in the same pixel
        memory, so one read returns only 24 of them.
      - serious
-     - Such a row is read in two cycles inside the three cycles that the sweep
-       spends on it. The fence budget grows to about 36 cycles.
-     - bench run ``edges`` (every multiple of 8, both references)
+     - Such a row is read in two cycles. The backward reference makes its
+       second read in the last cycle of the row before, so that strip rows are
+       held back no longer than for other vectors.
+     - bench run ``edges`` (every multiple of 8, both references, then the
+       ``split_reads`` case, whose north-east quadrants need the backward
+       reference's second read of the first row)
    * - D2
      - At 24 columns, level 2 and level 3 need two passes and the worst block
        takes about 262 cycles, over the 256-cycle limit.

@@ -228,7 +228,11 @@ signal             dir  width    meaning
 
 Sub-pel reads have priority in the pixel store and are never refused. A row
 whose 18 pixels span four words (integer vector x a multiple of 8) is read as
-two requests within its three cycles.
+two requests. The forward reference makes both in the row's own three cycles,
+in its first and second cycle. The backward reference makes its second request
+in the last cycle of the row before (for the first row, in its own second
+cycle), so that when both references are split, each leaves its memories free
+for strip rows in one cycle of every three.
 
 Pixel store
 ~~~~~~~~~~~

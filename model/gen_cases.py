@@ -250,10 +250,28 @@ class RowBuilder:
                 self.undo(saved)
             tile = self.rng.choice(self.tiles)
             current, saved = self.place(index, forward_target, backward_target, tile)
-            if lands(self.row.frames, index, current, targets):
+            if self.on_target(index, current, targets):
                 break
         self.placed[index] = (forward_target, backward_target, tile, saved)
         return current
+
+    def on_target(self, index, current, targets):
+        return lands(self.row.frames, index, current, targets)
+
+    def refit(self, tries, passes):
+        # Refit blocks that later tiles pulled off their targets
+        row = self.row
+        for _ in range(passes):
+            missed = [index for index in self.placed
+                      if not self.on_target(index, row.currents[index], row.targets[index])]
+            print(f"  refit pass: {len(missed)} blocks off target", flush=True)
+            if not missed:
+                break
+            for index in missed:
+                forward_target, backward_target, _, saved = self.placed[index]
+                self.undo(saved)
+                row.currents[index] = self.fit(index, forward_target, backward_target,
+                                               row.targets[index], tries)
 
 
 def build_row(rng, count, mask, background, forward_targets=None, backward_targets=None,
@@ -294,18 +312,7 @@ def build_row(rng, count, mask, background, forward_targets=None, backward_targe
         row.currents.append(current)
         row.targets.append(targets)
 
-    # Refit blocks that later tiles pulled off their targets
-    for _ in range(passes if patches else 0):
-        missed = [index for index in builder.placed
-                  if not lands(row.frames, index, row.currents[index], row.targets[index])]
-        print(f"  refit pass: {len(missed)} blocks off target", flush=True)
-        if not missed:
-            break
-        for index in missed:
-            forward_target, backward_target, _, saved = builder.placed[index]
-            builder.undo(saved)
-            row.currents[index] = builder.fit(index, forward_target, backward_target,
-                                              row.targets[index], tries)
+    builder.refit(tries, passes if patches else 0)
     return row
 
 
@@ -472,6 +479,62 @@ def edges_case():
     return case
 
 
+class SplitRowBuilder(RowBuilder):
+    # Copy the backward reference at its target, with the north-east quadrant
+    # at half-pel (+1, -1). Only current pixel (15, 0) at (+1, -1) uses the
+    # backward reference's second read of the sweep's first row, so the
+    # quadrant must choose that position for a lost read to reach a result.
+    def place(self, index, forward_target, backward_target, tile):
+        _, saved = super().place(index, forward_target, backward_target, tile)
+        window = window_of(self.row.frames[model.BACKWARD], index)
+        column = model.BLOCK_COLUMN + backward_target.vector_x
+        line = model.BLOCK_ROW + backward_target.vector_y
+        half = model.BLOCK_SIZE // 2
+        current = [[model.half_pel_pixel(window, column + i, line + j, 1, -1) if j < half <= i
+                     else window[line + j][column + i]
+                     for i in range(model.BLOCK_SIZE)] for j in range(model.BLOCK_SIZE)]
+        return current, saved
+
+    def on_target(self, index, current, targets):
+        if not lands(self.row.frames, index, current, targets):
+            return False
+        target = targets[model.BACKWARD]
+        window = window_of(self.row.frames[model.BACKWARD], index)
+        subpel = model.subpel_refine(current, window, target.vector_x, target.vector_y)
+        return subpel.quadrants[1][:2] == (2 * target.vector_x + 1, 2 * target.vector_y - 1)
+
+
+SPLIT_BLOCKS = 12
+
+
+def split_target(rng, index, painted, tries=400):
+    # Keep x at a multiple of 8, and y where (+1, -1) stays in the range
+    for _ in range(tries):
+        target = Target(8 * rng.randint(-4, 4), rng.randint(1 - model.RANGE_Y, model.RANGE_Y - 1))
+        if not overlaps(block_origin(index, target), painted):
+            break
+    return target
+
+
+def split_reads_case():
+    rng = random.Random(0x5EED000B)
+    case = Case("split_reads", 0x0000)
+    tags = TagCounter(0xB000)
+
+    builder = SplitRowBuilder(rng, SPLIT_BLOCKS, BOTH, texture_background, True, 1)
+    row = builder.row
+    painted = [[], []]
+    for index in range(SPLIT_BLOCKS):
+        pair = [split_target(rng, index, painted[reference]) for reference in (model.FORWARD, model.BACKWARD)]
+        for reference, target in enumerate(pair):
+            painted[reference].append(block_origin(index, target))
+        row.currents.append(builder.fit(index, pair[0], pair[1], pair, 60))
+        row.targets.append(pair)
+    builder.refit(60, 6)
+    add_row(case, row, tags)
+    return case
+
+
 def strips_case():
     rng = random.Random(0x5EED0003)
     case = Case("strips", 0x0000)
@@ -615,6 +678,7 @@ def short_traffic(seed, name, bias, tag, mask, count):
 CASES = (
     ("workload", workload_case),
     ("edges", edges_case),
+    ("split_reads", split_reads_case),
     ("strips", strips_case),
     ("rows", rows_case),
     ("errors", errors_case),

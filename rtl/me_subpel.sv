@@ -335,10 +335,11 @@ module me_subpel (
       word_col_plus <= col_start[6:3] + 4'd1;
     end
 
+    // Step to the next row in phase 1, so that the port flops carry it in phase 2.
     always_comb begin
       if (start)
         read_row_next = 8'(row_start);
-      else if (reading && (phase == 2'd2))
+      else if (reading && (phase == 2'd1))
         read_row_next = read_row + 8'sd1;
       else
         read_row_next = read_row;
@@ -349,7 +350,10 @@ module me_subpel (
     end
 
     // Drive the read port from flops, one cycle ahead of the sweep. A split
-    // row asks for its second read in phase 1.
+    // row of the forward reference asks for its second read in phase 1. The
+    // backward reference asks for it in phase 2 of the slot before, and for
+    // row 0 in phase 1, so that a split sweep of both references leaves each
+    // reference's memories free in one of phases 1 and 2 for strip rows.
     always_ff @(posedge clk) begin
       if (!rst_n)
         rd_req_q <= 1'b0;
@@ -358,7 +362,9 @@ module me_subpel (
       else if (active && (phase == 2'd2))
         rd_req_q <= mask_q[r] && (slot < 5'(LAST_READ_SLOT));
       else if (active && (phase == 2'd0))
-        rd_req_q <= mask_q[r] && reading && split;
+        rd_req_q <= mask_q[r] && reading && split && ((r == 0) || (slot == 5'd0));
+      else if (active && (phase == 2'd1) && (r == 1))
+        rd_req_q <= mask_q[r] && split && (slot < 5'(LAST_READ_SLOT));
       else
         rd_req_q <= 1'b0;
     end
@@ -380,7 +386,7 @@ module me_subpel (
         rd_col_q <= 4'd0;
       else if (start)
         rd_col_q <= col_start[6:3];
-      else if (active && (phase == 2'd0))
+      else if (active && ((phase == 2'd0) || ((r == 1) && (phase == 2'd1))))
         rd_col_q <= word_col_plus;
       else
         rd_col_q <= word_col;
@@ -446,7 +452,7 @@ module me_subpel (
         capture_b <= 1'b0;
       end else begin
         capture_a <= rd_req[r] && (phase == 2'd0);
-        capture_b <= rd_req[r] && (phase == 2'd1);
+        capture_b <= rd_req[r] && (phase != 2'd0);
       end
     end
 
@@ -465,6 +471,7 @@ module me_subpel (
     );
 
     // A split row's second read brings words w+1 to w+3. Only the first pixel of w+3 is used.
+    // A second read made in phase 2 lands in the rotate cycle, and the rotate still takes the row before.
     always_ff @(posedge stage_a_clk) begin
       stage_a <= rd_data[r];
     end

@@ -15,6 +15,7 @@ sign-off run (``--out``)      runs  lines               branches            simu
 ``build/verify/run1``         9     1485 of 1485, 100%  603 of 605, 99.67%  4.6 s
 ``build/verify/run4``         11    1485 of 1485, 100%  603 of 605, 99.67%  6.0 s
 ``build/verify/run5``         11    1485 of 1485, 100%  601 of 601, 100%    (same)
+sub-pel read change           11    1487 of 1487, 100%  602 of 602, 100%    3.8 s
 ============================  ====  ==================  ==================  ==========
 
 All three runs use the RTL of commit b7c8eac. ``run1`` has the bench of that
@@ -27,6 +28,13 @@ that includes ``signoff/barite_me.toml`` and adds the exclusion:
    pass exclude/me_bin_pipeline/ref1_<=_row_valid_?_row_ref_:_flush_ref; this exclusion matches 2 points
    pass exclude/me_bin_pipeline/current1_<=_row_valid_?_row_current_:_flush_current; this exclusion matches 2 points
    pass branches 100 % (at least 90), 601 of 601 covered
+
+The last row is ``signoff run signoff/barite_me.toml --only
+design,bench,coverage,mutants -j 3`` on the RTL in which the backward
+reference makes its second read of a row in the last cycle of the row before
+(see the units guide, Sub-pel unit), with the ``split_reads`` case streamed in
+the ``edges`` run. The counts grow by two lines and one branch with that
+change, and the exclusion still matches 4 points.
 
 Simulation is the sign-off figure ``rtl_simulation_s``, the time of all runs
 together, against a budget of 40 s.
@@ -75,8 +83,21 @@ meet:
   ``BIST_FAIL`` at 0, and a forward row start then builds a window that
   searches correctly.
 
-The ``edges`` run now also measures the block period and prints it as a
-figure, without enforcing the 256-cycle limit (see below).
+The ``edges`` run also measures the block period, prints it as a figure and
+holds it to the 256-cycle limit (see below).
+
+``edges`` then streams ``split_reads`` after its own case, without a reset
+between them. Its 12 blocks have x at a multiple of 8 in both references, and
+each north-east quadrant chooses half-pel (+1, -1) with a SAD of 0. That
+position is the only one that uses the backward reference's second read of
+the sweep's first row, the one second read that still falls in its own row's
+cycles. No other case reaches a result through it. With that request stuck at
+0 (mutant 107 of the run in the last row above), ``edges`` fails on the first
+block of the case:
+
+.. code-block:: text
+
+   BENCH FAIL: mismatch in case split_reads, result 0, word 8: expected 0_000015f1000016f0, got 0_001915f1000016f0 (test edges, 10079.9 ns, cycle 11338)
 
 Check of the checks
 -------------------
@@ -96,24 +117,39 @@ seen to fail on mutants of the sign-off run (see ``runs/mutants.rst``).
 Block period on edge vectors
 ----------------------------
 
-The edges case gives block periods of up to 264 cycles, over the limit of
-256 that the workload meets with 247:
+The ``edges`` case gave block periods of up to 264 cycles, over the limit of
+256 that the workload meets with 247. The periods of 262 cycles or more
+followed blocks whose integer vectors in both references have x at a multiple
+of 8. The sub-pel sweep then read each row of both references in the first
+two cycles of its three, and strip rows of the next packet could only be
+written in the third, so the strip was held back for 32 to 34 cycles instead
+of 16 to 18. The backward reference now makes its second read in the last
+cycle of the row before (the first row keeps it in its own cycles), which
+leaves each reference's memories free in one cycle of every three. The run,
+with ``split_reads`` behind ``edges``, gives:
 
 .. code-block:: text
 
-   block period over 30 blocks: mean 252.3, largest 264 cycles
-   warning: block period 264 cycles exceeds 256
-   FIGURE cycles_per_block 264
+   block period over 39 blocks: mean 246.0, largest 249 cycles
+   FIGURE cycles_per_block 249
+   FIGURE latency_max_cycles 189
 
-The periods of 262 cycles or more are exactly those between the headers of
-the two packets that follow a block whose integer vectors in both references
-have x at a multiple of 8. The likely cause is that the sub-pel sweep of such
-a block reads each row in two requests per reference, and strip rows of the
-next packet are held back whenever the sweep reads their reference. Because
-the limit is held on the sustained workload, the ``edges`` run reports the
-figure (``bench_max_cycles_per_block`` in the sign-off report) and does not
-fail. The requirement of one bidirectional block every 256 cycles is
-therefore not met on this content.
+=====================================  =======  =====  =======
+``edges`` run                          periods  mean   largest
+=====================================  =======  =====  =======
+before the change                      30       252.3  264
+before, ``edges`` and ``split_reads``  39       254.6  264
+after, ``edges`` blocks                30       246.2  249
+after, ``edges`` and ``split_reads``   39       246.0  249
+=====================================  =======  =====  =======
+
+The ``split_reads`` results match the model on the RTL before the change as
+well, where its blocks take 262 or 263 cycles. ``edges`` now fails on a period
+over 256 cycles, as ``workload`` does. On the RTL before the change it fails:
+
+.. code-block:: text
+
+   BENCH FAIL: block period 264 cycles exceeds 256 (test edges, 13163.4 ns, cycle 14807)
 
 Not checked
 -----------

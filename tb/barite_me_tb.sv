@@ -696,23 +696,35 @@ module barite_me_tb;
     cycle_limit = cycle + 200000 + 4 * word_total + 1000 * packet_total;
   endtask
 
-  // Stream one case
-  task automatic run_stream(input string name, input int gaps, input int ready);
+  // Stream one case, or two back to back
+  task automatic run_stream(input string name, input int gaps, input int ready, input string next = "");
     int first;
     int last;
+    string label;
     load_case(name);
+    label = name;
+
+    // Check that the second case needs no state from the first
+    if (next != "") begin
+      load_case(next);
+      label = {name, " and ", next};
+      if (!header_of(case_first[1])[16]) fail($sformatf("case %s does not begin with a row start", next));
+      if (case_bias[1] != case_bias[0])
+        fail($sformatf("case %s needs INTRA_BIAS 0x%04h, case %s 0x%04h", next, case_bias[1], name, case_bias[0]));
+    end
+
     set_limits();
     reset_both();
     first = case_first[0];
-    last = first + case_packets[0];
+    last = case_first[case_count - 1] + case_packets[case_count - 1];
     set_bias(16'(case_bias[0]));
     ready_percent = ready;
     @(negedge clk);
     expect_results(first, last);
     start_stream(first, last, gaps);
-    note($sformatf("streaming %s: %0d packets, gaps %0d%%, res_ready %0d%%", name, case_packets[0], gaps, ready));
-    wait_results(name);
-    check_registers(case_packets[0], count_errors(first, last), {30'd0, 1'b1, window_after(first, last, 1'b0)});
+    note($sformatf("streaming %s: %0d packets, gaps %0d%%, res_ready %0d%%", label, last - first, gaps, ready));
+    wait_results(label);
+    check_registers(last - first, count_errors(first, last), {30'd0, 1'b1, window_after(first, last, 1'b0)});
   endtask
 
   // Measure the period between headers of consecutive bidirectional blocks
@@ -778,14 +790,15 @@ module barite_me_tb;
   endtask
 
   // Measure the period and latency on vectors at every edge of the range
-  // The block period is printed and not enforced here. Blocks whose vectors
-  // lie at a multiple of 8 pixels in both references take up to 264 cycles,
-  // a known miss of the 256-cycle limit.
+  // split_reads follows edges in the same stream. Its backward vectors lie at
+  // a multiple of 8 with the north-east quadrant best at (+1, -1), the only
+  // position that needs the backward second read of the sweep's first row.
   task automatic run_edges();
-    run_stream("edges", 0, 100);
-    measure_periods(case_first[0], case_first[0] + case_packets[0]);
+    run_stream("edges", 0, 100, "split_reads");
+    measure_periods(case_first[0], case_first[1] + case_packets[1]);
     $display("FIGURE cycles_per_block %0d", period_max);
     $display("FIGURE latency_max_cycles %0d", latency_max);
+    if (period_max > BLOCK_PERIOD_LIMIT) fail($sformatf("block period %0d cycles exceeds %0d", period_max, BLOCK_PERIOD_LIMIT));
     if (latency_max > LATENCY_LIMIT) fail($sformatf("latency %0d cycles exceeds %0d", latency_max, LATENCY_LIMIT));
   endtask
 

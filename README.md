@@ -39,7 +39,7 @@ commit 0188962 (`runs/runs.rst`); function figures from the sign-off run
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| block period, bidirectional | at most 256 cycles | 247 cycles in `workload`; up to 264 in `edges` (listed miss) | bench, bc6d8d8 |
+| block period, bidirectional | at most 256 cycles | 247 cycles in `workload`, 249 in `edges` | bench, `scripts/run_bench.sh all` on the RTL after the sub-pel read change |
 | latency, last input word to last result word | at most 780 cycles | 189 cycles | bench `workload`, bc6d8d8 |
 | setup at SS, 888.9 ps, 5% derate, 25 ps uncertainty | not negative after routing | -0.6 ps on the global-route estimate, not extracted | G2, 0188962 |
 | hold at FF, 8 ps uncertainty | not negative after routing | +0.2 ps on the global-route estimate, not extracted | G2, 0188962 |
@@ -70,9 +70,12 @@ so no flat-timing script across a hierarchy applies. Open items are in
 
 ### RTL freeze
 
-The RTL is frozen at commit 321abc9 (`rtl/` is unchanged since then). Later
-RTL changes need a reason from a report, a review or a failing test. One is
-known: the block period of up to 264 cycles in the bench run `edges`.
+The RTL was frozen at commit 321abc9. Later RTL changes need a reason from a
+report, a review or a failing test. One has been made since: the bench run
+`edges` measured block periods of up to 264 cycles against 256, so the
+backward reference of the sub-pel unit now makes its second read of a split
+row one cycle earlier (`runs/coverage.rst`, Block period on edge vectors).
+`edges` now gives 249 cycles and fails on any period over 256.
 
 After scan, the clock tree and repair (run G2) the block holds 21,878 um2 of
 cells and macros: 16,447 um2 of standard cells, 125 um2 of taps and
