@@ -25,7 +25,10 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
 export SYNTH_HIERARCHICAL = 0
-export SYNTH_ARGS = -noabc
+# -nordff keeps every register where the RTL has it. Without it, memory_dff moves the registers in front of
+# constant lookup tables (rank decoders, start positions) to the tables' outputs, where they have no
+# partner in the RTL.
+export SYNTH_ARGS = -noabc -nordff
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 888.9
 export DFF_LIB_FILE = $(WC_NLDM_DFF_LIB_FILE)
