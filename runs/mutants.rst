@@ -13,6 +13,8 @@ commit 3c19bf0                    27           14           pass
 commit 321abc9 (new draw)         25           10           fail
 commit b7c8eac, 9 runs            25           10           fail
 commit b7c8eac, 11 runs           25           10           fail
+commit ac732c5 RTL, old bench     25           9            fail
+commit ac732c5                    25           10           fail
 ================================  ===========  ===========  =========
 
 The last two rows come from
@@ -26,6 +28,16 @@ runs to the bench, and they catch none of the 15 survivors:
 
    fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
    fail control: 50 % (at least 70), 10 of 20 caught (0 others proved equivalent)
+
+The sub-pel read change of commit ac732c5 keeps the draw but renumbers it
+from 103 on. Its row-0 second read, stuck at 0 (mutant 107), survived the
+bench of the commit before, since only the north-east quadrant at half-pel
+(+1, -1) with the backward vector at a multiple of 8 uses that read. The
+``split_reads`` case, streamed by ``edges``, catches it (``runs/coverage.rst``).
+The last row is ``signoff run signoff/barite_me.toml --only
+design,bench,coverage,mutants -j 3`` in a scratch clone of that commit's tree
+(lock left out, since it needs the project's own location). Its 15 survivors
+are those below, with 104 to 107 now numbered 103 to 106.
 
 Earlier draws
 -------------
