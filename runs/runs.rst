@@ -101,6 +101,66 @@ global router's.
      - not routed
      - 20517 (49%)
      - 88750
+   * - C4, R3
+     - 321abc9, 25 columns
+     - clock tree and repair on the P5 floorplan
+     - -0.6 (placement parasitics)
+     - -0.0006
+     - +0.5 (FF, 5 ps margin)
+     - not routed
+     - not routed
+     - 21870 (52%)
+     - not counted
+   * - G4
+     - 321abc9, 25 columns
+     - global route and repair on R3
+     - -11.9
+     - -0.041
+     - -3.6 (FF)
+     - 0
+     - not routed
+     - 21903 (52%)
+     - not counted
+   * - D4
+     - 321abc9, 25 columns
+     - detailed route of G4, stopped after the first pass
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0
+     - 33,829 after pass 0
+     - 21903 (52%)
+     - not counted
+   * - P6
+     - ac732c5, 25 columns, ``-nordff``
+     - placement and repair
+     - -0.2 (ideal clocks; -358 before repair)
+     - -0.0002
+     - +14.5 (SS, ideal clocks, before repair)
+     - not measured
+     - not routed
+     - 20540 (49%)
+     - not counted
+   * - C5, R4
+     - ac732c5, 25 columns, ``-nordff``
+     - clock tree and repair
+     - +0.5 (placement parasitics)
+     - 0
+     - -3.5 (FF, 5 ps margin before legalization)
+     - not routed
+     - not routed
+     - 21905 (52%)
+     - not counted
+   * - G5
+     - ac732c5, 25 columns, ``-nordff``
+     - global route and repair on R4
+     - -0.07
+     - -0.0001
+     - -0.8 (FF)
+     - 0
+     - not routed
+     - 21942 (52%)
+     - not counted
 
 P1 and P2 are the flow's development runs on the RTL of the commit named, P3
 and P4 runs of ``make place`` and ``make repair`` at commit 321abc9 with the
@@ -119,6 +179,16 @@ with no signal guides on M5 and M6 over the macros, and its detailed route
 (D3) stopped at the same pin edge. The cause was pins half an M4 track off
 the grid on every macro mirrored in y; P5 is the first placement of the
 floorplan that moves those macros onto the tracks.
+
+R3, G4 and D4 take the netlist of G2 through the P5 floorplan. D4 passed the
+route boxes where D2 and D3 had stopped, and its first pass ended with 33,829
+violations after 52 minutes, 33 GB in memory. It was stopped there, since the
+netlist had been replaced by then: P6 to G5 are the first runs of the RTL of
+commit ac732c5 (the sub-pel read change) synthesized with ``-nordff``
+(``rtl_compare.rst``), 90,593 cells and 18,540 um2 after synthesis. Clock tree
+repair put in 6,040 hold buffers there, against 2,942 in R3 on the old
+netlist, and left hold at -3.5 ps after legalization, which global-route
+repair brought to -0.8 ps.
 
 Records: ``placement_timing.rst`` (P1 to P4), ``clock_tree.rst`` (C1 to R2),
 ``routing.rst`` (G1 to D3), ``signoff_partial.rst`` (sign-off without a routed
