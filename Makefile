@@ -31,10 +31,11 @@ cts_inputs := $(BUILD)/repair/barite_me.odb flow/cts.tcl flow/corners.tcl flow/s
 cts_repair_inputs := $(BUILD)/cts/barite_me.odb flow/cts_repair.tcl flow/corners.tcl flow/stage.tcl $(sort $(wildcard flow/sdc/*.sdc))
 groute_inputs := $(BUILD)/cts_repair/barite_me.odb flow/groute.tcl flow/corners.tcl flow/stage.tcl $(sort $(wildcard flow/sdc/*.sdc))
 route_inputs := $(BUILD)/groute/barite_me.odb flow/route.tcl flow/corners.tcl flow/stage.tcl
-final_inputs := $(BUILD)/route/barite_me.odb flow/final.tcl flow/corners.tcl flow/stage.tcl $(sort $(wildcard flow/sdc/*.sdc))
+eco_inputs := $(BUILD)/route/barite_me.odb flow/eco.tcl flow/corners.tcl flow/stage.tcl $(sort $(wildcard flow/sdc/*.sdc))
+final_inputs := $(BUILD)/eco/barite_me.odb flow/final.tcl flow/corners.tcl flow/stage.tcl $(sort $(wildcard flow/sdc/*.sdc))
 
 
-.PHONY: synth floorplan scan grid place repair cts cts_repair groute route final gds signoff early check check-layout check-negative views scan-shift reset-x bist-netlist netlist-checks bench ci ci-function ci-flow columns clean FORCE
+.PHONY: synth floorplan scan grid place repair cts cts_repair groute route eco final gds signoff early check check-layout check-negative views scan-shift reset-x bist-netlist netlist-checks bench ci ci-function ci-flow columns clean FORCE
 
 synth: $(BUILD)/synth/barite_me.odb
 floorplan: $(BUILD)/floorplan/barite_me.odb
@@ -46,6 +47,7 @@ cts: $(BUILD)/cts/barite_me.odb
 cts_repair: $(BUILD)/cts_repair/barite_me.odb
 groute: $(BUILD)/groute/barite_me.odb
 route: $(BUILD)/route/barite_me.odb
+eco: $(BUILD)/eco/barite_me.odb
 final: $(BUILD)/final/barite_me.odb
 gds: $(BUILD)/final/barite_me.gds
 
@@ -64,7 +66,8 @@ $(BUILD)/cts.inputs: $(BUILD)/repair/barite_me.odb
 $(BUILD)/cts_repair.inputs: $(BUILD)/cts/barite_me.odb
 $(BUILD)/groute.inputs: $(BUILD)/cts_repair/barite_me.odb
 $(BUILD)/route.inputs: $(BUILD)/groute/barite_me.odb
-$(BUILD)/final.inputs: $(BUILD)/route/barite_me.odb
+$(BUILD)/eco.inputs: $(BUILD)/route/barite_me.odb
+$(BUILD)/final.inputs: $(BUILD)/eco/barite_me.odb
 
 # Synthesis
 $(BUILD)/synth/barite_me.odb: $(BUILD)/synth.inputs
@@ -77,7 +80,7 @@ $(BUILD)/synth/barite_me.odb: $(BUILD)/synth.inputs
 
 # OpenROAD stages
 # Each stage runs its own script from flow/ on the database of the stage before.
-STAGES := floorplan scan grid place repair cts cts_repair groute route final
+STAGES := floorplan scan grid place repair cts cts_repair groute route eco final
 STAGE_DATABASES := $(foreach stage,$(STAGES),$(BUILD)/$(stage)/barite_me.odb)
 
 $(STAGE_DATABASES): $(BUILD)/%/barite_me.odb: $(BUILD)/%.inputs

@@ -1,7 +1,7 @@
 # Barite-ME final database
 
 source $::env(FLOW_DIR)/corners.tcl
-load_corners route
+load_corners eco
 read_tree_constraints
 set final_dir $::env(FLOW_BUILD)/final
 file mkdir $final_dir

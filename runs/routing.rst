@@ -114,6 +114,32 @@ through placement and the project's checks, not yet through routing.
      - no signal guides on M5 and M6 over the macros
      - no overflow, setup +0.3 ps, hold +0.1 ps; DRT-0255 again in the same boxes, on M4 from the west, 23 minutes in; cause found afterwards: pins of y-mirrored macros half an M4 track off the grid
 
+   * - D4
+     - detailed route of G4, the G2 netlist on the corrected floorplan
+     - past the boxes of D2 and D3; first pass ended with 33,829 violations after 52 minutes (33 GB), then stopped for the new netlist
+
+D4 confirms the cause: with every macro pin on an M4 track, the router
+passed the west edge of ``u_pixel_1_1`` without a DRT-0255. The violations
+after its first pass lie mostly on M2:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    438      0    255      0     37      0      2      0
+   EOL                  0   1494      0    256      0    201      0     30      0      1      0      0
+   Metal Spacing      103    833      0   1823      0    709      0    117      0     31      0      0
+   Recheck             16   6660      0   4149      0    974      0    123      0     16      0      1
+   Short                0   3386    115    769     18    549     20    101      8     35      0      0
+   eolKeepOut           0   8412      0   1063      0    949      0    132      0      3      0      0
+
+The route stage now repairs antennas after detailed routing, up to three
+rounds of ``repair_antennas`` and an incremental detailed route, and fails
+if any remain. A timing ECO stage (``flow/eco.tcl``, ``make eco``) follows
+it: it extracts the routed wires, repairs setup with a 3 ps margin and hold
+with a 5 ps margin at both corners, takes up the wires of every net whose
+pins changed or moved, and routes them again. The final stage starts from
+its database. The ECO stage has not run yet.
+
 Not run yet on a routed database: antenna check, fill, GDS, extraction, the
 routed layout checks and the whole sign-off. The GDS path itself was tried on
 the database of run R2 (``make gds`` recipe in a scratch folder), which
