@@ -96,3 +96,28 @@ Floorplan check
 ``scripts/check_floorplan.tcl`` on the database of run R2 passes 47 of 48
 checks. Utilization is 52.02% against 48% within 4 points, which
 ``signoff/pending`` lists.
+
+Logic and placement on the G5 netlist
+-------------------------------------
+
+The same scratch copy, with ``files.synth`` and ``files.odb`` pointed at the
+synthesis and the global-route database of run G5 (RTL of commit ac732c5,
+synthesized with ``-nordff``, see ``rtl_compare.rst``). ``--only
+placement,size,structure,equiv,rtl,macros,gatesim,crossings --out
+build/signoff/next_groute -j 3``::
+
+    PASS  placement    4 of 4 items passed, 38 s
+    PASS  size         2 of 2 items passed, 60 s
+    PASS  structure    6 of 6 items passed, 66 s
+    PASS  crossings    5 of 5 items passed, 155 s
+    PASS  equiv        6 of 6 items passed, 159 s
+    PASS  macros       19 of 19 items passed, 526 s
+    PASS  rtl          6 of 6 items passed, 671 s
+    PASS  gatesim      22 of 22 items passed, 687 s
+    figures: synth_cells=90582 die_area_um2=43829 core_area_um2=41990 cell_area_um2=16510
+
+The comparison with the RTL now passes on the placed netlist with scan, the
+clock trees and repair. The early run on the P6 database
+(``--early ... --out build/signoff/next_early -j 2``) passes lock, placement,
+exceptions, constrained and sdc, and ``make check`` passes all 48 floorplan
+checks on it.
