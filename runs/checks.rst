@@ -268,3 +268,25 @@ Limits
   connections. Bus connections (macro pins) are ignored, which the trace does
   not need, and a netlist with ``assign`` statements is refused.
 * ``build/flow/final/barite_me.v`` was not checked, because it did not exist.
+
+G5 netlist
+----------
+
+``make netlist-checks`` with ``CHECK_NETLIST`` set to a netlist written from
+the database of run G5 (RTL of commit ac732c5, synthesized with ``-nordff``,
+after the clock trees, repair and global route) passes all three checks:
+
+.. code-block:: text
+
+   scan chain 0: 95 flops, inverted output, 1525 bits checked, 0 mismatches, PASS
+   scan chain 1: 1364 flops, direct output, 256 bits checked, 0 mismatches, PASS
+   ...
+   scan chain 15: 1363 flops, inverted output, 257 bits checked, 0 mismatches, PASS
+   SCAN SHIFT PASS
+   reset_x: rtl      PASS
+   reset_x: netlist  PASS
+   bist_netlist: total 217 s
+   bist_netlist: PASS
+
+The BIST check ran the clean netlist and one run per macro with its top read
+data bit stuck, and each fault was reported by its own bit of ``BIST_FAIL``.
