@@ -10,62 +10,63 @@ quadrants on a 64-bit stream. It is one flat ASAP7 block (top module
 100 MHz clock, memory BIST and full scan. The algorithm follows "A Low Power
 Motion Estimation Design for Bi-directional Search" (Chapter 3).
 
-![Placed layout](runs/place.png)
+![Layout after global route](runs/g5.png)
 
-The picture is the placed block (run P4): macros in blue, standard cells in
-grey, the M7 corridors kept for the top's buses in green, the M9 bump landings
-in orange and the pin groups in red.
+The picture is the block after the clock tree, repair and global route (run
+G5), drawn by `scripts/layout_image.py` from a DEF of that database: macros
+in blue, standard cells in grey, the M7 corridors kept for the top's buses in
+green, the M9 bump landings in orange and the pin groups in red.
 
 ## Status
 
 The RTL, testbench, reference model, constraints and the flow are complete at
-full size, and the RTL is frozen (see below). The block has its clock trees,
-scan chains reordered after the tree, hold and setup repair at both corners,
-and a global route without overflow that meets setup and hold on the routed
-estimate. It is not routed in detail and not signed off: the first detailed
-route stopped at the pin edge of a pixel memory (`runs/routing.rst`), so there
-is no GDS yet, and timing, routing, power, IR drop, DRC and LVS have not been
-judged on a routed layout. A second attempt kept signal guides off M5 and M6
-over the macros (G3, no overflow, +0.3 ps of setup and +0.1 ps of hold on the
-routed estimate), but its detailed route (D3) stopped in the same place, so
-that change was taken out again. The cause was found afterwards: every pin of
-the five macros mirrored in y lies half an M4 track off the track grid. The
-floorplan now moves those macros onto the tracks, which has been run through
-placement but not yet through routing.
+full size. The block has scan, clock trees, scan chains reordered after the
+tree, hold and setup repair at both corners, and a global route without
+overflow that meets setup and hold within 1 ps on the routed estimate (G5).
+It is not routed in detail and not signed off. Detailed routing now passes
+the macro pin edges where the earlier attempts stopped (D4): the pins of the
+macros mirrored in y lay half an M4 track off the grid, which the floorplan
+corrects. The first detailed route of the current netlist (D5) was still in
+its early passes, with thousands of violations left, when the session's runs
+ended (`runs/routing.rst`). There is no GDS, and timing, routing, power,
+IR drop, DRC and LVS have not been judged on a routed layout. The timing ECO
+stage on the routed database (`make eco`) is written and has not run.
 
-Flow figures come from runs on the RTL of commit 321abc9 with the flow of
-commit 0188962 (`runs/runs.rst`); function figures from the sign-off run
-`build/signoff/func` on the bench of commit bc6d8d8.
+Two changes after the RTL freeze have reasons from failing measurements: the
+sub-pel read change for the block period in `edges` (RTL of commit ac732c5),
+and synthesis with `-nordff`, which makes the netlist-to-RTL comparison pass
+(`runs/rtl_compare.rst`).
+
+Flow figures come from runs on the RTL of commit ac732c5 with the flow of
+commit bdef0d3 (runs P6 to G5 in `runs/runs.rst`); function figures from
+`signoff run --only design,bench,coverage,mutants` on the tree of commit
+ac732c5.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| block period, bidirectional | at most 256 cycles | 247 cycles in `workload`, 249 in `edges` | bench, `scripts/run_bench.sh all` on the RTL after the sub-pel read change |
-| latency, last input word to last result word | at most 780 cycles | 189 cycles | bench `workload`, bc6d8d8 |
-| setup at SS, 888.9 ps, 5% derate, 25 ps uncertainty | not negative after routing | -0.6 ps on the global-route estimate, not extracted | G2, 0188962 |
-| hold at FF, 8 ps uncertainty | not negative after routing | +0.2 ps on the global-route estimate, not extracted | G2, 0188962 |
-| clock tree | port registers within the sign-off bound, SRAMs on the register tree | registers 460 to 545 ps at SS, macros 544 to 574 ps; not judged by sign-off | C3, 0188962 |
-| SLVT share | at most 32% of cells | 5.3% | floorplan check on R2 |
-| outline | 1.6:1, 48% utilization | 259.2 x 162.0 um core, 52.0% after the tree and repair (listed miss) | floorplan check on R2 |
-| signal layers | M1 to M7, a third of M7 free | 22 corridors of 4.096 um every 12.288 um; routed wiring not checked | floorplan check on R2 |
-| cells | about 50,000 planned, 100,000 in the limits | 90,148 synthesized, 98,375 after the tree and repair | G2, 0188962 |
-| coverage | 90% of lines and branches | 100% of lines, 100% of branches (2 unreachable arms excluded, 99.7% without) | `build/signoff/func`, bc6d8d8 |
-| mutants | 26 of 30, 14 of 20 | 25 of 30, 10 of 20 (listed miss) | `build/signoff/func`, bc6d8d8 |
-| scan chains | every chain returns a flushed pattern | 16 of 16 pass, 6 reset-synchronizer flops off the chains | `make scan-shift` on the G2 netlist |
-| reset | no control output unknown after reset | pass on the RTL and on the G2 netlist | `make reset-x` |
-| memory BIST | all 11 macros pass, an injected fault is reported | pass, and each of 11 injected faults reported by its own bit | `make bist-netlist` on the G2 netlist |
+| block period, bidirectional | at most 256 cycles | 247 cycles in `workload`, 249 in `edges` | bench, ac732c5 |
+| latency, last input word to last result word | at most 780 cycles | 189 cycles | bench `workload`, ac732c5 |
+| setup at SS, 888.9 ps, 5% derate, 25 ps uncertainty | not negative after routing | -0.07 ps on the global-route estimate, not extracted | G5, bdef0d3 |
+| hold at FF, 8 ps uncertainty | not negative after routing | -0.8 ps on the global-route estimate, not extracted | G5, bdef0d3 |
+| clock tree | port registers within the sign-off bound, SRAMs on the register tree | SRAMs hung on copies of the nearest leaf buffer; two pixel memories' clock pins at 87 ps of slew at TT on placement estimates against 60 ps (listed miss); not judged by sign-off | probe on G5 |
+| SLVT share | at most 32% of cells | 5.2% | floorplan check on P6 |
+| outline | 1.6:1, 48% utilization | 259.2 x 162.0 um core, 49% placed, 52% after the tree and repair (listed miss) | P6, R4 |
+| signal layers | M1 to M7, a third of M7 free | 22 corridors of 4.096 um every 12.288 um; routed wiring not checked | floorplan check on P6 |
+| cells | about 50,000 planned, 100,000 in the limits | 90,582 synthesized | sign-off `size` on G5 |
+| netlist against RTL | registers and macro inputs proved | `equiv` and `rtl` pass on the G5 netlist | `build/signoff/next_groute` |
+| coverage | 90% of lines and branches | 100% of lines (1,487), 100% of branches (602, 2 unreachable arms excluded) | sign-off run on ac732c5 |
+| mutants | 26 of 30, 14 of 20 | 25 of 30, 10 of 20 (listed miss) | sign-off run on ac732c5 |
+| scan chains | every chain returns a flushed pattern | 16 of 16 pass, 6 reset-synchronizer flops off the chains | `make scan-shift` on the G5 netlist |
+| reset | no control output unknown after reset | pass on the RTL and on the G5 netlist | `make reset-x` |
+| memory BIST | all 11 macros pass, an injected fault is reported | pass, and each of 11 injected faults reported by its own bit | `make bist-netlist` on the G5 netlist |
 | static IR drop | 3% per rail at 1.25 x peak power | not run | |
 | DRC, LVS, routing | clean | not run | |
 
-Sign-off items checked so far on the G2 netlist (`build/signoff/groute`, a
-scratch copy of the configuration that points `files.odb` at the global-route
-database): placement, size, structure, equivalence, macros and gate
-simulation pass; crossings pass once the held buses are named as synthesis
-names them; grid fails until `global_connect` ties the supply pins of cells
-added after the grid stage, which the final stage does; and the comparison of
-the netlist's registers with the RTL (`rtl`) fails on 1,900 of 22,208
-registers, most of them without a partner after synthesis merged or renamed
-registers (`runs/signoff_partial.rst`). The design is flat,
-so no flat-timing script across a hierarchy applies. Open items are in
+Sign-off items checked so far on the G5 netlist (`build/signoff/next_groute`,
+a scratch copy of the configuration that points `files.synth` and `files.odb`
+at that run): placement, size, structure, crossings, equivalence, rtl, macros
+and gate simulation pass (`runs/signoff_partial.rst`). The design is flat, so
+no flat-timing script across a hierarchy applies. Open items are in
 `signoff/pending`.
 
 ### RTL freeze
@@ -77,11 +78,11 @@ backward reference of the sub-pel unit now makes its second read of a split
 row one cycle earlier (`runs/coverage.rst`, Block period on edge vectors).
 `edges` now gives 249 cycles and fails on any period over 256.
 
-After scan, the clock tree and repair (run G2) the block holds 21,878 um2 of
-cells and macros: 16,447 um2 of standard cells, 125 um2 of taps and
-5,306 um2 of macros. At 48% utilization and 1.6:1 this needs a core of
-45,580 um2, or 270.0 x 168.8 um, against the 259.2 x 162.0 um of the present
-floorplan.
+After scan, the clock tree and repair of the current netlist (run R4) the
+block holds 21,905 um2 of cells and macros: 16,474 um2 of standard cells,
+125 um2 of taps and 5,306 um2 of macros (taps and macros as measured on G2).
+At 48% utilization and 1.6:1 this needs a core of 45,635 um2, or
+270.2 x 168.9 um, against the 259.2 x 162.0 um of the present floorplan.
 
 The design is about 1.8 times the planned cell count. `COLUMNS` is set to 25,
 the value nearest the plan (see `runs/synthesis_size.rst`), and the sub-pel
@@ -101,7 +102,7 @@ OpenROAD-flow-scripts (`$FLOW_HOME`, asap7 platform), OpenROAD, Yosys with
 |---|---|
 | `make ci` | the test command: sign-off function checks (lock, design, bench, coverage, mutants), the flow through placement and timing repair, `signoff run --early` on the placed database, the floorplan check, and the check that every bad copy of the placed database fails its layout check |
 | `make synth`, `floorplan`, `scan`, `grid`, `place`, `repair` | one flow stage each, restarted from the saved database of the stage before |
-| `make cts`, `cts_repair`, `groute`, `route`, `final`, `gds` | clock trees, repair against them, global route with repair, detailed route, fill with the final netlist, DEF and extraction, and the GDS |
+| `make cts`, `cts_repair`, `groute`, `route`, `eco`, `final`, `gds` | clock trees, repair against them, global route with repair, detailed route with antenna repair, the timing ECO on the routed wires, fill with the final netlist, DEF and extraction, and the GDS |
 | `make signoff` | every stage whose inputs changed down to the GDS, then the project's checks, the hand-off views and `signoff run` on the whole configuration (outside CI, about five hours from a clean checkout) |
 | `make early`, `make check` | the early sign-off check and the project's floorplan check on the placed database |
 | `make check-layout`, `make check-negative` | the floorplan and routed-wiring checks of the final database, and the bad copies that must fail them |
