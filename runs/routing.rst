@@ -118,6 +118,10 @@ through placement and the project's checks, not yet through routing.
      - detailed route of G4, the G2 netlist on the corrected floorplan
      - past the boxes of D2 and D3; first pass ended with 33,829 violations after 52 minutes (33 GB), then stopped for the new netlist
 
+   * - D5
+     - detailed route of G5, the ``-nordff`` netlist of commit ac732c5
+     - 33,174 violations after pass 0 (54 minutes), 3,776 after pass 1 (78), 2,395 after pass 2 (56); stopped at the start of pass 3, 37 GB at peak
+
 D4 confirms the cause: with every macro pin on an M4 track, the router
 passed the west edge of ``u_pixel_1_1`` without a DRT-0255. The violations
 after its first pass lie mostly on M2:
@@ -131,6 +135,14 @@ after its first pass lie mostly on M2:
    Recheck             16   6660      0   4149      0    974      0    123      0     16      0      1
    Short                0   3386    115    769     18    549     20    101      8     35      0      0
    eolKeepOut           0   8412      0   1063      0    949      0    132      0      3      0      0
+
+D5 ran on 8 threads and took 14 minutes for pin access before its first
+pass. Its passes were still long when the runs of the session had to end, so
+it was stopped after 3 hours 23 minutes and wrote no database. Its first pass
+has the same mix of violations as D4's, mostly on M2 (eolKeepOut, Recheck,
+Short), while the global route uses only 35% of M2. The local density left by
+the 6,040 hold buffers next to their flops may be the reason, which has not
+been traced. Two such routes do not fit side by side in the machine's 47 GB.
 
 The route stage now repairs antennas after detailed routing, up to three
 rounds of ``repair_antennas`` and an incremental detailed route, and fails

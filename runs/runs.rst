@@ -161,6 +161,16 @@ global router's.
      - not routed
      - 21942 (52%)
      - not counted
+   * - D5
+     - ac732c5, 25 columns, ``-nordff``
+     - detailed route of G5, stopped after pass 2
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0
+     - 2,395 after pass 2
+     - 21942 (52%)
+     - not counted
 
 P1 and P2 are the flow's development runs on the RTL of the commit named, P3
 and P4 runs of ``make place`` and ``make repair`` at commit 321abc9 with the

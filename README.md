@@ -26,9 +26,9 @@ overflow that meets setup and hold within 1 ps on the routed estimate (G5).
 It is not routed in detail and not signed off. Detailed routing now passes
 the macro pin edges where the earlier attempts stopped (D4): the pins of the
 macros mirrored in y lay half an M4 track off the grid, which the floorplan
-corrects. The first detailed route of the current netlist (D5) was still in
-its early passes, with thousands of violations left, when the session's runs
-ended (`runs/routing.rst`). There is no GDS, and timing, routing, power,
+corrects. The first detailed route of the current netlist (D5) was stopped
+after three passes and 3 hours 23 minutes, with 2,395 violations left and no
+database written (`runs/routing.rst`). There is no GDS, and timing, routing, power,
 IR drop, DRC and LVS have not been judged on a routed layout. The timing ECO
 stage on the routed database (`make eco`) is written and has not run.
 
