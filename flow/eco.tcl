@@ -1,6 +1,7 @@
 # Barite-ME timing ECO on the routed database
 
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/antennas.tcl
 load_corners route
 read_tree_constraints
 set eco_dir $::env(FLOW_BUILD)/eco
@@ -80,24 +81,15 @@ puts "eco: [llength $moved] cells new, resized or moved; [dict size $rerouted] n
 global_route -end_incremental -congestion_report_file $eco_dir/congestion.rpt
 
 # Route the changed nets
-set rounds 0
 set route_args [list -output_drc $eco_dir/drc.rpt -verbose 1]
 if {[dict size $rerouted]} {
   step "detailed route"
   detailed_route {*}$route_args
 }
-while {[check_antennas] && $rounds < 3} {
-  incr rounds
-  step "antenna repair $rounds"
-  repair_antennas
-  detailed_route {*}$route_args
-}
 
-# Fail on an open net or an antenna
+# Fail on an antenna or an open net
 step "checks"
-if {[check_antennas -report_file $eco_dir/antenna.rpt]} {
-  error "antenna violations remain after $rounds repair rounds"
-}
+repair_routed_antennas $route_args $eco_dir/antenna.rpt
 if {![design_is_routed]} {
   error "design has unrouted nets"
 }
