@@ -123,6 +123,13 @@ The latency from a block's last input word to its last result word is the
 search, the sweep and the 12 result words, about 150 cycles in the plan and
 189 measured, against the limit of 780.
 
+The testbench holds the RTL to its measured figures as well as to the limits,
+because a slower schedule is a regression even inside them. The ``workload``
+run fails on a block period over 247 cycles or a latency over 189, and
+``edges`` on a period over 249. These recorded figures are set in the
+testbench, next to the limits. When a change makes the block faster, lower
+them with it.
+
 Column count
 ------------
 

@@ -12,6 +12,14 @@ module barite_me_tb;
   localparam int POLL_LIMIT = 4000;
   localparam int BLOCK_PERIOD_LIMIT = 256;
   localparam int LATENCY_LIMIT = 780;
+
+  // Recorded performance of the present RTL
+  // A slower schedule is a regression even inside the limits above, so workload
+  // fails on a period or latency over its figures and edges on a period over its own.
+  localparam int WORKLOAD_PERIOD_RECORD = 247;
+  localparam int WORKLOAD_LATENCY_RECORD = 189;
+  localparam int EDGES_PERIOD_RECORD = 249;
+
   localparam int RING_RESET_PACKETS = 16;
   localparam logic [2:0] NODE = 3'd5;
 
@@ -772,6 +780,22 @@ module barite_me_tb;
     if (period_max > BLOCK_PERIOD_LIMIT) note($sformatf("warning: block period %0d cycles exceeds %0d", period_max, BLOCK_PERIOD_LIMIT));
   endtask
 
+  // Compare figures with the recorded ones
+  // +period_record=N and +latency_record=N replace the recorded figure for one run.
+  task automatic check_period_record(input int record);
+    void'($value$plusargs("period_record=%d", record));
+    note($sformatf("block period %0d cycles, recorded %0d", period_max, record));
+    if (period_max > record) fail($sformatf("block period %0d cycles is over the recorded %0d, a slower schedule", period_max, record));
+    if (period_max < record) note("block period below the recorded figure, which should be lowered");
+  endtask
+
+  task automatic check_latency_record(input int record);
+    void'($value$plusargs("latency_record=%d", record));
+    note($sformatf("latency %0d cycles, recorded %0d", latency_max, record));
+    if (latency_max > record) fail($sformatf("latency %0d cycles is over the recorded %0d, a slower schedule", latency_max, record));
+    if (latency_max < record) note("latency below the recorded figure, which should be lowered");
+  endtask
+
   task automatic run_workload();
     int first;
     int last;
@@ -787,6 +811,8 @@ module barite_me_tb;
     $display("FIGURE steady_end_ns %0.1f", steady_end_ns);
     if (period_max > BLOCK_PERIOD_LIMIT) fail($sformatf("block period %0d cycles exceeds %0d", period_max, BLOCK_PERIOD_LIMIT));
     if (latency_max > LATENCY_LIMIT) fail($sformatf("latency %0d cycles exceeds %0d", latency_max, LATENCY_LIMIT));
+    check_period_record(WORKLOAD_PERIOD_RECORD);
+    check_latency_record(WORKLOAD_LATENCY_RECORD);
   endtask
 
   // Measure the period and latency on vectors at every edge of the range
@@ -800,6 +826,7 @@ module barite_me_tb;
     $display("FIGURE latency_max_cycles %0d", latency_max);
     if (period_max > BLOCK_PERIOD_LIMIT) fail($sformatf("block period %0d cycles exceeds %0d", period_max, BLOCK_PERIOD_LIMIT));
     if (latency_max > LATENCY_LIMIT) fail($sformatf("latency %0d cycles exceeds %0d", latency_max, LATENCY_LIMIT));
+    check_period_record(EDGES_PERIOD_RECORD);
   endtask
 
   // Reset the main domain in mid-traffic
