@@ -41,7 +41,23 @@ step "timing repair"
 global_route -start_incremental
 repair_timing -setup -setup_margin 3 -repair_tns 100 -max_passes 5
 repair_timing -hold -hold_margin 5
+
+# Legalize only new and resized cells
+# Every cell that kept its master and place is locked while the placer runs, so that only the repair's
+# cells move and the rest of the routing stays.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [info exists cell_before($name)]
+      && $cell_before($name) eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Take up the wires of every net whose pins changed or moved
