@@ -31,7 +31,7 @@ cts_inputs := $(BUILD)/repair/barite_me.odb flow/cts.tcl flow/corners.tcl flow/s
 cts_repair_inputs := $(BUILD)/cts/barite_me.odb flow/cts_repair.tcl flow/corners.tcl flow/stage.tcl $(sort $(wildcard flow/sdc/*.sdc))
 groute_inputs := $(BUILD)/cts_repair/barite_me.odb flow/groute.tcl flow/corners.tcl flow/stage.tcl $(sort $(wildcard flow/sdc/*.sdc))
 route_inputs := $(BUILD)/groute/barite_me.odb flow/route.tcl flow/antennas.tcl flow/corners.tcl flow/stage.tcl
-eco_inputs := $(BUILD)/route/barite_me.odb flow/eco.tcl flow/antennas.tcl flow/corners.tcl flow/stage.tcl $(sort $(wildcard flow/sdc/*.sdc))
+eco_inputs := $(BUILD)/route/barite_me.odb flow/eco.tcl flow/corners.tcl flow/stage.tcl $(sort $(wildcard flow/sdc/*.sdc))
 final_inputs := $(BUILD)/eco/barite_me.odb flow/final.tcl flow/corners.tcl flow/stage.tcl $(sort $(wildcard flow/sdc/*.sdc))
 
 

@@ -122,6 +122,10 @@ through placement and the project's checks, not yet through routing.
      - detailed route of G5, the ``-nordff`` netlist of commit ac732c5
      - 33,174 violations after pass 0 (54 minutes), 3,776 after pass 1 (78), 2,395 after pass 2 (56); stopped at the start of pass 3, 37 GB at peak
 
+   * - D6
+     - detailed route of G5 again, on 10 threads, with the antenna rounds of the route stage
+     - 0 violations after 7 passes and 3 hours 29 minutes, 37 GB at peak; no antenna violation, every net routed
+
 D4 confirms the cause: with every macro pin on an M4 track, the router
 passed the west edge of ``u_pixel_1_1`` without a DRT-0255. The violations
 after its first pass lie mostly on M2:
@@ -144,16 +148,78 @@ Short), while the global route uses only 35% of M2. The local density left by
 the 6,040 hold buffers next to their flops may be the reason, which has not
 been traced. Two such routes do not fit side by side in the machine's 47 GB.
 
-The route stage now repairs antennas after detailed routing, up to three
-rounds of ``repair_antennas`` and an incremental detailed route, and fails
-if any remain. A timing ECO stage (``flow/eco.tcl``, ``make eco``) follows
-it: it extracts the routed wires, repairs setup with a 3 ps margin and hold
-with a 5 ps margin at both corners, takes up the wires of every net whose
-pins changed or moved, and routes them again. The final stage starts from
-its database. The ECO stage has not run yet.
+D6 is the same route to the end. Its first three passes gave the counts of
+D5 exactly, on 10 threads in place of 8, and the first pass took as long
+(57 minutes), so more threads do not shorten it. Memory did not grow with
+the threads (23 GB at 20% of the first pass in both). From pass 3 on, the
+router reroutes only around the violations left:
 
-Not run yet on a routed database: antenna check, fill, GDS, extraction, the
-routed layout checks and the whole sign-off. The GDS path itself was tried on
-the database of run R2 (``make gds`` recipe in a scratch folder), which
-streamed with the four macro types left empty as ``GDS_ALLOW_EMPTY``
-allows.
+.. code-block:: text
+
+   [INFO DRT-0195] Start 3rd optimization iteration.
+   [INFO DRT-0199]   Number of violations = 82.
+   [INFO DRT-0267] cpu time = 03:37:44, elapsed time = 00:23:30, memory = 33157.78 (MB), peak = 36893.74 (MB)
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 32:40:56, elapsed time = 03:28:31, memory = 33157.89 (MB), peak = 36893.74 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+
+The routed block has 633,521 um of wire, none on M1 and 471 um on M7, and no
+antenna round was needed.
+
+Timing on the routed wires
+--------------------------
+
+The routed database was extracted (``extract_parasitics`` with the
+platform's rules, both corners reading the same SPEF). The flow's own report
+of it reads +2.3 ps of setup and -14.7 ps of hold, the worst hold path being
+a scan input straight into a scan flop with no delay outside the block:
+
+.. code-block:: text
+
+   Startpoint: scan_in[11] (input port clocked by clk)
+   Endpoint: u_front.intra_quadrant[15]$_SDFF_PP0_
+     1   22.0  112.3   43.0  457.1 v input292/Y (BUFx2_ASAP7_75t_L)
+                157.6   37.4  494.5 v u_front.intra_quadrant[15]$_SDFF_PP0_/SI (SDFHx1_ASAP7_75t_L)
+                             -14.7   slack (VIOLATED)
+
+The first run of the ECO stage (E1) repaired that on the extracted wires:
+setup needed one resize, and hold with a 5 ps margin found 308 endpoints
+and inserted 272 buffers. After the incremental global route, the ECO's
+detailed route read the guides of all 99,380 nets (922,242 guides) and
+assigned tracks for all of them on top of the existing wires, where only 628
+nets had changed:
+
+.. code-block:: text
+
+   eco: 316 cells new, resized or moved; 628 nets to route again
+   [INFO DRT-0157] Number of guides:     922242
+       Completing 30% with 1280436 violations.
+       elapsed time = 00:11:14, memory = 43595.25 (MB).
+
+E1 was stopped there, close to the machine's memory. A second try (E2, in
+a scratch folder, on 6 threads beside the sign-off run) cleared the guides of
+every net outside those 628 before the detailed route. The router then read
+5,224 guides, and at 10% of its first pass the existing wires stood with no
+violation, but that 10% took 13 minutes and 20 GB, because the first pass
+still walks every route box of the die. It was stopped, since it could not
+end inside the session.
+
+.. code-block:: text
+
+   eco: guides cleared on 99053 nets
+   [INFO DRT-0157] Number of guides:     5224
+       Completing 10% with 0 violations.
+       elapsed time = 00:12:54, memory = 20562.11 (MB).
+
+The ECO stage (``flow/eco.tcl``) now extracts and reports the routed timing and hands the
+routed database on unchanged, so the final database F1 carries the hold
+misses above into sign-off.
+
+The route stage repairs antennas after detailed routing, up to three
+rounds of ``repair_antennas`` and an incremental detailed route, and fails
+if any remain. The ECO stage (``flow/eco.tcl``, ``make eco``) follows it, and
+the final stage (fill, netlists, DEF and extraction) and the GDS stream start
+from its database. On D6 all three ran, and the sign-off run on the result is
+recorded in ``signoff_routed.rst``.

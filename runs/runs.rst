@@ -171,6 +171,26 @@ global router's.
      - 2,395 after pass 2
      - 21942 (52%)
      - not counted
+   * - D6
+     - ac732c5, 25 columns, ``-nordff``
+     - detailed route of G5 to the end
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0
+     - 0 after 7 passes
+     - 21942 (52%)
+     - not counted
+   * - F1
+     - ac732c5, 25 columns, ``-nordff``
+     - extraction, fill and GDS of D6, whole sign-off
+     - +6.5 (sign-off, SS)
+     - 0
+     - -18.4 (sign-off, SS), -9.0 (FF)
+     - 0
+     - router clean; sign-off routing and DRC fail on dropped patches (``signoff_routed.rst``)
+     - 21942 (52%)
+     - not counted
 
 P1 and P2 are the flow's development runs on the RTL of the commit named, P3
 and P4 runs of ``make place`` and ``make repair`` at commit 321abc9 with the
@@ -200,8 +220,13 @@ repair put in 6,040 hold buffers there, against 2,942 in R3 on the old
 netlist, and left hold at -3.5 ps after legalization, which global-route
 repair brought to -0.8 ps.
 
+D6 routed G5 with no violation. F1 is its final database and the first
+whole sign-off run on a routed layout (``signoff_routed.rst``): setup is met,
+and hold, slew on the scan enable's clock-gate loads, IR drop, routing, DRC
+and LVS fail.
+
 Records: ``placement_timing.rst`` (P1 to P4), ``clock_tree.rst`` (C1 to R2),
-``routing.rst`` (G1 to D3), ``signoff_partial.rst`` (sign-off without a routed
+``routing.rst`` (G1 to D6, E1, E2), ``signoff_routed.rst`` (F1), ``signoff_partial.rst`` (sign-off without a routed
 layout), ``checks.rst`` and ``checks_layout.rst`` (the project's checks),
 ``coverage.rst``, ``synthesis_size.rst`` (cell
 counts per ``COLUMNS``), ``bench_throughput.rst`` (block period) and

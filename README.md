@@ -20,54 +20,62 @@ green, the M9 bump landings in orange and the pin groups in red.
 ## Status
 
 The RTL, testbench, reference model, constraints and the flow are complete at
-full size. The block has scan, clock trees, scan chains reordered after the
-tree, hold and setup repair at both corners, and a global route without
-overflow that meets setup and hold within 1 ps on the routed estimate (G5).
-It is not routed in detail and not signed off. Detailed routing now passes
-the macro pin edges where the earlier attempts stopped (D4): the pins of the
-macros mirrored in y lay half an M4 track off the grid, which the floorplan
-corrects. The first detailed route of the current netlist (D5) was stopped
-after three passes and 3 hours 23 minutes, with 2,395 violations left and no
-database written (`runs/routing.rst`). There is no GDS, and timing, routing, power,
-IR drop, DRC and LVS have not been judged on a routed layout. The timing ECO
-stage on the routed database (`make eco`) is written and has not run.
+full size, and the block has been taken through detailed routing, extraction,
+fill and the GDS stream once. It is not signed off.
+
+The detailed route of G5 (run D6) ended with no violation and no antenna after
+7 passes and 3 hours 29 minutes on 10 threads. The whole sign-off on its final
+database (run F1, `runs/signoff_routed.rst`) ended `SIGNOFF FAIL`: 21 checks
+pass, among them setup (+6.5 ps at SS), clocks, power, equivalence, RTL
+comparison and gate-level simulation. Six fail:
+
+- routing and DRC, mostly because the ECO stage extracted the routed database
+  before writing it, which drops the router's patches (fixed in
+  `flow/eco.tcl`, not yet rebuilt through sign-off);
+- LVS and DRC on 24 M2 wire ends that the GDS stream loses;
+- hold, by 18.4 ps at SS and 9.0 ps at FF on up to 51 endpoints, mostly scan
+  inputs into scan flops, because the timing ECO on the routed wires could
+  not route its changes (`runs/routing.rst`, E1 and E2);
+- slew on the clock-gate test enables (404 ps against 320);
+- static IR drop, 7.37% on VSS and 5.74% on VDD against 2.4%
+  (`runs/ir_vss.png`, `runs/ir_vdd.png`).
+
+Mutants stay open at 25 of 30 and 12 of 20. Every open item is in
+`signoff/pending`.
 
 Two changes after the RTL freeze have reasons from failing measurements: the
 sub-pel read change for the block period in `edges` (RTL of commit ac732c5),
 and synthesis with `-nordff`, which makes the netlist-to-RTL comparison pass
 (`runs/rtl_compare.rst`).
 
-Flow figures come from runs on the RTL of commit ac732c5 with the flow of
-commit bdef0d3 (runs P6 to G5 in `runs/runs.rst`); function figures from
-`signoff run --only design,bench,coverage,mutants` on the tree of commit
-ac732c5.
+Flow figures come from runs on the RTL of commit ac732c5: P6 to G5 with the
+flow of commit bdef0d3, D6 with that of commit 2ab75b8, and F1 with the ECO
+stage of the commit that records it, except that in F1 the stage wrote the
+database after extraction (the order is fixed, not yet rebuilt). The sign-off figures are those of run F1
+(`runs/signoff.csv`), including the function checks on the testbench of that
+commit.
 
-| target | limit | measured | run, commit |
+| target | limit | measured | run |
 |---|---|---|---|
-| block period, bidirectional | at most 256 cycles | 247 cycles in `workload`, 249 in `edges` | bench, ac732c5 |
-| latency, last input word to last result word | at most 780 cycles | 189 cycles | bench `workload`, ac732c5 |
-| setup at SS, 888.9 ps, 5% derate, 25 ps uncertainty | not negative after routing | -0.07 ps on the global-route estimate, not extracted | G5, bdef0d3 |
-| hold at FF, 8 ps uncertainty | not negative after routing | -0.8 ps on the global-route estimate, not extracted | G5, bdef0d3 |
-| clock tree | port registers within the sign-off bound, SRAMs on the register tree | SRAMs hung on copies of the nearest leaf buffer; two pixel memories' clock pins at 87 ps of slew at TT on placement estimates against 60 ps (listed miss); not judged by sign-off | probe on G5 |
+| block period, bidirectional | at most 256 cycles | 247 cycles in `workload`, 249 in `edges`; the bench also fails above these recorded figures | sign-off bench, F1 |
+| latency, last input word to last result word | at most 780 cycles | 189 cycles | sign-off bench, F1 |
+| setup at SS, 888.9 ps | not negative | +6.5 ps, both modes, all corners | sign-off `slack`, F1 |
+| hold | not negative | -18.4 ps at SS, -9.3 ps at TT, -9.0 ps at FF (listed miss) | sign-off `slack`, F1 |
+| clock tree | sign-off clock checks, SRAMs on the register tree | `clocks` passes 16 of 16; SRAMs hung on copies of the nearest leaf buffer | sign-off, F1 |
 | SLVT share | at most 32% of cells | 5.2% | floorplan check on P6 |
-| outline | 1.6:1, 48% utilization | 259.2 x 162.0 um core, 49% placed, 52% after the tree and repair (listed miss) | P6, R4 |
-| signal layers | M1 to M7, a third of M7 free | 22 corridors of 4.096 um every 12.288 um; routed wiring not checked | floorplan check on P6 |
-| cells | about 50,000 planned, 100,000 in the limits | 90,582 synthesized | sign-off `size` on G5 |
-| netlist against RTL | registers and macro inputs proved | `equiv` and `rtl` pass on the G5 netlist | `build/signoff/next_groute` |
-| coverage | 90% of lines and branches | 100% of lines (1,487), 100% of branches (602, 2 unreachable arms excluded) | sign-off run on ac732c5 |
-| mutants | 26 of 30, 14 of 20 | 25 of 30, 10 of 20 (listed miss) | sign-off run on ac732c5 |
-| scan chains | every chain returns a flushed pattern | 16 of 16 pass, 6 reset-synchronizer flops off the chains | `make scan-shift` on the G5 netlist |
-| reset | no control output unknown after reset | pass on the RTL and on the G5 netlist | `make reset-x` |
-| memory BIST | all 11 macros pass, an injected fault is reported | pass, and each of 11 injected faults reported by its own bit | `make bist-netlist` on the G5 netlist |
-| static IR drop | 3% per rail at 1.25 x peak power | not run | |
-| DRC, LVS, routing | clean | not run | |
+| outline | 1.6:1, 48% utilization | 259.2 x 162.0 um core, 52.25% (listed miss) | floorplan check on F1 |
+| signal layers | M1 to M7, a third of M7 free | 89.4% of the M7 tracks free of block wiring, every corridor free | routed-wiring check on F1 |
+| cells | about 50,000 planned, 100,000 in the limits | 90,582 synthesized | sign-off `size`, F1 |
+| netlist against RTL | registers and macro inputs proved | `equiv` and `rtl` pass | sign-off, F1 |
+| coverage | 90% of lines and branches | 100% of lines (1,487), 100% of branches (602, 2 unreachable arms excluded) | sign-off, F1 |
+| mutants | 26 of 30, 14 of 20 | 25 of 30, 12 of 20 (listed miss) | sign-off, F1 |
+| scan chains | every chain returns a flushed pattern | 16 of 16 pass, 6 reset-synchronizer flops off the chains | `make scan-shift` on the F1 netlist |
+| reset | no control output unknown after reset | pass on the RTL and on the F1 netlist | `make reset-x` |
+| memory BIST | all 11 macros pass, an injected fault is reported | pass, and each of 11 injected faults reported by its own bit | `make bist-netlist` on the F1 netlist |
+| static IR drop | 3% per rail at 1.25 x peak power (2.4% at the workload) | 7.37% VSS, 5.74% VDD at 92.1 mW (listed miss) | sign-off `ir`, F1 |
+| DRC, LVS, routing | clean | router clean; sign-off routing, DRC and LVS fail (listed misses) | sign-off, F1 |
 
-Sign-off items checked so far on the G5 netlist (`build/signoff/next_groute`,
-a scratch copy of the configuration that points `files.synth` and `files.odb`
-at that run): placement, size, structure, crossings, equivalence, rtl, macros
-and gate simulation pass (`runs/signoff_partial.rst`). The design is flat, so
-no flat-timing script across a hierarchy applies. Open items are in
-`signoff/pending`.
+The design is flat, so no flat-timing script across a hierarchy applies.
 
 ### RTL freeze
 
@@ -102,11 +110,12 @@ OpenROAD-flow-scripts (`$FLOW_HOME`, asap7 platform), OpenROAD, Yosys with
 |---|---|
 | `make ci` | the test command: sign-off function checks (lock, design, bench, coverage, mutants), the flow through placement and timing repair, `signoff run --early` on the placed database, the floorplan check, and the check that every bad copy of the placed database fails its layout check |
 | `make synth`, `floorplan`, `scan`, `grid`, `place`, `repair` | one flow stage each, restarted from the saved database of the stage before |
-| `make cts`, `cts_repair`, `groute`, `route`, `eco`, `final`, `gds` | clock trees, repair against them, global route with repair, detailed route with antenna repair, the timing ECO on the routed wires, fill with the final netlist, DEF and extraction, and the GDS |
+| `make cts`, `cts_repair`, `groute`, `route`, `eco`, `final`, `gds` | clock trees, repair against them, global route with repair, detailed route with antenna repair, extraction and timing of the routed wires, fill with the final netlist, DEF and extraction, and the GDS |
 | `make signoff` | every stage whose inputs changed down to the GDS, then the project's checks, the hand-off views and `signoff run` on the whole configuration (outside CI, about five hours from a clean checkout) |
 | `make early`, `make check` | the early sign-off check and the project's floorplan check on the placed database |
 | `make check-layout`, `make check-negative` | the floorplan and routed-wiring checks of the final database, and the bad copies that must fail them |
 | `make scan-shift`, `reset-x`, `bist-netlist`, `netlist-checks` | the project's netlist simulations (`CHECK_NETLIST`, default the final netlist) |
+| `python3 scripts/ir_map.py` | the IR-drop map of one supply net from the sign-off's `ir/NET.voltage.csv` |
 | `make views` | the hand-off views of the final database: GDS, LEF, Liberty and SPEF for each corner, netlists and SDC |
 | `make bench` | the sign-off function checks alone |
 | `make columns` | synthesis at each `COLUMNS` value of `COLUMN_COUNTS` |
