@@ -35,7 +35,7 @@ eco_inputs := $(BUILD)/route/barite_me.odb flow/eco.tcl flow/corners.tcl flow/st
 final_inputs := $(BUILD)/eco/barite_me.odb flow/final.tcl flow/corners.tcl flow/stage.tcl $(sort $(wildcard flow/sdc/*.sdc))
 
 
-.PHONY: synth floorplan scan grid place repair cts cts_repair groute route eco final gds signoff early check check-layout check-negative views scan-shift reset-x bist-netlist netlist-checks bench ci ci-function ci-flow columns clean FORCE
+.PHONY: synth floorplan scan grid place repair cts cts_repair groute route eco final gds signoff early check check-layout check-negative views clock-slew scan-shift reset-x bist-netlist netlist-checks bench ci ci-function ci-flow columns clean FORCE
 
 synth: $(BUILD)/synth/barite_me.odb
 floorplan: $(BUILD)/floorplan/barite_me.odb
@@ -135,6 +135,15 @@ views: $(FINAL) $(BUILD)/final/barite_me.gds
 	for corner in slow fast; do \
 	  VIEW_CORNER=$$corner VIEW_DB=$(FINAL) VIEW_GDS=$(BUILD)/final/barite_me.gds VIEWS_DIR=$(VIEWS)/handoff \
 	    $(ORFS) NUM_CORES=2 run RUN_SCRIPT=$(CURDIR)/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+
+# Clock pin slews of a database with a clock tree (default the global-route stage)
+CLOCK_SLEW_DB ?= $(BUILD)/groute/barite_me.odb
+
+clock-slew:
+	for corner in TC WC; do \
+	  CLOCK_SLEW_CORNER=$$corner CLOCK_SLEW_DB=$(CLOCK_SLEW_DB) $(ORFS) NUM_CORES=2 run \
+	    RUN_SCRIPT=$(CURDIR)/scripts/clock_slew.tcl RUN_LOG_NAME_STEM=clock_slew_$$corner || exit 1; \
 	done
 
 # Netlist checks of the project

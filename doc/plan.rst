@@ -195,7 +195,7 @@ sub-pel unit to the result pins.
   lanes the south half, with the current-block delay lines along the middle.
   The argmin trees sit at its east end.
 * East: ``pixel[0][*]`` along the north edge and ``pixel[1][*]`` along the
-  south edge, with channels between the macros for their pins. The sub-pel
+  south edge, with 19 um channels between the macros for their pins. The sub-pel
   unit, ``current`` and the result formatter fill the band between them, and
   the result pins are on the east edge.
 * South: ring, clock, reset and test pins, and the ring node, crossing,
@@ -204,16 +204,18 @@ sub-pel unit to the result pins.
 Macros sit flush with the core edge, because rows shorter than 14 um beside a
 macro get no tap cells. A macro mirrored in y sits up to one M4 track above
 that place, so that its pins lie on the M4 tracks. Soft blockages keep logic out of the channels between
-macros.
+macros and out of a 5 um strip beyond the halo in front of the bit-memory pins.
 
 The macros take 5,305 um2. With about 8,000 um2 of standard cells after scan
 and the clock tree, 48% utilization would need a core of 27,700 um2, which at
 1.6:1 is about 210 x 132 um. Synthesis gives about 13,300 um2 of cells, and
-the floorplan sizes the core from that area with 15% for growth, which gives
-259.2 x 162.0 um at 49% after placement. The outline is fixed from the cell
-area measured at RTL freeze. After scan, the clock tree and repair the cells
-and macros take 21,878 um2, which at 48% and 1.6:1 gives a core of
-270.0 x 168.8 um.
+the floorplan first sized the core from that area with 15% for growth, which
+gave 259.2 x 162.0 um and 52% after the clock tree and repair. The outline is
+fixed from the cell area measured at RTL freeze: after scan, the clock tree and
+repair the standard cells take 16,474 um2, 27% over the 13,028 um2 of
+synthesis, so the core is now sized with 27% for growth. With the macros'
+5,306 um2 that gives a core of 269.568 x 168.480 um (45,417 um2) and a die of
+273.888 x 172.800 um.
 
 Power grid
 ----------
@@ -228,9 +230,9 @@ because static drop is linear in current.
 VDD and VSS bumps alternate column by column on a 50 um pitch, with a bump
 every 50 um along each column, and the array is centred on the die, so the
 worst corner is as close to a bump as the outline allows. On the
-263.5 x 166.3 um die that is five bump columns, at 31.76 to 231.76 um, and
-four bumps per column, at 8.16 to 158.16 um. With an odd number of columns,
-VDD gets three columns (12 bumps) and VSS two (8 bumps). Each bump lands
+273.9 x 172.8 um die that is six bump columns, at 11.94 to 261.94 um, and
+four bumps per column, at 11.40 to 161.40 um, so VDD and VSS get three columns
+(12 bumps) each. Each bump lands
 on parallel M9 straps of at most 2 um (the deck's M9 width limit) under its
 footprint, with the supply pin on them. These are the block's only supply pins.
 
@@ -247,5 +249,5 @@ Signals use M1 to M7. A third of the M7 tracks is kept for the top's encoder
 buses: vertical corridors of 64 tracks (4.096 um) every 192 tracks
 (12.288 um), from the core's west edge, as M7 routing blockages that appear in
 the LEF abstract. Neither signals nor power straps use them, and the global
-router's M7 capacity is reduced to match. On the 259.2 um core that is 22
+router's M7 capacity is reduced to match. On the 269.6 um core that is 22
 corridors.

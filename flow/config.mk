@@ -36,10 +36,15 @@ export DFF_LIB_FILE = $(WC_NLDM_DFF_LIB_FILE)
 # Floorplan
 export CORE_UTILIZATION = 48
 export CORE_ASPECT_RATIO = 1.6
-export CELL_AREA_GROWTH = 1.15
+# Scan, the clock tree and the hold buffers grow the cells by about 27% over synthesis (run R4: 16,474 um2 of
+# standard cells after repair), so the core at 48% is sized for the grown design.
+export CELL_AREA_GROWTH = 1.27
 export CORE_MARGIN = 2.16
 export WEST_BAND_FRACTION = 0.15
-export PIXEL_CHANNEL = 10
+# The pixel channels take the macro pin wires in front of the middle and east pixel columns, and the bit
+# memories keep a strip free of soft-placed logic in front of their pins (um).
+export PIXEL_CHANNEL = 19
+export BIT_PIN_STRIP = 5
 export MACRO_HALO = 2
 export ROW_MIN_WIDTH = 14
 
@@ -54,4 +59,4 @@ export BUMP_PITCH = 50
 export BUMP_SIZE = 15
 
 # Placement
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.55

@@ -207,6 +207,17 @@ for {set column 1} {$column < 3} {incr column} {
   create_blockage -soft -region [list $left $core_bottom $right [expr {$core_bottom + $pixel_height}]]
 }
 
+# Keep logic out of a strip in front of the bit-memory pins
+# The pins face east, and the strip beyond the halo leaves room for the pin wires to fan out. Only a soft
+# blockage legalizes: a partial one left cells that detailed placement could not place (DPL-0033).
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match *lv* [$inst getName]]} {
+    set box [$inst getBBox]
+    set left [expr {[um [$box xMax]] + $halo}]
+    create_blockage -soft -region [list $left [um [$box yMin]] [expr {$left + $::env(BIT_PIN_STRIP)}] [um [$box yMax]]]
+  }
+}
+
 # Reserve the M7 corridors
 # The top's encoder buses run north to south on 64 of every 192 M7 tracks, from the core's west edge.
 set m7 [[ord::get_db_tech] findLayer M7]

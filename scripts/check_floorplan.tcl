@@ -28,8 +28,8 @@ verdict [expr {abs($ratio - $aspect) <= 0.001 * $aspect}] "core outline is $aspe
 
 # Utilization
 # Standard cells and macros over the core, without fill. The core is sized for the synthesized cells grown by
-# CELL_AREA_GROWTH (15%, about 4.6 points), so 4 points either way fails a design whose cells did not grow at
-# all or grew by more than about 27%.
+# CELL_AREA_GROWTH (27%, about 7.7 points), so 4 points either way fails a design whose cells grew by less
+# than about 13% or by more than about 41%.
 set used 0.0
 set fill 0
 set fill_slvt 0
