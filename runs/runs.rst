@@ -191,6 +191,36 @@ global router's.
      - router clean; sign-off routing and DRC fail on dropped patches (``signoff_routed.rst``)
      - 21942 (52%)
      - not counted
+   * - R5
+     - ac732c5, 25 columns, ``-nordff``
+     - placement and repair on the 269.6 x 168.5 um core (27% growth)
+     - +2.4
+     - 0
+     - not repaired
+     - not routed
+     - not routed
+     - 20609 (45%)
+     - not counted
+   * - G6
+     - ac732c5, 25 columns, ``-nordff``
+     - R5 with a trial leaf-copy step in the clock tree, global route and repair
+     - -99.5
+     - -4.1
+     - -1.2 (FF)
+     - 0
+     - not routed
+     - 22105 (49%)
+     - not counted
+   * - G7
+     - ac732c5, 25 columns, ``-nordff``
+     - R5, clock tree without that step, global route and repair
+     - -12.8
+     - -0.041
+     - +0.09 (FF)
+     - 0
+     - not routed
+     - 21968 (48%)
+     - not counted
 
 P1 and P2 are the flow's development runs on the RTL of the commit named, P3
 and P4 runs of ``make place`` and ``make repair`` at commit 321abc9 with the
@@ -224,6 +254,22 @@ D6 routed G5 with no violation. F1 is its final database and the first
 whole sign-off run on a routed layout (``signoff_routed.rst``): setup is met,
 and hold, slew on the scan enable's clock-gate loads, IR drop, routing, DRC
 and LVS fail.
+
+R5 to G7 use the flow of commit 5ba7e27, which sizes the core for the 27%
+growth that scan, the clock tree and repair gave in R4: a 269.568 x 168.480 um
+core in a 273.888 x 172.800 um die, six bump columns, 19 um pixel channels, a
+5 um soft strip in front of the bit-memory pins and placement density 0.55
+(``doc/plan.rst``, Floorplan). G6 tried a clock-tree step that moved leaf
+buffers toward loads over 40 um away and gave each far group of loads its own
+copy of the leaf buffer (33 copies, 2 buffers moved). It brought the slowest
+clock pin slew at TT to 45.7 ps (``make clock-slew``), but the launch registers
+of the clock-gate enable paths came to 625 ps of latency against 299 ps at the
+gates, and setup after global-route repair was -99.5 ps (worst path
+``u_front.nb_valid`` to the enable of ``u_front.u_pixel_store.u_gate_head``).
+G7 is the same flow without that step, as committed: 5,325 hold buffers at the
+tree, no overflow, setup -12.8 ps on the same clock-gate enable paths and hold
+met, with the slowest clock pin slew 85.6 ps at TT and 87.4 ps at SS on the
+result registers. G7 is not routed yet.
 
 Records: ``placement_timing.rst`` (P1 to P4), ``clock_tree.rst`` (C1 to R2),
 ``routing.rst`` (G1 to D6, E1, E2), ``signoff_routed.rst`` (F1), ``signoff_partial.rst`` (sign-off without a routed

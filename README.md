@@ -51,7 +51,10 @@ and synthesis with `-nordff`, which makes the netlist-to-RTL comparison pass
 Flow figures come from runs on the RTL of commit ac732c5: P6 to G5 with the
 flow of commit bdef0d3, D6 with that of commit 2ab75b8, and F1 with the ECO
 stage of the commit that records it, except that in F1 the stage wrote the
-database after extraction (the order is fixed, not yet rebuilt). The sign-off figures are those of run F1
+database after extraction (the order is fixed, not yet rebuilt). Commit 5ba7e27
+then resized the core for 48%; its runs R5 to G7 (`runs/runs.rst`) stop at
+global route, so every routed and sign-off figure below is from the earlier
+outline. The sign-off figures are those of run F1
 (`runs/signoff.csv`), including the function checks on the testbench of that
 commit.
 
@@ -63,7 +66,7 @@ commit.
 | hold | not negative | -18.4 ps at SS, -9.3 ps at TT, -9.0 ps at FF (listed miss) | sign-off `slack`, F1 |
 | clock tree | sign-off clock checks, SRAMs on the register tree | `clocks` passes 16 of 16; SRAMs hung on copies of the nearest leaf buffer | sign-off, F1 |
 | SLVT share | at most 32% of cells | 5.2% | floorplan check on P6 |
-| outline | 1.6:1, 48% utilization | 259.2 x 162.0 um core, 52.25% (listed miss) | floorplan check on F1 |
+| outline | 1.6:1, 48% utilization | 259.2 x 162.0 um core, 52.25% (listed miss) in F1; the present flow's 269.568 x 168.480 um core holds 48% after global route (G7, not routed) | floorplan check on F1; G7 |
 | signal layers | M1 to M7, a third of M7 free | 89.4% of the M7 tracks free of block wiring, every corridor free | routed-wiring check on F1 |
 | cells | about 50,000 planned, 100,000 in the limits | 90,582 synthesized | sign-off `size`, F1 |
 | netlist against RTL | registers and macro inputs proved | `equiv` and `rtl` pass | sign-off, F1 |
@@ -90,7 +93,10 @@ After scan, the clock tree and repair of the current netlist (run R4) the
 block holds 21,905 um2 of cells and macros: 16,474 um2 of standard cells,
 125 um2 of taps and 5,306 um2 of macros (taps and macros as measured on G2).
 At 48% utilization and 1.6:1 this needs a core of 45,635 um2, or
-270.2 x 168.9 um, against the 259.2 x 162.0 um of the present floorplan.
+270.2 x 168.9 um. The floorplan now sizes the core from the 13,028 um2 of
+synthesized cells grown by 27%: a 269.568 x 168.480 um core (45,417 um2) in
+a 273.888 x 172.800 um die, which holds 48% after the clock tree, repair and
+global route (run G7).
 
 The design is about 1.8 times the planned cell count. `COLUMNS` is set to 25,
 the value nearest the plan (see `runs/synthesis_size.rst`), and the sub-pel
@@ -115,6 +121,7 @@ OpenROAD-flow-scripts (`$FLOW_HOME`, asap7 platform), OpenROAD, Yosys with
 | `make early`, `make check` | the early sign-off check and the project's floorplan check on the placed database |
 | `make check-layout`, `make check-negative` | the floorplan and routed-wiring checks of the final database, and the bad copies that must fail them |
 | `make scan-shift`, `reset-x`, `bist-netlist`, `netlist-checks` | the project's netlist simulations (`CHECK_NETLIST`, default the final netlist) |
+| `make clock-slew` | the slowest clock pin slews at TT and SS of a database with a clock tree (`CLOCK_SLEW_DB`, default the global-route stage) |
 | `python3 scripts/ir_map.py` | the IR-drop map of one supply net from the sign-off's `ir/NET.voltage.csv` |
 | `make views` | the hand-off views of the final database: GDS, LEF, Liberty and SPEF for each corner, netlists and SDC |
 | `make bench` | the sign-off function checks alone |
@@ -122,7 +129,7 @@ OpenROAD-flow-scripts (`$FLOW_HOME`, asap7 platform), OpenROAD, Yosys with
 | `scripts/run_bench.sh all` | the testbench in Verilator outside the sign-off tool |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` |
 
-`.ci/run` calls `make ci`, which took 1,834 s on a fresh clone of commit dc956c1 with an empty HOME (15 cores, nothing else running). Build results go to `build/`.
+`.ci/run` calls `make ci`, which took 993 s on a fresh clone of commit 5ba7e27 with an empty HOME (15 cores, beside one clock-slew report). Build results go to `build/`.
 
 ## Contents
 
