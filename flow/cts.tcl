@@ -159,6 +159,58 @@ step "scan reordering"
 set segment_leaves 40
 read_tree_constraints
 estimate_parasitics -placement
+
+# Chain ends are port registers
+# In the functional mode the scan inputs and outputs are timed ports too, so each chain's first and last
+# flop must be clocked within 5% of the period of the mean arrival at the port registers (the sign-off's
+# port skew check). A flop behind a far or heavily loaded clock gate comes late (cur_bits2[6] at 402 ps
+# against a mean of 304 ps at SS in run S11). Only 70 leaves are ungated, and some chains have no flop on
+# them, so each chain starts and ends on the flop whose arrival is closest to the mean at the pixel and
+# result port registers.
+proc path_register {name} {
+  if {[string first / $name] < 0} {
+    return ""
+  }
+  return [sta::find_instance [string range $name 0 [expr {[string last / $name] - 1}]]]
+}
+set port_registers {}
+# Each query's paths are read before the next query or any other timing query, which free them.
+foreach direction {-from -to} {
+  set paths [find_timing_paths $direction [get_ports {pix_* res_*}] -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1]
+  foreach path $paths {
+    lappend port_registers [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
+  }
+}
+set port_arrivals {}
+foreach pin $port_registers {
+  set register [path_register $pin]
+  if {$register ne "" && [string match SDFH* [[[sta::sta_to_db_inst $register] getMaster] getName]]} {
+    lappend port_arrivals [get_property [sta::find_pin "[get_full_name $register]/CLK"] arrival_max_rise]
+  }
+}
+if {![llength $port_arrivals]} {
+  error "no port registers found on pix_ or res_ paths"
+}
+set port_mean [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals]}]
+puts [format "port register mean clock arrival: %.1f ps over %d paths" $port_mean [llength $port_arrivals]]
+
+# The flop closest to the port mean, leaving out synchronizer stages
+proc chain_end {flops port_mean} {
+  set best ""
+  set best_distance 1e9
+  foreach flop $flops {
+    if {[string match *sync* [$flop getName]]} {
+      continue
+    }
+    set distance [expr {abs([get_property [sta::find_pin "[$flop getName]/CLK"] arrival_max_rise] - $port_mean)}]
+    if {$distance < $best_distance} {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  return $best
+}
 set reordered 0
 for {set index 0} {$index < 16} {incr index} {
   set chain {}
@@ -193,6 +245,17 @@ for {set index 0} {$index < 16} {incr index} {
       set segment {}
     }
   }
+  # Move the flop of the first and of the last segment closest to the port mean to the chain's ends
+  set segment_flops [expr {max(1, [llength $order] / max(1, ([dict size $groups] + $segment_leaves - 1) / $segment_leaves))}]
+  foreach end {head tail} {
+    set window [expr {$end eq "head" ? [lrange $order 0 $segment_flops-1] : [lrange $order end-[expr {$segment_flops - 1}] end]}]
+    set chosen [chain_end $window $port_mean]
+    if {$chosen eq ""} {
+      error "scan chain $index has no flop to end on"
+    }
+    set order [lsearch -all -inline -not -exact $order $chosen]
+    set order [expr {$end eq "head" ? [linsert $order 0 $chosen] : [linsert $order end $chosen]}]
+  }
   if {[llength $order] > 1 && [string match *sync*.stage* [[lindex $order end] getName]]} {
     set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
   }
@@ -209,7 +272,10 @@ for {set index 0} {$index < 16} {incr index} {
   }
   $scan_out disconnect
   $scan_out connect $previous
-  puts [format "scan chain %2d: %5d flops on %4d leaves" $index [llength $order] [dict size $groups]]
+  puts [format "scan chain %2d: %5d flops on %4d leaves, ends %s (%.1f ps) and %s (%.1f ps)" $index [llength $order] \
+    [dict size $groups] [[lindex $order 0] getName] \
+    [get_property [sta::find_pin "[[lindex $order 0] getName]/CLK"] arrival_max_rise] \
+    [[lindex $order end] getName] [get_property [sta::find_pin "[[lindex $order end] getName]/CLK"] arrival_max_rise]]
 }
 puts "scan inputs moved: $reordered"
 

@@ -271,6 +271,16 @@ global router's.
      - not routed
      - 21650 (48%)
      - not counted
+   * - G13
+     - ac732c5, 25 columns, ``-nordff``
+     - G12 with each scan chain ending on flops at the port registers' mean clock arrival
+     - -1.58
+     - -0.002
+     - +10.1 (all corners)
+     - 0
+     - 0 after R13 and E4; S14 passes (``closure_routed.rst``)
+     - 21655 (48%)
+     - 97535 placed
 
 P1 and P2 are the flow's development runs on the RTL of the commit named, P3
 and P4 runs of ``make place`` and ``make repair`` at commit 321abc9 with the
@@ -321,6 +331,12 @@ tree, no overflow, setup -12.8 ps on the same clock-gate enable paths and hold
 met, with the slowest clock pin slew 85.6 ps at TT and 87.4 ps at SS on the
 result registers. G7 is not routed yet.
 
+G13 to S14 (``closure_routed.rst``) end the closure: scan chains end on
+flops at the port registers' mean clock arrival, R13 routes G13 with no
+violation, and the routed ECO stage mends its last setup, hold and slew misses
+by threshold-voltage swaps alone. S14, the sign-off of that database, is the
+first ``SIGNOFF PASS``.
+
 G8 to G12 (``closure_groute.rst``) close setup and hold at global route at
 three corners: clock gates copied for groups of at most 16 registers and
 driving them without a subtree, test-enable trees, scan chains reordered by
@@ -328,7 +344,7 @@ clock arrival after the tree, hold margins of 15 ps after the tree and 10 ps
 at global route, and the pins from the pin table.
 
 Records: ``placement_timing.rst`` (P1 to P4), ``clock_tree.rst`` (C1 to R2),
-``routing.rst`` (G1 to D6, E1, E2), ``closure_groute.rst`` (G7 to G12, R10, R11), ``signoff_r11.rst`` (S11), ``ir_grid.rst`` (grid runs I1 to I7), ``gds_stream.rst``, ``signoff_routed.rst`` (F1), ``signoff_partial.rst`` (sign-off without a routed
+``routing.rst`` (G1 to D6, E1, E2), ``closure_groute.rst`` (G7 to G12, R10, R11), ``closure_routed.rst`` (G13, R13, E3, E4, S13, S14), ``signoff_r11.rst`` (S11), ``ir_grid.rst`` (grid runs I1 to I7), ``gds_stream.rst``, ``signoff_routed.rst`` (F1), ``signoff_partial.rst`` (sign-off without a routed
 layout), ``checks.rst`` and ``checks_layout.rst`` (the project's checks),
 ``coverage.rst``, ``synthesis_size.rst`` (cell
 counts per ``COLUMNS``), ``bench_throughput.rst`` (block period) and
