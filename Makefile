@@ -35,7 +35,7 @@ eco_inputs := $(BUILD)/route/barite_me.odb flow/eco.tcl flow/corners.tcl flow/st
 final_inputs := $(BUILD)/eco/barite_me.odb flow/final.tcl flow/corners.tcl flow/stage.tcl $(sort $(wildcard flow/sdc/*.sdc))
 
 
-.PHONY: synth floorplan scan grid place repair cts cts_repair groute route eco final gds signoff early check check-layout check-negative views clock-slew hold-buffers scan-shift reset-x bist-netlist netlist-checks bench ci ci-function ci-flow columns clean FORCE
+.PHONY: synth floorplan scan grid place repair cts cts_repair groute route eco final gds drc-full signoff early check check-layout check-negative views views-compare clock-slew hold-buffers scan-shift reset-x bist-netlist netlist-checks bench ci ci-function ci-flow columns clean FORCE
 
 synth: $(BUILD)/synth/barite_me.odb
 floorplan: $(BUILD)/floorplan/barite_me.odb
@@ -102,15 +102,26 @@ $(BUILD)/final/barite_me.gds: $(BUILD)/final/barite_me.odb
 	python3 scripts/check_stream.py $(BUILD)/final/barite_me.def $(ORFS_RESULTS)/6_final.gds
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
+# The flow's DRC deck on the whole die
+# The sign-off draws a fifth of the die's 10 um windows, so the deck also runs once on the whole stream.
+# The deck is run by klayout directly, since the flow's own drc target rebuilds its stock stages first.
+drc-full: $(BUILD)/final/barite_me.gds
+	@echo "== drc on the whole die"
+	mkdir -p $(BUILD)/drc
+	klayout -zz -rd in_gds=$< -rd report_file=$(BUILD)/drc/barite_me.lyrdb \
+	  -r $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc > $(BUILD)/drc/drc.log 2>&1
+	python3 scripts/drc_rules.py $(BUILD)/drc/barite_me.lyrdb
+
 # Sign-off
 # Rebuilds every stage whose inputs changed, down to the GDS, then runs the project's own checks and the
-# whole sign-off. It runs outside CI, taking about five hours from a clean checkout.
+# whole sign-off. It runs outside CI, taking about three hours from a clean checkout.
 signoff: $(BUILD)/final/barite_me.gds
 	$(MAKE) check-layout
 	$(MAKE) check-negative
 	$(MAKE) netlist-checks
 	$(MAKE) views
 	signoff run $(SIGNOFF_CONFIG) -j 8
+	$(MAKE) views-compare
 
 # Checks
 early: $(PLACED)
@@ -132,13 +143,36 @@ check-negative: $(BUILD)/repair/barite_me.odb
 	NEGATIVE_DB=$< NEGATIVE_DIR=$(VIEWS)/negative FLOW_CONFIG=flow/config.mk \
 	  openroad -threads 1 -no_init -no_splash -exit scripts/check_negative.tcl
 
-# Hand-off views, one corner a session
-views: $(FINAL) $(BUILD)/final/barite_me.gds
+# Hand-off views, one corner a session, then each view read back in a session of its own
+# The comparison of the timing models with sign-off needs a sign-off run on the same database, so it is a
+# target of its own, run after the sign-off.
+VIEWS_DB ?= $(FINAL)
+VIEWS_GDS ?= $(BUILD)/final/barite_me.gds
+VIEWS_DIR ?= $(VIEWS)/handoff
+VIEWS_CHECK ?= $(VIEWS)/check
+SIGNOFF_TIMING ?= build/signoff/barite_me/timing
+
+views: $(VIEWS_DB) $(VIEWS_GDS)
 	@echo "== views"
-	for corner in slow fast; do \
-	  VIEW_CORNER=$$corner VIEW_DB=$(FINAL) VIEW_GDS=$(BUILD)/final/barite_me.gds VIEWS_DIR=$(VIEWS)/handoff \
+	for corner in slow typical fast; do \
+	  VIEW_CORNER=$$corner VIEW_DB=$(VIEWS_DB) VIEW_GDS=$(VIEWS_GDS) VIEWS_DIR=$(VIEWS_DIR) \
 	    $(ORFS) NUM_CORES=2 run RUN_SCRIPT=$(CURDIR)/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
+	@echo "== views read back"
+	VIEW_CHECK=abstract VIEWS_DIR=$(VIEWS_DIR) \
+	  $(ORFS) NUM_CORES=2 run RUN_SCRIPT=$(CURDIR)/scripts/views_check.tcl RUN_LOG_NAME_STEM=views_check_abstract
+	for mode in func shift; do \
+	  for corner in slow typical fast; do \
+	    VIEW_CHECK=$$mode VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) VIEW_CHECK_DIR=$(VIEWS_CHECK) \
+	      $(ORFS) NUM_CORES=2 run RUN_SCRIPT=$(CURDIR)/scripts/views_check.tcl \
+	      RUN_LOG_NAME_STEM=views_check_$${mode}_$$corner || exit 1; \
+	  done; \
+	done
+	"$${PYTHON_EXE:?must name a Python with the klayout module}" scripts/views_gds.py \
+	  $(VIEWS_DIR)/gds/barite_me.gds $(VIEWS_DIR)/lef/barite_me.lef
+
+views-compare:
+	python3 scripts/views_compare.py $(VIEWS_DIR) $(VIEWS_CHECK) $(SIGNOFF_TIMING)
 
 # Clock pin slews of a database with a clock tree (default the global-route stage)
 CLOCK_SLEW_DB ?= $(BUILD)/groute/barite_me.odb
@@ -153,6 +187,27 @@ clock-slew:
 HOLD_DB ?= $(BUILD)/groute/barite_me.odb
 hold-buffers:
 	HOLD_DB=$(HOLD_DB) openroad -no_init -no_splash -exit scripts/hold_buffers.tcl
+
+# Timing record of a sign-off run
+# The port slack and the clock arrival at the port registers come from one OpenROAD session for each mode
+# and corner, on barite_me.odb and barite_me.spef in TIMING_DB. TIMING_RUN and TIMING_COMMIT name the run
+# and the commit of its database, and TIMING_DATABASE may name the database's own run.
+TIMING_SIGNOFF ?= build/signoff/barite_me
+TIMING_DB ?= $(BUILD)/final
+TIMING_PORTS ?= $(CURDIR)/build/timing/$(TIMING_RUN)
+
+.PHONY: timing-report
+timing-report:
+	@test -n "$(TIMING_RUN)" -a -n "$(TIMING_COMMIT)" || { echo "name the run and commit: TIMING_RUN=S11 TIMING_COMMIT=94294fb"; exit 1; }
+	for mode in func shift; do \
+	  for corner in SS TT FF; do \
+	    PORT_CLOCKS_MODE=$$mode PORT_CLOCKS_CORNER=$$corner PORT_CLOCKS_DB=$(TIMING_DB)/barite_me.odb \
+	      PORT_CLOCKS_SPEF=$(TIMING_DB)/barite_me.spef PORT_CLOCKS_OUT=$(TIMING_PORTS)/$${mode}_$$corner.tsv \
+	      $(ORFS) NUM_CORES=2 run RUN_SCRIPT=$(CURDIR)/scripts/port_clocks.tcl RUN_LOG_NAME_STEM=port_clocks_$${mode}_$$corner || exit 1; \
+	  done; \
+	done
+	python3 scripts/timing_excerpts.py $(TIMING_SIGNOFF) --ports $(TIMING_PORTS) --run $(TIMING_RUN) \
+	  --commit $(TIMING_COMMIT) $(if $(TIMING_DATABASE),--database $(TIMING_DATABASE)) --out runs/timing_signoff.rst
 
 # Netlist checks of the project
 # Each Verilator build takes up to 3 threads, so the checks run one after the other.

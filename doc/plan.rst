@@ -143,10 +143,87 @@ would need two passes and the worst block would take about 262 cycles, so
 nearest 50,000. The run record of synthesis keeps the count for each value
 tried.
 
-The estimate before synthesis is about 20,000 cells for the array and argmin
-trees, 12,000 for the sub-pel unit, 4,000 for the binarizer, 4,000 for the
-window store and feed, and 8,000 for the parser, intra cost, sequencer, ring,
-crossing and BIST, plus scan, clock tree and buffering.
+Size budget
+~~~~~~~~~~~
+
+The estimate before synthesis was about 50,000 cells at 32 columns. The
+design synthesizes to 90,582 cells at 25 columns, the smallest accepted
+count, and each column adds only about 300 cells, so no column count comes
+near the estimate (run record "Cell count per column count"). The budget
+below is therefore the measured size. The function is the one specified,
+and no logic is added to reach a size or removed to meet one. The
+floorplan is sized from the measured cell area (Floorplan), and the cell
+count stays under the 100,000 planned cells of the locked limits.
+
+The planned column is the estimate at 32 columns, and the measured column
+counts each unit's cells in the final netlist of R11 at 25 columns.
+Synthesis keeps hierarchical names on most registers and on some nets only,
+so ``scripts/unit_power.py`` gives every other cell the unit of the
+registers that it feeds. The cells that synthesis made add up to 87,458 in
+that netlist, 3,124 fewer than synthesis gave, because the floorplan stage
+removes the synthesis buffers before placement. The cells that the flow adds
+are counted by the names that its commands give them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 12 56
+
+   * - unit
+     - planned
+     - measured
+     - reason for the difference
+   * - column array and argmin trees
+     - 20,000
+     - 25,218
+     - Every lane keeps five accumulators (the block and four quadrants)
+       behind its popcount, with their pipeline registers: 16,205 cells, of
+       which 3,555 are flops and 4,506 are XOR, XNOR and majority cells.
+       Every lane also has a block tree, two quadrant trees (each shared by
+       an upper and a lower quadrant), the level-1 best search and the
+       centre clamps (9,013 cells).
+   * - sub-pel unit
+     - 12,000
+     - 22,704
+     - Each reference interpolates three positions a cycle and accumulates
+       the four quadrant SADs at nine positions (504 flops per reference).
+       The unit holds 5,618 flops and 6,978 adder cells.
+   * - binarizer
+     - 4,000
+     - 13,722
+     - Forward and backward strip rows interleave, so the row history of
+       all three levels is kept for both references, behind a queue of
+       incoming beats (812 flops). The unit holds 2,774 flops and compares
+       16 pixels a cycle with the mean of their neighbours at three levels.
+   * - window store and feed
+     - 4,000
+     - 13,413
+     - The level-1 window and its taps take 5,006 cells (1,509 flops, about
+       twice the 704 window bits), the feed registers and current-block
+       delay lines 4,954, the pixel store 1,792 and the bit writers and
+       search control 1,661.
+   * - parser, intra cost, sequencer, result, ring, crossing and BIST
+     - 8,000
+     - 12,401
+     - The intra-cost unit (3,632 cells, 1,916 of them adder cells) and the
+       result buffer with the mode hint (3,689) are larger than planned, and
+       the estimate left out the BIST multiplexers in front of the 11
+       macros (1,118).
+   * - scan, clock tree and buffering
+     - about 2,000, the rest of 50,000
+     - 9,629
+     - Hold buffers (3,846) serve the SRAM inputs and the scan paths, and
+       slew and timing repair adds 3,334 buffers. The clock tree has 1,049
+       buffers, the scan-enable and test-mode trees 1,067 and the ports 333.
+   * - all
+     - about 50,000
+     - 97,087 placed
+     - 90,582 synthesized, of which 85,825 are logic cells (buffers and ties
+       aside) against the 150,000 that sign-off allows for synthesis.
+
+The column array and the argmin trees are the only units whose size follows
+``COLUMNS``. The measured sizes are those of R11 and sign-off run S11. To count them on
+another run, give ``scripts/unit_power.py`` its sign-off folder, which
+holds the final netlist (``layout/final.v``).
 
 Clocks, resets and modes
 ------------------------
@@ -231,9 +308,8 @@ analyses the typical corner at 0.7 V, so the limit is 16.8 mV on each net.
 VDD and VSS bumps alternate column by column on a 50 um pitch, with a bump
 every 50 um along each column, and the array is centred on the die, so the
 worst corner is as close to a bump as the outline allows. On the
-273.9 x 172.8 um die that is six bump columns, VDD at 11.94, 111.94 and
-211.94 um and VSS at 61.94, 161.94 and 261.94 um, and four bumps per column,
-at 11.40 to 161.40 um, so each net gets 12 bumps. Each bump lands on five
+273.888 x 172.800 um die that gives six columns of four bumps, 12 for each
+net, as the bump map below lists them. Each bump lands on five
 parallel M9 straps of 1.6 um at a 3.2 um pitch under its 15 um footprint, with
 the supply pin on them, inside the deck's 2 um limit for M9. These pins are
 the block's only supply pins, and sign-off feeds each net at one point on each
@@ -360,7 +436,40 @@ than the grid of 1e309cf did (run I4).
 Run I7, placed and globally routed with this grid, gives 13.2 mV (1.89%) on
 VDD at ``lv2[1]`` and 10.9 mV (1.55%) on VSS at 102.7 mW, without wire
 capacitance. The IR maps of that run are ``runs/ir_grid_vdd.png`` and
-``runs/ir_grid_vss.png``.
+``runs/ir_grid_vss.png``. The power of each unit and macro and the drop of
+the routed block at the workload are in the run record "Power and static
+drop at the workload".
+
+Grid as built
+~~~~~~~~~~~~~
+
+The tables below are read from the special wires of a database by
+``scripts/grid_table.tcl``, so they show exactly what ``flow/grid.tcl`` and
+pdngen built, strap by strap and array by array. Note that pdngen puts the
+VSS strap of each pair at the offset that the script gives and the VDD strap
+one spacing beyond it. They come from the global-route database of run G12,
+which has the grid of the present flow (grid K in the run record "Power grid
+and static IR drop"), and you regenerate them from any database with a grid,
+for example after a new route::
+
+   GRID_DB=build/g12/groute/barite_me.odb GRID_RUN="run G12 (global route, grid K)" \
+     openroad -exit scripts/grid_table.tcl
+
+.. include:: grid_table.rst
+
+The cuts of an array are given as rows by columns. The M1 to M2 arrays run
+along the rails, and the smaller arrays of a layer pair sit where two straps
+overlap only in part.
+
+Bumps
+~~~~~
+
+The bump map is read from the supply pins of a database by
+``scripts/bump_map.tcl`` (``BUMP_DB``, ``BUMP_RUN`` and ``BUMP_MAP`` as
+above). ``scripts/power_sources.tcl`` writes the sign-off feed points from
+the same pins.
+
+.. include:: bump_map.rst
 
 Routing layers
 --------------

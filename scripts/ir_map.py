@@ -3,6 +3,8 @@
 
 import argparse
 import csv
+import os
+import re
 import struct
 import sys
 import zlib
@@ -27,6 +29,19 @@ def read_voltages(path, layer):
     if not points:
         sys.exit(f'ir_map: no voltages read from {path}')
     return points
+
+
+def read_feeds(run, net):
+    # Take the feed boxes of the net from the sign-off's own script, in um
+    path = os.path.join(run, 'ir', f'{net}.tcl')
+    if not os.path.exists(path):
+        return []
+    with open(path) as handle:
+        match = re.search(r'::so::sources \[list (.*)\]\n', handle.read())
+    if not match:
+        return []
+    return [[int(value) / 1000 for value in box.split('" "')]
+            for box in re.findall(r'\[list "\w+" \[list "([^\]]+)"\]\]', match.group(1))]
 
 
 def colour(fraction):
@@ -55,8 +70,9 @@ def write_png(path, width, height, pixels):
 
 def main():
     parser = argparse.ArgumentParser(description='Draw the worst drop per tile of one supply net.')
-    parser.add_argument('voltages', help='ir/NET.voltage.csv of a sign-off run')
+    parser.add_argument('voltages', help='ir/NET.voltage.csv of a sign-off run, or the run folder with --net')
     parser.add_argument('output')
+    parser.add_argument('--net', default='', help='net whose map is drawn from the run folder given')
     parser.add_argument('--supply', type=float, default=0.7)
     parser.add_argument('--layer', default='')
     parser.add_argument('--ground', action='store_true', help='the net is a ground, whose drop is its rise')
@@ -65,6 +81,18 @@ def main():
     parser.add_argument('--full-scale', type=float, default=0.0,
                         help='drop in mV drawn red, so that maps of several runs compare (default: the worst drop)')
     args = parser.parse_args()
+
+    # Take a run folder as its ir/NET.voltage.csv
+    # A ground net's drop is its rise, and the net's feed points are drawn as black squares.
+    feeds = []
+    if os.path.isdir(args.voltages):
+        if not args.net:
+            sys.exit('ir_map: a run folder needs --net')
+        run = args.voltages
+        args.voltages = os.path.join(run, 'ir', f'{args.net}.voltage.csv')
+        args.ground = args.ground or args.net == 'VSS'
+        feeds = read_feeds(run, args.net)
+    print(f'ir_map: reading {args.voltages}', file=sys.stderr)
 
     points = read_voltages(args.voltages, args.layer)
     drops = [(x, y, v if args.ground else args.supply - v) for x, y, v in points]
@@ -93,7 +121,17 @@ def main():
         for d in tile_row:
             line.extend([(255, 255, 255) if d is None else colour(min(1.0, max(0.0, d) / scale))] * side)
         pixels.extend([line] * side)
+    for x0, y0, x1, y1 in feeds:
+        left = int(x0 * side / args.tile)
+        right = max(left + 1, int(x1 * side / args.tile))
+        top = height - 1 - int(y1 * side / args.tile)
+        bottom = max(top + 1, height - 1 - int(y0 * side / args.tile))
+        for row in range(max(0, top), min(height, bottom)):
+            pixels[row] = pixels[row][:max(0, left)] + [(0, 0, 0)] * (min(width, right) - max(0, left)) + \
+                pixels[row][min(width, right):]
     write_png(args.output, width, height, pixels)
+    if feeds:
+        print(f'ir_map: {len(feeds)} feed points drawn', file=sys.stderr)
     print(f'ir_map: {len(drops)} nodes, worst drop {worst * 1000:.2f} mV '
           f'({100 * worst / args.supply:.2f}% of {args.supply} V), red at {scale * 1000:.1f} mV, '
           f'{width} x {height} pixels, {args.output}')

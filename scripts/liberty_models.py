@@ -46,6 +46,8 @@ def parse_cells(text):
         position = match.end()
         if match.group(1):
             if match.group(3) == ';':
+                if stack:
+                    stack[-1].attributes[match.group(1)] = match.group(2).strip()
                 continue
             group = Group(match.group(1), match.group(2).strip().strip('"'))
             if stack:
