@@ -9,9 +9,11 @@ configured and tested through the register ring and the test pins on its
 south edge. You place one block per encoder core and tie its
 ``ring_in_node`` to the number of that core.
 
-The figures in this guide come from sign-off run S11 of the routed database
-R11 unless a row names another run. The block is not signed off yet, and the
-items that are still open are listed at the end.
+The block is signed off. Sign-off run S14 on the final database of routed
+run R13 (flow of commit c701e02) ended ``SIGNOFF PASS``, and the figures in
+this guide come from S14 and R13 unless a row names another run. The core
+holds 97,535 placed cells at 47.68% utilization. What the sign-off and the
+views leave to you is listed under Open items at the end.
 
 Clocks and resets
 -----------------
@@ -32,15 +34,19 @@ while its reset is low.
 
 The block has its own clock trees. The clock reaches the registers later
 than the port by the insertion delay below, and the port budgets of the next
-section count from that mean arrival (run S11, from the timing record
-``runs/timing_signoff.rst``).
+section count from that mean arrival (run S14, from the run record "Sign-off
+timing of run S14").
 
 =============  ===========  ===========  ===========
 clock          SS (ps)      TT (ps)      FF (ps)
 =============  ===========  ===========  ===========
-``clk``        303.8        224.7        181.0
-``ring_clk``   97.0         69.7         54.9
+``clk``        301.4        222.8        179.2
+``ring_clk``   96.1         69.0         54.3
 =============  ===========  ===========  ===========
+
+Every ``clk`` port register is clocked within 23.1 ps of that mean at SS,
+against the sign-off's limit of 44.4 ps, and the slowest clock pin slew is
+41.8 ps at TT (run S14).
 
 Power-up
 ~~~~~~~~
@@ -150,10 +156,14 @@ scan and stream port then has 4 ns of the period outside the block, the ring
 ports keep their 4.5 ns, and ``test_mode`` has 4 ns. The drivers and loads
 are those of the functional mode.
 
-In run S11 every port group meets its budget at SS, TT and FF except the
-hold of ``scan_in[1]`` (see Open items). The tightest setup is ``res_ready``
-into the clock gate of the result buffer, with 8.9 ps at SS. The slack of
-each group in both modes and at each corner is in ``runs/timing_signoff.rst``.
+In run S14 every port group meets its budget at SS, TT and FF in both modes.
+The pixel inputs have the least hold, +2.3 ps at SS, +6.0 ps at TT and +2.7 ps
+at FF, above the minimum outside delay of 0. The tightest setup at a port is
+``res_ready`` into the clock gate of the result buffer, +16.2 ps at SS, and
+that path is the block's worst setup at TT (+100.5 ps) and FF (+146.9 ps). The
+block's worst setup at SS is +6.3 ps, inside the sub-pel unit. The slack of
+each port group in both modes and at each corner is in the run record
+"Sign-off timing of run S14".
 
 Pins
 ----
@@ -175,7 +185,7 @@ south   M5     test pins, ``scan_in``, ring inputs, then the     92.412 to 178.6
 ======  =====  ================================================  =================
 
 The offsets, pitches and the exact x and y of every pin are listed in the
-Barite-ME pin order (``doc/pin_order.rst``), and the rules behind them in the
+Barite-ME pin order, and the rules behind them in the
 Barite-ME interface (Pin placement). The hand-off views also carry the pin
 list as ``lef/barite_me_pins.txt``.
 
@@ -199,7 +209,7 @@ Scan
 
 The block has full scan in 16 chains. Chain 0 holds the 95 ``ring_clk``
 flops, and chains 1 to 15 hold the ``clk`` flops, about 1,364 each in the
-R11 netlist. No chain mixes the two clocks, so you shift chain 0 on
+R13 netlist. No chain mixes the two clocks, so you shift chain 0 on
 ``ring_clk`` and the others on ``clk``, both at up to 100 MHz.
 
 ===============  =============================================================
@@ -247,7 +257,7 @@ bit    macro
 =====  ================================================
 
 An ``rst_n`` during a run ends it and drops its result. The netlist BIST
-check (``make bist-netlist``) passes on the R11 netlist and reports each of
+check (``make bist-netlist``) passes on the R13 netlist and reports each of
 11 injected faults by its own bit.
 
 Power and bumps
@@ -258,18 +268,20 @@ chip's bumps. The bumps alternate VDD and VSS column by column on a 50 um
 pitch and land directly on the block's grid. M8 and M9 over the block carry
 that grid and nothing else.
 
-In run S11 the block draws 94.0 mW on the sustained bidirectional workload
+In run S14 the block draws 94.0 mW on the sustained bidirectional workload
 at TT and 1.125 GHz, of which 66.6 mW is in the macros and 1.6 mW is
 leakage. The macro figures rest on the project's estimates of 3 mW per
 256x64 and 128x64 memory and 1.5 mW per other memory, so the total is an
 estimate. Plan the chip's supply for 1.25 times that power, 117.5 mW. The
-static drop at the workload is 1.98% on VDD and 1.77% on VSS, against the
-block's share of 2.4% (3% at 1.25 times the power).
+static drop at the workload is 1.80% on VDD and 1.53% on VSS (2.25% and
+1.91% at 1.25 times the power), against the block's share of 2.4% (3% at
+1.25 times).
 
 The bump positions, with the number of bumps on each net, are given in the
-Barite-ME plan (Bump map). The grid as built, with its strap widths and
-pitches and the IR map at the peak workload, is described in the Barite-ME
-plan (Power grid as built).
+Barite-ME plan (Bumps). The grid as built, with its strap widths, pitches
+and via arrays, is in the Barite-ME plan (Grid as built), and the IR maps of
+S14 at the workload are in the run record "Power and static drop at the
+workload".
 
 Routing over the block
 ----------------------
@@ -291,17 +303,20 @@ corridors                        22
 
 The x values are in the block's die coordinates. The block's database holds
 the corridors as M7 routing blockages, and the LEF abstract leaves them open,
-so your router sees them as free M7 tracks and everything else on M1 to M7
-as obstructed. You may route north-south on M7 inside the corridors and
-nowhere else over the block. Neither the block's signals nor its power straps
-use the corridors (routed-wiring check on R11). M8 and M9 are the block's
-power grid, so no chip signal may cross the block on them.
+so your router sees them as free M7 tracks and everything else on M1 to M7 as
+obstructed. You may route north-south on M7 inside the corridors and nowhere
+else over the block. Neither the block's signals nor its power straps use the
+corridors, and 80.1% of the M7 tracks are free of block wiring (routed-wiring
+check on R13). M8 and M9 are the block's power grid, so no chip signal may
+cross the block on them.
 
 Views
 -----
 
 ``make views`` writes the hand-off views of the final database into
-``build/views/handoff/``, one Liberty corner per OpenROAD session.
+``build/views/handoff/``, one Liberty corner per OpenROAD session, and reads
+each of them back. The views of R13 were built, read back and compared with
+S14, and every check passed (run record "Hand-off views of R13").
 
 ============  ===============================================================
 folder        contents
@@ -311,47 +326,64 @@ folder        contents
 ``lef``       ``barite_me.lef``, the abstract with open M7 corridors, and
               ``barite_me_pins.txt``, the pin list by edge
 ``lib``       ``barite_me_CORNER.lib``, the timing model at slow (SS, 0.63 V,
-              100 C), typical (TT, 0.7 V, 25 C) and fast (FF, 0.77 V, 0 C)
+              100 C), typical (TT, 0.7 V, 25 C) and fast (FF, 0.77 V, 0 C),
+              and ``barite_me_model.sdc``, the constraints the models were
+              written under
 ``verilog``   ``barite_me.v``, the netlist without taps and fill, and
               ``barite_me_pg.v`` with supplies for LVS
-``spef``      ``barite_me_CORNER.spef``, the extracted parasitics
+``spef``      ``barite_me.spef``, the extracted parasitics, one file for
+              every corner because ASAP7 has one RC rule set
 ``sdc``       ``barite_me_func.sdc`` and ``barite_me_shift.sdc``, the
-              constraints of each mode, and ``barite_me_func_model.sdc``, from
-              which the Liberty models are made
+              constraints of each mode
 ============  ===============================================================
 
 The models are made with propagated clocks, so their arcs include the
 insertion delay of the block's clock trees, and you time the block at the
-chip level from its Liberty model. The two mode files source the sign-off
-tool's clock arrival procedures (``at_mean_arrival``), so they are read where
-that tool is installed. All macros have a typical timing view only, so paths
-through them are estimates at every corner.
+chip level from its Liberty model. The two mode files source
+``/opt/signoff/sdc.tcl`` for the mean clock arrival that the budgets count
+from, so they are read where that file is installed. All macros have a
+typical timing view only, so paths through them are estimates at every
+corner. How far the models depart from the sign-off at each corner is given
+in the Barite-ME hand-off views (Timing models).
 
 Open items
 ----------
 
-The whole sign-off of run S11 ended ``SIGNOFF FAIL``. Each item that is
-still open is listed in ``signoff/pending``.
+Run S14 ended ``SIGNOFF PASS`` with 28 checks passing, and
+``signoff/pending`` is empty. What is left are limits of the views and of
+the checks, which you cover at the top.
 
 .. list-table::
    :header-rows: 1
+   :widths: 25 40 35
 
    * - item
-     - run S11
-     - state
-   * - hold of ``scan_in[1]`` into the head flop of chain 1
-     - -5.1 ps at SS, -4.2 ps at TT, -6.7 ps at FF
-     - The flow now repairs the scan inputs with 20 ps of extra hold margin,
-       which has not been routed yet.
-   * - slew over the 320 ps limit on long nets
-     - 57 pins at SS, worst 392 ps
-     - The global-route repair now keeps 20% slew and capacitance margin,
-       which has not been routed yet.
-   * - skew at the ``clk`` port registers behind clock gates
-     - 98 ps at SS, 64 ps at TT and 45 ps at FF against 44.4 ps
-     - No fix yet.
-
-The present flow has been run through global route (run G12) but not
-routed. The DRC deck of S11 ran on 101 of the die's 504 windows. The hand-off
-views of R11 have not been written, so build them with ``make views`` from
-the database that you take.
+     - figure
+     - what you do
+   * - The models give only the latest clock-to-output of each output, so
+       output hold against them is optimistic.
+     - up to 87.4 ps on ``pix_ready`` and 29.7 ps on ``res_valid`` at SS
+       (R13 views against S14)
+     - Time hold on the stream ports with the netlist, the SPEF and the mode
+       constraints.
+   * - The models carry no on-chip variation and no clock uncertainty.
+     - input setup 22 to 31 ps and input hold up to 19 ps optimistic at SS,
+       so the slow model shows 16.0 ps of hold on the pixel inputs where the
+       block has 2.3 ps
+     - Add both at the top, and time the pixel inputs on the netlist.
+   * - The SRAM macros have typical timing views only, and their power is
+       the project's estimate.
+     - every path through a macro, 66.6 mW of the 94.0 mW, and
+       so the IR drop
+     - Treat these figures as estimates, and time the macro paths again
+       with corner views of the memories when you have them.
+   * - The sign-off's DRC samples a fifth of the die.
+     - 101 of the 504 windows of 10 um, clean apart from the 15 rules that
+       stock blocks break too
+     - Run the DRC deck on the whole stream (``make drc-full``), which has no
+       recorded count for R13 yet, or your own deck on the chip.
+   * - ASAP7 has no LVS deck.
+     - The sign-off traced the stream's metal and vias to the cell pins and
+       extracted no device. The macros are black boxes taken as their LEF
+       pins.
+     - Run LVS at the top with the memory views in place.

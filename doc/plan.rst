@@ -1,5 +1,5 @@
 Barite-ME plan
-=============
+==============
 
 Barite-ME is the motion estimation engine of one encoder core. It receives
 the current 16x16 block and the new strips of two reference windows on a
@@ -156,11 +156,12 @@ floorplan is sized from the measured cell area (Floorplan), and the cell
 count stays under the 100,000 planned cells of the locked limits.
 
 The planned column is the estimate at 32 columns, and the measured column
-counts each unit's cells in the final netlist of R11 at 25 columns.
+counts each unit's cells in the final netlist of R13 at 25 columns, the
+database that sign-off run S14 signed off.
 Synthesis keeps hierarchical names on most registers and on some nets only,
 so ``scripts/unit_power.py`` gives every other cell the unit of the
-registers that it feeds. The cells that synthesis made add up to 87,458 in
-that netlist, 3,124 fewer than synthesis gave, because the floorplan stage
+registers that it feeds. The cells that synthesis made add up to 87,465 in
+that netlist, 3,117 fewer than synthesis gave, because the floorplan stage
 removes the synthesis buffers before placement. The cells that the flow adds
 are counted by the names that its commands give them.
 
@@ -174,22 +175,22 @@ are counted by the names that its commands give them.
      - reason for the difference
    * - column array and argmin trees
      - 20,000
-     - 25,218
+     - 25,223
      - Every lane keeps five accumulators (the block and four quadrants)
-       behind its popcount, with their pipeline registers: 16,205 cells, of
+       behind its popcount, with their pipeline registers: 16,202 cells, of
        which 3,555 are flops and 4,506 are XOR, XNOR and majority cells.
        Every lane also has a block tree, two quadrant trees (each shared by
        an upper and a lower quadrant), the level-1 best search and the
-       centre clamps (9,013 cells).
+       centre clamps (9,021 cells).
    * - sub-pel unit
      - 12,000
-     - 22,704
+     - 22,705
      - Each reference interpolates three positions a cycle and accumulates
        the four quadrant SADs at nine positions (504 flops per reference).
        The unit holds 5,618 flops and 6,978 adder cells.
    * - binarizer
      - 4,000
-     - 13,722
+     - 13,721
      - Forward and backward strip rows interleave, so the row history of
        all three levels is kept for both references, behind a queue of
        incoming beats (812 flops). The unit holds 2,774 flops and compares
@@ -203,27 +204,29 @@ are counted by the names that its commands give them.
        search control 1,661.
    * - parser, intra cost, sequencer, result, ring, crossing and BIST
      - 8,000
-     - 12,401
+     - 12,403
      - The intra-cost unit (3,632 cells, 1,916 of them adder cells) and the
        result buffer with the mode hint (3,689) are larger than planned, and
        the estimate left out the BIST multiplexers in front of the 11
        macros (1,118).
    * - scan, clock tree and buffering
      - about 2,000, the rest of 50,000
-     - 9,629
-     - Hold buffers (3,846) serve the SRAM inputs and the scan paths, and
-       slew and timing repair adds 3,334 buffers. The clock tree has 1,049
-       buffers, the scan-enable and test-mode trees 1,067 and the ports 333.
+     - 10,070
+     - Hold buffers (3,902) serve the SRAM inputs and the scan paths, and
+       slew and timing repair adds 3,737 buffers. The clock tree has 1,034
+       buffers, the scan-enable and test-mode trees 1,064 and the ports 333.
    * - all
      - about 50,000
-     - 97,087 placed
+     - 97,535 placed
      - 90,582 synthesized, of which 85,825 are logic cells (buffers and ties
        aside) against the 150,000 that sign-off allows for synthesis.
 
 The column array and the argmin trees are the only units whose size follows
-``COLUMNS``. The measured sizes are those of R11 and sign-off run S11. To count them on
-another run, give ``scripts/unit_power.py`` its sign-off folder, which
-holds the final netlist (``layout/final.v``).
+``COLUMNS``. R11, the routed database before R13, had 97,087 cells. The
+units differ from R13 by at most eight cells, and the flow's groups hold 441
+fewer cells, most of them repair buffers. To count the cells of another run,
+give ``scripts/unit_power.py`` its sign-off folder, which holds the final
+netlist (``layout/final.v``).
 
 Clocks, resets and modes
 ------------------------
@@ -436,9 +439,15 @@ than the grid of 1e309cf did (run I4).
 Run I7, placed and globally routed with this grid, gives 13.2 mV (1.89%) on
 VDD at ``lv2[1]`` and 10.9 mV (1.55%) on VSS at 102.7 mW, without wire
 capacitance. The IR maps of that run are ``runs/ir_grid_vdd.png`` and
-``runs/ir_grid_vss.png``. The power of each unit and macro and the drop of
-the routed block at the workload are in the run record "Power and static
-drop at the workload".
+``runs/ir_grid_vss.png``.
+
+Sign-off run S14 analysed the routed and filled block of R13, which has this
+grid, with the routed wires' capacitance at the workload's 94.0 mW. It gives
+12.6 mV (1.80%) on VDD at ``lv2[1]`` and 10.7 mV (1.53%) on VSS at the clock
+buffer of ``pixel[0][1]``, against 16.8 mV (2.4%). At 1.25 times that power
+the drop is 2.25% on VDD and 1.91% on VSS, against the 3% limit. The power of
+each unit and macro, the IR maps of S14 and the share of each layer in the
+worst drop are in the run record "Power and static drop at the workload".
 
 Grid as built
 ~~~~~~~~~~~~~
@@ -447,12 +456,14 @@ The tables below are read from the special wires of a database by
 ``scripts/grid_table.tcl``, so they show exactly what ``flow/grid.tcl`` and
 pdngen built, strap by strap and array by array. Note that pdngen puts the
 VSS strap of each pair at the offset that the script gives and the VDD strap
-one spacing beyond it. They come from the global-route database of run G12,
-which has the grid of the present flow (grid K in the run record "Power grid
-and static IR drop"), and you regenerate them from any database with a grid,
-for example after a new route::
+one spacing beyond it. They come from the routed and filled database of run
+R13, which sign-off run S14 signed off, with the grid of the present flow
+(grid K in the run record "Power grid and static IR drop"). The same tables
+read from the global-route database of run G12 are identical, so routing,
+repair and fill change no strap or array. You can regenerate them from any
+database with a grid, for example after a new route::
 
-   GRID_DB=build/g12/groute/barite_me.odb GRID_RUN="run G12 (global route, grid K)" \
+   GRID_DB=build/flow/final/barite_me.odb GRID_RUN="run R13 (routed, grid K)" \
      openroad -exit scripts/grid_table.tcl
 
 .. include:: grid_table.rst
@@ -466,8 +477,9 @@ Bumps
 
 The bump map is read from the supply pins of a database by
 ``scripts/bump_map.tcl`` (``BUMP_DB``, ``BUMP_RUN`` and ``BUMP_MAP`` as
-above). ``scripts/power_sources.tcl`` writes the sign-off feed points from
-the same pins.
+above). The map below comes from the final database of R13, whose pins are
+those of G12. ``scripts/power_sources.tcl`` writes the sign-off feed points
+from the same pins, and S14 fed each net at the 60 points on its 12 bumps.
 
 .. include:: bump_map.rst
 

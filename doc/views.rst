@@ -4,7 +4,9 @@ Barite-ME hand-off views
 Barite-ME is handed to chip integration as one hard block, ``barite_me``,
 with the views below. They are written from the final database by
 ``make views`` into ``build/views/handoff/``, and each is read back before
-the target ends.
+the target ends. The views on hand are those of routed run R13, the database
+that sign-off run S14 passed, and the figures in this guide come from them
+(run record "Hand-off views of R13").
 
 Views
 -----
@@ -45,8 +47,13 @@ except for an opening of one minimum spacing around each pin on its own
 layer. M7 has the top's corridors left open: 22 columns of 4.096 um every
 12.288 um, starting at the core's west edge (2.16 um from the die edge). You
 can route the encoder buses straight across the block in them and nowhere
-else. M8 and M9 carry the block's power straps, which are written as
-obstructions shape by shape.
+else. M8 and M9 carry the block's power grid, and the top must not route on
+them over the block. The abstract obstructs M8 as one rectangle from 2.36 to
+170.36 um in y, and M9 over each bump column and each gap between them.
+
+In the abstract of R13, M1 to M6 are covered completely and M7 is 67.10%
+covered, with the 337 signal pins placed as in the Barite-ME pin order and
+60 M9 rectangles on each supply pin.
 
 Timing models
 -------------
@@ -63,9 +70,22 @@ add both at the top. They give one clock-to-output per output, the latest
 at that corner, so a hold check at the top against them is optimistic by
 the spread between the earliest and the latest path to the pin. This
 spread is largest on ``pix_ready`` and ``res_valid``, which are also gated
-by the reset. You should time hold on these ports with the netlist and the
-SPEF. The differences are measured by ``make views-compare``, described
-below.
+by the reset. You should time hold on the stream ports with the netlist and
+the SPEF, because the pixel inputs keep only 2.3 ps of hold at SS in S14.
+
+``make views-compare``, described below, measured these differences for the
+R13 models against S14. Model slack less sign-off slack, in ps:
+
+========  ===================  ===================  ===========  ===========  ============
+corner    output hold,         output hold,         input setup  input hold   output setup
+          ``pix_ready``        ``res_valid``        (worst)      (worst)      (worst)
+========  ===================  ===================  ===========  ===========  ============
+slow      +87.4                +29.7                +30.8        +18.7        -25.6
+typical   +66.8                +29.2                +24.7        +9.5         -23.3
+fast      +58.0                +30.2                +22.2        +5.7         -19.5
+========  ===================  ===================  ===========  ===========  ============
+
+A positive difference means the model is optimistic.
 
 The models are those of the functional mode (``scan_en`` and
 ``test_mode`` held at 0), so ``scan_en`` and ``test_mode`` have no arcs.
@@ -78,7 +98,7 @@ Constraints
 Both mode files source ``/opt/signoff/sdc.tcl``, which sets each port's
 budget against the mean clock arrival at the block's registers, so you must
 read them where that file is installed, after the netlist and the SPEF. The
-budgets are those of the plan (Targets).
+budgets are those of the Barite-ME plan (Targets).
 
 Building and checking
 ---------------------
@@ -103,17 +123,23 @@ the first view that is missing, empty or does not read:
 - the GDS in KLayout's Python module (``PYTHON_EXE``), held to the
   abstract's outline with shapes on M1 to M9.
 
-``make views-compare`` needs the timing of a sign-off run on the same
-database (``SIGNOFF_TIMING``, by default ``build/signoff/barite_me/timing``),
-so you run it after ``signoff run``. It fails when the sign-off timed another
-netlist, when the read-back slack of an output differs from the sign-off's
-by more than 0.5 ps, or when the models' clock-to-output does not fall from
-slow to typical to fast. It then times each model's arcs against the port
-budgets, with the clock reaching the block's pin as the read-back session
-measured it, and writes ``build/views/check/compare.txt``: for each corner
-and port group (``pix_``, ``res_``, ``ring_in_``, ``ring_out_`` and scan),
-the worst model slack, the worst read-back slack and the largest difference
-on one port.
+``make views-compare`` needs the timing of a sign-off run on the same database
+(``SIGNOFF_TIMING``, by default ``build/signoff/barite_me/timing``), so you
+run it after ``signoff run``. It fails when the sign-off timed another
+netlist, when the read-back slack of an output differs from the sign-off's by
+more than 0.5 ps, when an input reads back more than 0.5 ps above the path
+that the sign-off lists for it, when the models' clock-to-output does not fall
+from slow to typical to fast, or when a port group cannot be compared. It then
+times each model's arcs against the port budgets, with the clock reaching the
+block's pin as the read-back session measured it, and writes
+``build/views/check/compare.txt``: for each corner and port group (``pix_``,
+``res_``, ``ring_in_``, ``ring_out_`` and scan), the worst model slack, the
+worst read-back slack and the largest difference on one port.
 
 Variables ``VIEWS_DB``, ``VIEWS_GDS``, ``VIEWS_DIR`` and ``VIEWS_CHECK``
 name another database, stream and output folders.
+
+Both targets ran and passed on R13 against S14. Every read-back session
+gave the slack of S14 for its mode and corner (``func`` setup +6.3 ps and
+hold +2.3 ps at SS), and the 264 output checks of each mode and corner read
+back within 0.01 ps of S14.

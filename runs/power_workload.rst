@@ -1,14 +1,15 @@
 Power and static drop at the workload
 =====================================
 
-Sign-off run S11 analysed the final database of R11, which was built by the
-flow of commit 94294fb with grid A of the run record "Power grid and static
+Sign-off run S14 analysed the final database of R13, which was built by the
+flow of commit c701e02 with grid K of the run record "Power grid and static
 IR drop". Its power check ran the bench's ``workload`` run on the final
 netlist at 888.9 ps, with parasitics extracted from the routed wires, and
-gave 94.04 mW at the typical corner (0.7 V). Its ``ir`` check fed each net at
+gave 93.99 mW at the typical corner (0.7 V). Its ``ir`` check fed each net at
 the 60 points of ``[power] sources`` and solved the static drop at that power.
-Every figure below comes from the ``power/`` and ``ir/`` folders of S11,
-except the comparison of bench runs, which names its own runs.
+Every figure below comes from the ``power/`` and ``ir/`` folders of S14,
+except the S11 column of the grid comparison and the comparison of bench
+runs, which come from R11 and say so.
 
 Power by unit
 -------------
@@ -19,10 +20,13 @@ The macros draw 66.6 mW, 71% of the block. Of that, 28.5 mW is the
 specification's estimate (3 mW for each 256x64 and 128x64 memory and 1.5 mW
 for each of the others), which sign-off adds to each macro, and 38.1 mW is
 the Liberty power of the macro models. Their Liberty power hardly depends on
-the accesses: in the BIST window below, which accesses every macro in nearly
-every cycle, the macros draw 67.1 mW. Among the standard cells the clock tree
-draws most (8.9 mW), then the binarizer (5.7 mW), which takes 16 pixels in
-every cycle of a strip.
+the accesses, as the BIST window of the bench-run comparison below shows.
+Among the standard cells the clock tree draws most (8.8 mW), then the
+binarizer (5.6 mW), which takes 16 pixels in every cycle of a strip.
+
+The standard cells draw 27.36 mW, against 27.40 mW in S11 on R11. R13 holds
+403 more repair buffers and 56 more hold buffers than R11, which add 0.14 mW
+between them, and its clock tree draws 0.08 mW less.
 
 Static drop
 -----------
@@ -31,8 +35,8 @@ Static drop
 
 .. code-block:: text
 
-   pass drop/VSS: 1.7697 % (at most 2.4), 12.4 mV at clkbuf_leaf_257_clk (202.77, 140.94)
-   pass drop/VDD: 1.9777 % (at most 2.4), 13.8 mV at u_lv2_1.u_macro (58.448, 29.592)
+   pass drop/VSS: 1.5259 % (at most 2.4), 10.7 mV at macro_clock_buffer_6 (216.81, 170.64)
+   pass drop/VDD: 1.8026 % (at most 2.4), 12.6 mV at u_lv2_1.u_macro (58.448, 29.592)
 
 Static drop is linear in the current, so the drop at 1.25 times the
 workload's power is the solved drop scaled by 1.25. It was not solved
@@ -41,23 +45,49 @@ separately.
 ====  ==================================  ===============  ====================  =====
 net   worst node                          workload         1.25 times, scaled    limit
 ====  ==================================  ===============  ====================  =====
-VDD   ``u_lv2_1`` (58.4, 29.6)            13.84 mV, 1.98%  17.30 mV, 2.47%       3%
-VSS   ``clkbuf_leaf_257_clk`` (202.8,     12.39 mV, 1.77%  15.48 mV, 2.21%       3%
-      140.9)
+VDD   ``u_lv2_1`` (58.4, 29.6)            12.62 mV, 1.80%  15.77 mV, 2.25%       3%
+VSS   ``macro_clock_buffer_6`` (216.8,    10.68 mV, 1.53%  13.35 mV, 1.91%       3%
+      170.6)
 ====  ==================================  ===============  ====================  =====
 
-The worst VDD cell drops 10.06 mV, at the south-east corner (252.6, 2.4),
-and the mean cell 3.67 mV on VDD and 3.76 mV on VSS.
+The worst VDD cell drops 11.13 mV (``clkbuf_leaf_259_clk`` at 230.7, 126.6,
+just south of ``pixel[0][1]``), and the mean cell 3.67 mV on VDD and
+3.45 mV on VSS.
 
-.. figure:: ir_s11_vdd.png
+S11 measured grid A on R11, and S14 grid K on R13, at nearly the same power.
+``scripts/ir_report.py`` gives both:
 
-   VDD drop of S11 at the workload, worst node per 2 um tile, blue at 0 and
+==================================  =======================  ==========================
+figure                              S11 (R11, grid A)        S14 (R13, grid K)
+==================================  =======================  ==========================
+power                               94.04 mW                 93.99 mW
+worst VDD node                      13.84 mV (1.98%),        12.62 mV (1.80%),
+                                    ``u_lv2_1``              ``u_lv2_1``
+``u_lv2_1`` above nearby cells      7.94 mV                  6.70 mV
+cells within 25 um of ``u_lv2_1``   5.91 mV                  5.92 mV
+worst VSS node                      12.39 mV (1.77%),        10.68 mV (1.53%),
+                                    ``clkbuf_leaf_257_clk``  ``macro_clock_buffer_6``
+VDD and VSS at 1.25 times           2.47%, 2.21%             2.25%, 1.91%
+mean cell, VDD and VSS              3.67 mV, 3.76 mV         3.67 mV, 3.45 mV
+==================================  =======================  ==========================
+
+Grid K halves the pitch of the macros' M5 straps, which doubles the V4 pairs
+on the M4 bars, so the connection of ``lv2[1]`` to the grid drops 1.2 mV less
+while the grid around it is unchanged. Its M9 fill between the bump columns
+holds VSS straps as well as VDD straps, where grid A held VDD straps only.
+The worst VSS path of S11 climbed 40 um of a landing strap to its bump, and
+that of S14 runs 7 um. Grid K gave 1.89% and 1.55% at 102.7 mW in run I7,
+on a global-route database without wire capacitance.
+
+.. figure:: ir_s14_vdd.png
+
+   VDD drop of S14 at the workload, worst node per 2 um tile, blue at 0 and
    red at 16.8 mV (2.4%). Macros are white except the tile of their supply
    node, and the black squares are the feed points on the VDD bumps.
 
-.. figure:: ir_s11_vss.png
+.. figure:: ir_s14_vss.png
 
-   VSS rise of S11 at the workload, drawn the same way.
+   VSS rise of S14 at the workload, drawn the same way.
 
 Share of each layer
 ~~~~~~~~~~~~~~~~~~~
@@ -71,62 +101,79 @@ the path reaches M8 and M9 and where it ends. The differences between these
 levels split the solved drop exactly. Each level includes the drop in the
 nearest cells' own rails, which is the uncertainty of the split.
 
-==========================================  ==========  ==========
+==========================================  ==========  ===========
 part of the path                            VDD mV      VSS mV
-==========================================  ==========  ==========
-worst node up to M8                         7.92 (57%)  4.47 (36%)
-M8 across to the bump column                3.58 (26%)  1.89 (15%)
-M9 along the landing strap to the feed      1.40 (10%)  2.88 (23%)
-rails and stack of the cells at the feed    0.94 (7%)   3.15 (25%)
-solved drop                                 13.84       12.39
-==========================================  ==========  ==========
+==========================================  ==========  ===========
+worst node up to M8                         6.45 (51%)  3.42 (32%)
+M8 across to the bump column                4.00 (32%)  5.55 (52%)
+M9 along the landing strap to the feed      1.24 (10%)  -0.55 (-5%)
+rails and stack of the cells at the feed    0.93 (7%)   2.26 (21%)
+solved drop                                 12.62       10.68
+==========================================  ==========  ===========
 
 On VDD the worst node is the supply node of ``lv2[1]`` at the south edge,
-under the VSS column at 61.9 um and about 50 um from the VDD columns on
-either side. Its first share is the macro's own connection: the M4 bars, the
-V4 pairs, the macro grid's M5 to M7 straps and their arrays up to M8. The current then crosses
-56 um of M8 to the VDD column and runs 20 um down the landing strap. On VSS
-the worst node is a clock leaf buffer, whose current leaves on the M2 rail
-and the M5 and M7 straps for 18 um to reach M8, crosses 35 um of M8 and then
-climbs 40 um of M9 to the bump at (161.9, 161.4).
+under the VSS column at 61.9 um. Its first share is the macro's own
+connection: the M4 bars, the V4 pairs, the macro grid's M5 to M7 straps and
+their arrays up to M8. The current then crosses 51 um of M8 to the VDD column
+at 111.9 um and runs 14 um down the landing strap to the bump at
+(111.9, 11.4). On VSS the worst node is the clock buffer of ``pixel[0][1]``,
+in the channel west of that memory at the north edge. Its current runs 13 um
+west on its M1 rail and an M6 strap before it climbs to M8, then crosses
+42 um of M8 to the VSS column at 161.9 um and runs 7 um down the landing
+strap to the bump at (161.9, 161.4).
+
+The negative M9 share on VSS is the uncertainty of the split, not a rise.
+The path reaches M9 at the north end of the landing strap, where the nearest
+cells read 1.71 mV, and the cells at the feed 7 um south read 2.26 mV on
+their own rails. On VSS only the sum of the last two rows (1.71 mV, 16%) is
+meaningful.
 
 The trace also sums current times resistance on each segment, from the
 layer's sheet resistance and the strap widths and cut counts of the grid.
-That sum is 15.82 mV on VDD and 14.41 mV on VSS, 14% and 16% above the
-solved drop. It matches the solver on the M1 rails, where the solved voltage
-is known at both ends of a segment, but it puts 9.7 mV on the traced M8
-strap where the solved levels give 3.6 mV, so it is used here only to rank
-the vias inside the macro's connection: V5 (1.9 mV) and V4 (1.0 mV), the
-two-cut arrays of the macro grid's M5 straps, come first. Grid K has twice
-as many of both over the macros as grid A.
+That sum is 13.30 mV on VDD and 11.38 mV on VSS, 5% and 7% above the solved
+drop. It puts 9.05 mV on the traced M8 strap where the solved levels give
+4.00 mV, so it is used here only to rank the parts of the macro's
+connection. The M4 bars come first (1.49 mV), then the V5 (0.37 mV) and V4
+(0.24 mV) arrays, which led in S11 with grid A at 1.9 and 1.0 mV.
 
 Peak workload
 -------------
 
 The power check takes its activity from the bench run that ``[power]
 workload`` names, and by default from the run whose name contains
-``workload``. The
-configuration names none, so S11 simulated ``test=workload`` on the final
-netlist over the whole run (0 to 10,123 ns, including the reset and the
-first blocks) and wrote the activity of that run alone
-(``activity/activity.tcl``). The other ten bench runs of ``design.json`` ran
-on the RTL in the ``bench`` check, which writes no activity, so their power
-cannot be read from S11.
+``workload``. The configuration names none, so S14 simulated
+``test=workload`` on the final netlist over the whole run (0 to 10,123 ns,
+including the reset and the first blocks) and wrote the activity of that run
+alone (``activity/activity.tcl``). The other ten bench runs of
+``design.json`` ran on the RTL in the ``bench`` check, which writes no
+activity, so their power cannot be read from a sign-off run.
 
-To compare them, the power check alone (``signoff run
-signoff/barite_me.toml --only power``) was run on the same R11 database in a
-scratch clone of the repository whose configuration named another run, and
-for some runs a window, in ``[power]``. The windows are the workload's own
-steady window (its ``steady_start_ns`` and ``steady_end_ns`` figures), the
-same margins from the start and from the last result of ``edges``, and the
-last BIST of the ``bist`` run, which marches through all 11 macros without a
-fault. The same clone with the workload over its whole run gave 94.04 mW, as
-S11 did. The access rate is the macro reads and writes that the bench counts
-in its log, per ``clk`` cycle of the whole run (for BIST, of its window).
+The comparison below was measured on R11, not on R13. The power check alone
+(``signoff run signoff/barite_me.toml --only power``) was run on the R11
+database in a scratch clone of the repository whose configuration named
+another run, and for some runs a window, in ``[power]``. The windows are the
+workload's own steady window (its ``steady_start_ns`` and ``steady_end_ns``
+figures), the same margins from the start and from the last result of
+``edges``, and the last BIST of the ``bist`` run, which marches through all
+11 macros without a fault. The same clone with the workload over its whole
+run gave 94.04 mW, as S11 did. The access rate is the macro reads and writes
+that the bench counts in its log, per ``clk`` cycle of the whole run (for
+BIST, of its window).
+
+The power check took 482 s in S14, and the edges and BIST runs simulate
+longer than the workload, so the six scratch runs would take at least
+48 minutes on R13. They were not repeated. The R11 table still ranks the bench runs of R13,
+because both databases have the RTL of commit ac732c5, the testbench of
+commit f7576ba and the same synthesized netlist, so every bench run has the
+same function and the same activity on both. R13 differs in the grid, the
+scan order, the hold and repair buffers and 32 threshold-voltage swaps, none
+of which changes what a bench run does, and the workload's
+whole run draws 93.99 mW on R13 against 94.04 mW on R11, with 66.64 mW in the
+macros on both.
 
 ===============  ================  ========  ======  ======  =====
-bench run        window (ns)       accesses  total   macros  cells
-                                   a cycle   mW      mW      mW
+bench run on     window (ns)       accesses  total   macros  cells
+R11                                a cycle   mW      mW      mW
 ===============  ================  ========  ======  ======  =====
 ``workload``     0 to 10,123       3.03      94.04   66.64   27.40
 ``workload``     1,104 to 9,385              95.00   66.65   28.35
@@ -150,40 +197,42 @@ the whole run that sign-off judged. ``edges`` streams blocks at the same
 rate with edge-case vectors and split reads. Over its whole run it draws as
 much as the workload (94.06 against 94.04 mW), because its start takes a
 smaller share of a longer run, and over the same steady window it draws
-94.80 mW, 0.2% below the workload. ``strips`` and ``rows`` draw less, and part of the
-difference is that their reset and first block take a larger share of a
-shorter run. BIST accesses the macros at more than twice the workload's rate
-but draws 13 mW less, because the rest of the engine is idle. The six runs
-not measured make fewer macro accesses per cycle than the workload and test
-errors, headers, resets and the ring, and their power was not measured.
+94.80 mW, 0.2% below the workload. ``strips`` and ``rows`` draw less, and
+part of the difference is that their reset and first block take a larger
+share of a shorter run. BIST accesses the macros at more than twice the
+workload's rate but draws 13 mW less, because the rest of the engine is
+idle. The six runs not measured make fewer macro accesses per cycle than the
+workload and test errors, headers, resets and the ring.
+
+Scaled by the same 1% from the whole run of S14, the steady window of R13
+would draw about 94.9 mW and drop about 1.82% on VDD, or 2.28% at 1.25 times
+that power, against 3%. These two figures are estimates from the ratio
+measured on R11.
 
 Regenerating the figures
 ------------------------
 
 Each script takes the folder of a sign-off run, which ``signoff run`` writes
 to ``build/signoff/barite_me``. The tables and maps above were made from the
-folder of S11 with:
+folder of S14 with:
 
 .. code-block:: sh
 
-   python3 scripts/unit_power.py build/signoff/barite_me --name S11 --rst runs/power_units.rst
-   python3 scripts/ir_map.py build/signoff/barite_me runs/ir_s11_vdd.png --net VDD --full-scale 16.8
-   python3 scripts/ir_map.py build/signoff/barite_me runs/ir_s11_vss.png --net VSS --full-scale 16.8
+   python3 scripts/unit_power.py build/signoff/barite_me --name S14 --rst runs/power_units.rst
+   python3 scripts/ir_map.py build/signoff/barite_me runs/ir_s14_vdd.png --net VDD --full-scale 16.8
+   python3 scripts/ir_map.py build/signoff/barite_me runs/ir_s14_vss.png --net VSS --full-scale 16.8
    python3 scripts/ir_report.py build/signoff/barite_me --trace
+
+The S11 column of the grid comparison comes from ``scripts/ir_report.py`` on
+the folder of S11.
 
 Not checked
 -----------
 
-S11's database has grid A. The flow now builds grid K, whose macro grid has
-M5 straps at 0.672 um instead of 1.344 um and whose M9 between the columns
-holds VSS straps as well as VDD straps (Barite-ME plan, Grid as built). Grid K
-gave 1.89% and 1.55% on a global-route database without wire capacitance
-(I7), but it has not been routed or signed off, so its drop at the routed
-block's power is not known. The unit and macro power, the maps and the
-layer shares must be taken again from the next routed sign-off run.
+The comparison of bench runs was not repeated on R13, and six bench runs
+were never measured. The drop at 1.25 times the power is scaled, not solved.
 
 The macro power is the specification's estimate plus the Liberty power of
-the fakeram models, and the activity comes from a simulation without cell
-delays, so glitch power is left out. The scratch runs of the other bench
-runs are not part of the configuration, and only the runs in the table were
-measured.
+the fakeram models, so the power and the drop are estimates. The activity
+comes from a simulation without cell delays, so glitch power is left out.
+The scratch runs of the other bench runs are not part of the configuration.

@@ -468,8 +468,8 @@ def main():
                       'insertion delay is the mean over every register of the clock, macros aside. The port '
                       'registers are the captures of the input ports and the launches of the output ports. The '
                       'bound is 5% of the period or 30 ps, whichever is larger, and the worst offset of each row '
-                      'equals the sign-off\'s port skew item. Both modes give the same registers and arrivals, so '
-                      'only ``func`` is shown. Times are in ps.')
+                      'matches the sign-off\'s port skew item to within 0.5 ps. Both modes give the same registers '
+                      'and arrivals, so only ``func`` is shown. Times are in ps.')
     text += grid(['clock', 'corner', 'registers', 'insertion delay', 'range', 'port registers', 'min', 'mean',
                   'max', 'worst offset', 'bound', 'over'], clock_rows)
     if over_lines:
