@@ -103,7 +103,8 @@ $(BUILD)/final/barite_me.gds: $(BUILD)/final/barite_me.odb
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
 # The flow's DRC deck on the whole die
-# The sign-off draws a fifth of the die's 10 um windows, so the deck also runs once on the whole stream.
+# The sign-off draws a fifth of the die's 10 um windows, so the deck also runs once on the whole stream. On this
+# die it runs for well over 90 minutes and grows past 30 GB, so run it alone.
 # The deck is run by klayout directly, since the flow's own drc target rebuilds its stock stages first.
 drc-full: $(BUILD)/final/barite_me.gds
 	@echo "== drc on the whole die"

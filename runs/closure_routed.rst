@@ -156,5 +156,10 @@ the 11 faults reported by its own bit).
 
 The tightest margins left are hold on the pixel inputs (+2.3 ps at SS), which
 the ECO holds at its 2 ps margin, and setup at SS (+6.3 ps). The sign-off's
-DRC ran on a fifth of the die's 10 um windows; ``make drc-full`` runs the same
-deck on the whole stream.
+DRC ran on a fifth of the die's 10 um windows. ``make drc-full`` runs the same
+deck with KLayout on the whole stream of R13. After 96 minutes on 8 threads it
+had not passed the 28th of the deck's 272 rules (``GATE.ACTIVE.S.4``, a
+front-end rule over about 260,000 cell and fill instances) and held 30 GB, and
+it was stopped. Beside it, the detailed route of the release build was killed
+by the kernel for memory. The whole-die DRC is therefore not done, and the
+windows that the sign-off did not draw are unchecked.
