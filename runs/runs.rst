@@ -344,7 +344,7 @@ clock arrival after the tree, hold margins of 15 ps after the tree and 10 ps
 at global route, and the pins from the pin table.
 
 Records: ``placement_timing.rst`` (P1 to P4), ``clock_tree.rst`` (C1 to R2),
-``routing.rst`` (G1 to D6, E1, E2), ``closure_groute.rst`` (G7 to G12, R10, R11), ``closure_routed.rst`` (G13, R13, E3, E4, S13, S14), ``netlist_r13.rst`` (netlist tests on R13), ``timing_signoff.rst`` (timing record of S14), ``views.rst`` (hand-off views of R13), ``power_workload.rst`` and ``power_units.rst`` (power and static drop of S14), ``signoff_r11.rst`` (S11), ``ir_grid.rst`` (grid runs I1 to I7), ``gds_stream.rst``, ``signoff_routed.rst`` (F1), ``signoff_partial.rst`` (sign-off without a routed
+``routing.rst`` (G1 to D6, E1, E2), ``closure_groute.rst`` (G7 to G12, R10, R11), ``closure_routed.rst`` (G13, R13, E3, E4, S13, S14), ``netlist_r13.rst`` (netlist tests on R13), ``release.rst`` (the unfinished release build), ``timing_signoff.rst`` (timing record of S14), ``views.rst`` (hand-off views of R13), ``power_workload.rst`` and ``power_units.rst`` (power and static drop of S14), ``signoff_r11.rst`` (S11), ``ir_grid.rst`` (grid runs I1 to I7), ``gds_stream.rst``, ``signoff_routed.rst`` (F1), ``signoff_partial.rst`` (sign-off without a routed
 layout), ``checks.rst`` and ``checks_layout.rst`` (the project's checks),
 ``coverage.rst``, ``synthesis_size.rst`` (cell
 counts per ``COLUMNS``), ``bench_throughput.rst`` (block period) and

@@ -74,6 +74,30 @@ testbench of commit f7576ba and the flow of commit c701e02
 
 The design is flat, so no flat-timing script across a hierarchy applies.
 
+### Hand-off
+
+`make views` builds the hand-off views from the final database and reads each
+back in a fresh session (`doc/views.rst`, record `runs/views.rst` on R13).
+The chip team's guide is `doc/integration.rst`. The timing record of S14 is
+`runs/timing_signoff.rst`, the power and static drop at the workload are in
+`runs/power_workload.rst`, and the netlist tests on the final netlist are in
+`runs/netlist_r13.rst`.
+
+Left open:
+
+- The DRC deck ran on a fifth of the die's 10 um windows in the sign-off.
+  `make drc-full` on the whole die had not passed the 28th of 272 rules after
+  96 minutes and 30 GB and was stopped, so the other windows are unchecked
+  (`runs/closure_routed.rst`).
+- The macros have typical-only timing views, so paths through them are
+  estimates, and the Liberty models give only the latest clock-to-output, so
+  output hold at the top is optimistic (`doc/views.rst`).
+- Release 1.0 is not made. The release build from a clean checkout of
+  commit 02fc73d repeated R13 exactly (same route, same 32 ECO swaps,
+  identical final DEF and netlist), but neither its `make signoff` nor its
+  `signoff run --release` had finished (20 groups passed, none failed) when
+  the session ended (`runs/release.rst`).
+
 ### RTL freeze
 
 The RTL was frozen at commit 321abc9. Later RTL changes need a reason from a
