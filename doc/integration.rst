@@ -9,9 +9,12 @@ configured and tested through the register ring and the test pins on its
 south edge. You place one block per encoder core and tie its
 ``ring_in_node`` to the number of that core.
 
-The block is signed off. Sign-off run S14 on the final database of routed
-run R13 (flow of commit c701e02) ended ``SIGNOFF PASS``, and the figures in
-this guide come from S14 and R13 unless a row names another run. The core
+The block is signed off and released as 1.0 (commit 4a5260c). Sign-off run
+S14 on the final database of routed run R13 (flow of commit c701e02) ended
+``SIGNOFF PASS``, and the release run S17 on a clean rebuild of the release
+commit, whose final DEF and netlist are those of R13, ended ``SIGNOFF PASS``
+with the same figures. The figures in this guide come from S14 and R13
+unless a row names another run. The core
 holds 97,535 placed cells at 47.68% utilization. What the sign-off and the
 views leave to you is listed under Open items at the end.
 
@@ -379,7 +382,8 @@ the checks, which you cover at the top.
        with corner views of the memories when you have them.
    * - The sign-off's DRC samples a fifth of the die.
      - 101 of the 504 windows of 10 um, clean apart from the 15 rules that
-       stock blocks break too
+       stock blocks break too; 20 further draws (``--seed``) on the release
+       build also pass, but overlap, so part of the die stays unchecked
      - Run the DRC deck on the whole stream (``make drc-full``), which has no
        recorded count for R13 yet, or your own deck on the chip.
    * - ASAP7 has no LVS deck.

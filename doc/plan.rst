@@ -448,6 +448,10 @@ buffer of ``pixel[0][1]``, against 16.8 mV (2.4%). At 1.25 times that power
 the drop is 2.25% on VDD and 1.91% on VSS, against the 3% limit. The power of
 each unit and macro, the IR maps of S14 and the share of each layer in the
 worst drop are in the run record "Power and static drop at the workload".
+The same record compares the power of all eleven bench runs on R13: the
+workload's steady window draws most (94.96 mW, 1.0% above its whole run),
+so the workload is the peak, and scaled to that power the drop is about
+2.28% on VDD at 1.25 times it.
 
 Grid as built
 ~~~~~~~~~~~~~

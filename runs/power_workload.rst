@@ -8,8 +8,9 @@ netlist at 888.9 ps, with parasitics extracted from the routed wires, and
 gave 93.99 mW at the typical corner (0.7 V). Its ``ir`` check fed each net at
 the 60 points of ``[power] sources`` and solved the static drop at that power.
 Every figure below comes from the ``power/`` and ``ir/`` folders of S14,
-except the S11 column of the grid comparison and the comparison of bench
-runs, which come from R11 and say so.
+except the S11 column of the grid comparison, which comes from R11 and says
+so, and the comparison of bench runs, which comes from scratch runs of the
+power check on R13.
 
 Power by unit
 -------------
@@ -148,66 +149,58 @@ alone (``activity/activity.tcl``). The other ten bench runs of
 ``design.json`` ran on the RTL in the ``bench`` check, which writes no
 activity, so their power cannot be read from a sign-off run.
 
-The comparison below was measured on R11, not on R13. The power check alone
-(``signoff run signoff/barite_me.toml --only power``) was run on the R11
-database in a scratch clone of the repository whose configuration named
-another run, and for some runs a window, in ``[power]``. The windows are the
-workload's own steady window (its ``steady_start_ns`` and ``steady_end_ns``
-figures), the same margins from the start and from the last result of
-``edges``, and the last BIST of the ``bist`` run, which marches through all
-11 macros without a fault. The same clone with the workload over its whole
-run gave 94.04 mW, as S11 did. The access rate is the macro reads and writes
-that the bench counts in its log, per ``clk`` cycle of the whole run (for
-BIST, of its window).
-
-The power check took 482 s in S14, and the edges and BIST runs simulate
-longer than the workload, so the six scratch runs would take at least
-48 minutes on R13. They were not repeated. The R11 table still ranks the bench runs of R13,
-because both databases have the RTL of commit ac732c5, the testbench of
-commit f7576ba and the same synthesized netlist, so every bench run has the
-same function and the same activity on both. R13 differs in the grid, the
-scan order, the hold and repair buffers and 32 threshold-voltage swaps, none
-of which changes what a bench run does, and the workload's
-whole run draws 93.99 mW on R13 against 94.04 mW on R11, with 66.64 mW in the
-macros on both.
+The comparison below was measured on R13, the database that S14 signed
+off. The power check alone (``signoff run signoff/barite_me.toml --only
+power``) was run on the final database of R13 in a scratch clone of the
+repository whose configuration named another run, and for some runs a
+window, in ``[power]``, one run at a time. The windows are the workload's own
+steady window (its ``steady_start_ns`` and ``steady_end_ns`` figures), the
+same margins from the start and from the last result of ``edges``, and the
+last BIST of the ``bist`` run, which marches through all 11 macros without a
+fault. The same clone with the workload over its whole run gave 93.99 mW, as
+S14 did. The access rate is the macro reads and writes that the bench counts
+in its log, per ``clk`` cycle of the whole run (for BIST, of its window).
+Each of the 13 scratch runs took 5 to 7 minutes.
 
 ===============  ================  ========  ======  ======  =====
 bench run on     window (ns)       accesses  total   macros  cells
-R11                                a cycle   mW      mW      mW
+R13                                a cycle   mW      mW      mW
 ===============  ================  ========  ======  ======  =====
-``workload``     0 to 10,123       3.03      94.04   66.64   27.40
-``workload``     1,104 to 9,385              95.00   66.65   28.35
-``edges``        0 to 12,833       3.33      94.06   66.64   27.42
-``edges``        1,104 to 12,095             94.80   66.66   28.14
-``strips``       0 to 4,013        2.86      91.37   66.60   24.77
-``rows``         0 to 5,273        2.47      88.99   66.47   22.53
-``bist``         16,293 to 18,753  6.94      82.06   67.08   14.98
-``reset_ring``   not measured      2.85
-``errors``       not measured      2.50
-``ring``         not measured      2.38
-``headers``      not measured      1.95
-``protocol``     not measured      1.92
-``reset_main``   not measured      0.94
+``workload``     0 to 10,123       3.03      93.99   66.64   27.36
+``workload``     1,104 to 9,385              94.96   66.65   28.30
+``edges``        0 to 12,833       3.33      94.01   66.64   27.37
+``edges``        1,104 to 12,095             94.75   66.66   28.09
+``reset_ring``   0 to 4,733        2.85      92.67   66.61   26.07
+``strips``       0 to 4,013        2.86      91.32   66.60   24.71
+``reset_main``   0 to 3,293        0.94      90.59   66.47   24.13
+``rows``         0 to 5,273        2.47      88.94   66.47   22.47
+``ring``         0 to 10,943       2.38      88.06   66.44   21.62
+``errors``       0 to 5,583        2.50      87.31   66.36   20.95
+``headers``      0 to 4,553        1.95      85.69   66.35   19.33
+``protocol``     0 to 13,553       1.92      82.30   66.53   15.76
+``bist``         16,293 to 18,753  6.94      82.00   67.08   14.92
 ===============  ================  ========  ======  ======  =====
 
-The macros draw 66.5 to 67.1 mW in every run measured, whatever their access
-rate, so the runs differ in the power of their standard cells. The
-workload's steady window is the highest figure measured, 95.00 mW, 1% above
-the whole run that sign-off judged. ``edges`` streams blocks at the same
-rate with edge-case vectors and split reads. Over its whole run it draws as
-much as the workload (94.06 against 94.04 mW), because its start takes a
-smaller share of a longer run, and over the same steady window it draws
-94.80 mW, 0.2% below the workload. ``strips`` and ``rows`` draw less, and
-part of the difference is that their reset and first block take a larger
-share of a shorter run. BIST accesses the macros at more than twice the
-workload's rate but draws 13 mW less, because the rest of the engine is
-idle. The six runs not measured make fewer macro accesses per cycle than the
-workload and test errors, headers, resets and the ring.
+The macros draw 66.4 to 67.1 mW in every run, whatever their access rate, so
+the runs differ in the power of their standard cells. The workload's steady
+window is the highest figure of all 13, 94.96 mW, 1.0% above the whole run
+that sign-off judged, so the workload is the peak. ``edges`` streams blocks
+at the same rate with edge-case vectors and split reads. Over its whole run
+it draws as much as the workload (94.01 against 93.99 mW), because its start
+takes a smaller share of a longer run, and over the same steady window it
+draws 94.75 mW, 0.2% below the workload. ``reset_ring`` streams blocks while
+the ring's reset comes and goes and stays 1.4% under the workload's whole
+run; ``strips``, ``reset_main`` and ``rows`` draw less, partly because their
+reset and first block take a larger share of a shorter run. ``ring``,
+``errors``, ``headers`` and ``protocol`` spend much of their time on
+register accesses, bad packets and stalls, with the array idle. BIST
+accesses the macros at more than twice the workload's rate but draws 12 mW
+less, because the rest of the engine is idle.
 
-Scaled by the same 1% from the whole run of S14, the steady window of R13
-would draw about 94.9 mW and drop about 1.82% on VDD, or 2.28% at 1.25 times
-that power, against 3%. These two figures are estimates from the ratio
-measured on R11.
+Scaled from the whole run of S14 by the measured ratio (94.96 against
+93.99 mW), the steady window drops about 1.82% on VDD, or 2.28% at 1.25
+times that power, against 3%. The drop is scaled, not solved, at both
+powers.
 
 Regenerating the figures
 ------------------------
@@ -229,8 +222,8 @@ the folder of S11.
 Not checked
 -----------
 
-The comparison of bench runs was not repeated on R13, and six bench runs
-were never measured. The drop at 1.25 times the power is scaled, not solved.
+The drop at the steady window's power and at 1.25 times it is scaled from
+the solved drop of the whole run, not solved.
 
 The macro power is the specification's estimate plus the Liberty power of
 the fakeram models, so the power and the drop are estimates. The activity

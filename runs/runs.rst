@@ -337,6 +337,11 @@ violation, and the routed ECO stage mends its last setup, hold and slew misses
 by threshold-voltage swaps alone. S14, the sign-off of that database, is the
 first ``SIGNOFF PASS``.
 
+B1 (``release.rst``) is the release build of 1.0, ``make signoff`` on a
+clean checkout of commit 4a5260c. It repeats R13 byte for byte in its final
+DEF and netlist, and its release sign-off S17 ends ``SIGNOFF PASS`` with 29
+checks and the same figures as S14.
+
 G8 to G12 (``closure_groute.rst``) close setup and hold at global route at
 three corners: clock gates copied for groups of at most 16 registers and
 driving them without a subtree, test-enable trees, scan chains reordered by
@@ -344,7 +349,7 @@ clock arrival after the tree, hold margins of 15 ps after the tree and 10 ps
 at global route, and the pins from the pin table.
 
 Records: ``placement_timing.rst`` (P1 to P4), ``clock_tree.rst`` (C1 to R2),
-``routing.rst`` (G1 to D6, E1, E2), ``closure_groute.rst`` (G7 to G12, R10, R11), ``closure_routed.rst`` (G13, R13, E3, E4, S13, S14), ``netlist_r13.rst`` (netlist tests on R13), ``release.rst`` (the unfinished release build), ``timing_signoff.rst`` (timing record of S14), ``views.rst`` (hand-off views of R13), ``power_workload.rst`` and ``power_units.rst`` (power and static drop of S14), ``signoff_r11.rst`` (S11), ``ir_grid.rst`` (grid runs I1 to I7), ``gds_stream.rst``, ``signoff_routed.rst`` (F1), ``signoff_partial.rst`` (sign-off without a routed
+``routing.rst`` (G1 to D6, E1, E2), ``closure_groute.rst`` (G7 to G12, R10, R11), ``closure_routed.rst`` (G13, R13, E3, E4, S13, S14), ``netlist_r13.rst`` (netlist tests on R13), ``release.rst`` (release 1.0: build B1 and its sign-off runs S15 to S17, and the further DRC draws), ``timing_signoff.rst`` (timing record of S14), ``views.rst`` (hand-off views of R13), ``power_workload.rst`` and ``power_units.rst`` (power and static drop of S14), ``signoff_r11.rst`` (S11), ``ir_grid.rst`` (grid runs I1 to I7), ``gds_stream.rst``, ``signoff_routed.rst`` (F1), ``signoff_partial.rst`` (sign-off without a routed
 layout), ``checks.rst`` and ``checks_layout.rst`` (the project's checks),
 ``coverage.rst``, ``synthesis_size.rst`` (cell
 counts per ``COLUMNS``), ``bench_throughput.rst`` (block period) and

@@ -12,18 +12,24 @@ Motion Estimation Design for Bi-directional Search" (Chapter 3).
 
 ![Routed layout of R13](runs/r13.png)
 
-The picture is the routed and filled block of run R13, drawn by
+The picture is the routed and filled block of run R13, whose final DEF the
+release build B1 repeats byte for byte, drawn by
 `scripts/layout_image.py` from its final DEF: macros in blue, standard cells
 and fill in grey, the M7 corridors kept for the top's buses in green, the M9
 bump pins in orange and the signal pins in red.
 
 ## Status
 
-The block is signed off. Run S14, `signoff run signoff/barite_me.toml` on the
-final database of the flow of commit c701e02, ended `SIGNOFF PASS` with 28
-checks passing and none open (`runs/closure_routed.rst`), and the project's
-own layout and netlist checks pass on the same database. `signoff/pending` is
-empty.
+The block is signed off and released. Release 1.0 is commit 4a5260c (tag
+`v1.0`): a clean checkout of it, built by `make signoff` with an empty build
+folder (run B1), gave `SIGNOFF PASS` in `signoff run
+signoff/barite_me.toml --release` with 29 checks passing, none open and
+none left out (run S17, `runs/release.rst`), and the project's own layout
+and netlist checks pass on the same database. B1 repeats run R13 exactly:
+its final DEF and netlist are byte for byte those of R13, which run S14
+signed off first, and all of S17's figures but the bench's simulation time
+equal S14's. `signoff/pending` is empty. The commits after 4a5260c change
+only this README and the records in `runs/` and `doc/`.
 
 The outline is a 269.568 x 168.480 um core in a 273.888 x 172.800 um die
 (47,328 um2) with six bump columns and grid K of `runs/ir_grid.rst`. Run R13
@@ -47,30 +53,31 @@ sub-pel read change for the block period in `edges` (RTL of commit ac732c5),
 and synthesis with `-nordff`, which makes the netlist-to-RTL comparison pass
 (`runs/rtl_compare.rst`).
 
-The figures below come from run S14 on the RTL of commit ac732c5, the
-testbench of commit f7576ba and the flow of commit c701e02
-(`runs/signoff.csv`), unless the row names another run.
+The figures below come from the release run S17 on build B1 of commit
+4a5260c, which holds the RTL of commit ac732c5, the testbench of commit
+f7576ba and the flow of commit c701e02, unless the row names another run.
+S14, on R13, gave the same figures (`runs/signoff.csv`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| block period, bidirectional | at most 256 cycles | 247 cycles in `workload`, 249 in `edges`; the bench also fails above these recorded figures | sign-off bench, S14 |
-| latency, last input word to last result word | at most 780 cycles | 189 cycles | sign-off bench, S14 |
-| setup at SS, 888.9 ps | not negative | +6.3 ps at SS, +100.5 ps at TT, +146.9 ps at FF (func); shift at least +349 ps | sign-off `slack`, S14 |
-| hold | not negative | +2.3 ps at SS, +6.0 ps at TT, +2.7 ps at FF, both modes | sign-off `slack`, S14 |
-| clock tree | sign-off clock checks | 16 of 16; port register skew 23.1 ps at SS against 44.4 ps; slowest clock pin 41.8 ps at TT against 60 ps | sign-off `clocks`, S14 |
-| slew | at most 320 ps | 0 pins over, worst 295 ps at SS | sign-off `electrical`, S14 |
-| SLVT share | at most 32% of cells | 4.98% | layout check on R13 |
-| outline | 1.6:1, 48% utilization within one point, die area 46,380 to 48,270 um2 | 1.6:1, 47.68%, 47,328 um2 | layout check on R13; sign-off `goals`, S14 |
-| signal layers | M1 to M7, a third of M7 free | 80.1% of the M7 tracks free of block wiring, every corridor free | routed-wiring check on R13 |
-| cells | 100,000 in the limits | 90,582 synthesized, 97,535 placed | sign-off `size`, S14 |
-| netlist against RTL | registers and macro inputs proved | `equiv` and `rtl` pass | sign-off, S14 |
-| coverage | 90% of lines and branches | 100% of lines, 100% of branches (2 unreachable arms excluded) | sign-off, S14 |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | sign-off `mutants`, S14 |
-| scan chains | every chain returns a flushed pattern | 16 of 16 pass, 6 reset-synchronizer flops off the chains | `make scan-shift` on the R13 netlist |
-| reset | no control output unknown after reset | pass on the RTL and on the R13 netlist | `make reset-x` |
-| memory BIST | all 11 macros pass, an injected fault is reported | pass, and each of 11 injected faults reported by its own bit; the bench also injects one per macro type | `make bist-netlist` on the R13 netlist; sign-off bench |
-| static IR drop | 3% per rail at 1.25 x peak power (2.4% at the workload) | 1.80% VDD, 1.53% VSS at 94.0 mW (2.25% and 1.91% scaled to 1.25 times) | sign-off `ir`, S14 |
-| DRC, LVS, routing | clean | pass (the sign-off's DRC on a fifth of the 10 um windows) | sign-off, S14 |
+| block period, bidirectional | at most 256 cycles | 247 cycles in `workload`, 249 in `edges`; the bench also fails above these recorded figures | sign-off bench, S17 |
+| latency, last input word to last result word | at most 780 cycles | 189 cycles | sign-off bench, S17 |
+| setup at SS, 888.9 ps | not negative | +6.3 ps at SS, +100.5 ps at TT, +146.9 ps at FF (func); shift at least +349 ps | sign-off `slack`, S17 |
+| hold | not negative | +2.3 ps at SS, +6.0 ps at TT, +2.7 ps at FF, both modes | sign-off `slack`, S17 |
+| clock tree | sign-off clock checks | 16 of 16; port register skew 23.1 ps at SS against 44.4 ps; slowest clock pin 41.8 ps at TT against 60 ps | sign-off `clocks`, S17 |
+| slew | at most 320 ps | 0 pins over, worst 295 ps at SS | sign-off `electrical`, S17 |
+| SLVT share | at most 32% of cells | 4.98% | layout check on B1 |
+| outline | 1.6:1, 48% utilization within one point, die area 46,380 to 48,270 um2 | 1.6:1, 47.68%, 47,328 um2 | layout check on B1; sign-off `goals`, S17 |
+| signal layers | M1 to M7, a third of M7 free | 80.1% of the M7 tracks free of block wiring, every corridor free | routed-wiring check on B1 |
+| cells | 100,000 in the limits | 90,582 synthesized, 97,535 placed | sign-off `size`, S17 |
+| netlist against RTL | registers and macro inputs proved | `equiv` and `rtl` pass | sign-off, S17 |
+| coverage | 90% of lines and branches | 100% of lines, 100% of branches (2 unreachable arms excluded) | sign-off, S17 |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | sign-off `mutants`, S17 |
+| scan chains | every chain returns a flushed pattern | 16 of 16 pass, 6 reset-synchronizer flops off the chains | `make scan-shift` on the B1 netlist |
+| reset | no control output unknown after reset | pass on the RTL and on the B1 netlist | `make reset-x` on B1 |
+| memory BIST | all 11 macros pass, an injected fault is reported | pass, and each of 11 injected faults reported by its own bit; the bench also injects one per macro type | `make bist-netlist` on the B1 netlist; sign-off bench |
+| static IR drop | 3% per rail at 1.25 x peak power (2.4% at the workload) | 1.80% VDD, 1.53% VSS at 94.0 mW (2.25% and 1.91% scaled to 1.25 times) | sign-off `ir`, S17 |
+| DRC, LVS, routing | clean | pass (the sign-off's DRC on a fifth of the 10 um windows) | sign-off, S17 |
 
 The design is flat, so no flat-timing script across a hierarchy applies.
 
@@ -78,25 +85,26 @@ The design is flat, so no flat-timing script across a hierarchy applies.
 
 `make views` builds the hand-off views from the final database and reads each
 back in a fresh session (`doc/views.rst`, record `runs/views.rst` on R13).
+B1 built them again from its own database and read each back, and
+`make views-compare` gave the same largest differences as on R13.
 The chip team's guide is `doc/integration.rst`. The timing record of S14 is
 `runs/timing_signoff.rst`, the power and static drop at the workload are in
-`runs/power_workload.rst`, and the netlist tests on the final netlist are in
-`runs/netlist_r13.rst`.
+`runs/power_workload.rst` (with the power of all eleven bench runs on R13:
+the workload's steady window, 94.96 mW, is the peak), and the netlist tests
+on the final netlist are in `runs/netlist_r13.rst` and, for B1,
+`runs/release.rst`.
 
 Left open:
 
-- The DRC deck ran on a fifth of the die's 10 um windows in the sign-off.
-  `make drc-full` on the whole die had not passed the 28th of 272 rules after
-  96 minutes and 30 GB and was stopped, so the other windows are unchecked
-  (`runs/closure_routed.rst`).
+- The DRC deck ran on a fifth of the die's 10 um windows in the sign-off,
+  and 20 further draws of the sign-off's `drc` check (`--seed 1` to `20`)
+  all pass, but the draws overlap and their distinct windows are not
+  counted, so the whole die is not shown clean. `make drc-full` on the whole
+  die had not passed the 28th of 272 rules after 96 minutes and 30 GB and
+  was stopped (`runs/closure_routed.rst`, `runs/release.rst`).
 - The macros have typical-only timing views, so paths through them are
   estimates, and the Liberty models give only the latest clock-to-output, so
   output hold at the top is optimistic (`doc/views.rst`).
-- Release 1.0 is not made. The release build from a clean checkout of
-  commit 02fc73d repeated R13 exactly (same route, same 32 ECO swaps,
-  identical final DEF and netlist), but neither its `make signoff` nor its
-  `signoff run --release` had finished (20 groups passed, none failed) when
-  the session ended (`runs/release.rst`).
 
 ### RTL freeze
 
@@ -151,7 +159,7 @@ OpenROAD-flow-scripts (`$FLOW_HOME`, asap7 platform), OpenROAD, Yosys with
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` |
 | `python3 scripts/pin_order.py` | regenerates the pin table `doc/pin_order.rst` and `flow/pins.tcl` |
 
-`.ci/run` calls `make ci`, which took 999 s on a fresh clone of commit 2ddb733 with an empty HOME (15 cores, beside a global-route run of the flow). Build results go to `build/`.
+`.ci/run` calls `make ci`; the CI run of commit 4a5260c, on a clean checkout with an empty HOME, passed in 1,598 s. Build results go to `build/`.
 
 ## Contents
 
