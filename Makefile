@@ -245,11 +245,10 @@ ci-function:
 	$(MAKE) eco1-sources
 	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco1 -j 6
 
+# The early sign-off and the floorplan check read the placed database, so they run beside the repair.
 ci-flow:
 	$(MAKE) place
-	$(MAKE) repair
-	$(MAKE) early
-	$(MAKE) check
+	$(MAKE) -j3 repair early check
 	$(MAKE) check-negative
 
 # Cell count of synthesis for each column count tried
@@ -268,8 +267,9 @@ clean:
 
 # ECO 1: backward-reference bias
 # The frozen RTL, bench and model of release 1.0 are copied and patched from eco/. The patched RTL is
-# synthesized with the release 1.0 settings, and flow/eco1.tcl replaces the changed cones in the release 1.0
-# final database.
+# synthesized with the release 1.0 settings. flow/eco1_place.tcl replaces the changed cones in the release 1.0
+# final database and places the new cells, flow/eco1_route.tcl routes the changed nets, and the routed repair
+# and final stage of release 1.0 (flow/eco.tcl, flow/final.tcl) then run on the ECO's build folder.
 ECO1 := $(CURDIR)/build/eco1
 ECO1_SOURCES := $(ECO1)/src
 ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -325,22 +325,46 @@ $(ECO1)/cones/cones.json: $(ECO1)/eco1_cones.inputs
 	python3 scripts/eco_cones.py --old-synth $(BUILD)/synth/1_2_yosys.v --new-synth $(ECO1)/synth/1_2_yosys.v \
 	  --final $(BUILD)/final/barite_me.v --liberty $(ECO1_LIBERTY) --out $@ | tee $(@D)/cones.log
 
-# Replace the cones in the release 1.0 database
-eco1_eco_inputs := $(ECO1)/cones/cones.json $(BUILD)/final/barite_me.odb flow/eco1.tcl flow/corners.tcl flow/antennas.tcl \
+# Replace the cones in the release 1.0 database, size and place the new cells
+eco1_place_inputs := $(ECO1)/cones/cones.json $(BUILD)/final/barite_me.odb flow/eco1_place.tcl flow/corners.tcl \
 	flow/stage.tcl $(sort $(wildcard flow/sdc/*.sdc))
 
-$(ECO1)/eco1_eco.inputs: $(ECO1)/cones/cones.json $(BUILD)/final/barite_me.odb
+$(ECO1)/eco1_place.inputs: $(ECO1)/cones/cones.json $(BUILD)/final/barite_me.odb
 
-$(ECO1)/eco/barite_me.odb: $(ECO1)/eco1_eco.inputs
-	@echo "== eco1"
+$(ECO1)/place/barite_me.odb: $(ECO1)/eco1_place.inputs
+	@echo "== eco1 place"
 	mkdir -p $(@D)
 	ECO1_DIR=$(ECO1) ECO1_CONES=$(ECO1)/cones/cones.json \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=eco1
-	cp $(ORFS_LOGS)/eco1.log $(@D)/
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco1_place.tcl RUN_LOG_NAME_STEM=eco1_place
+	cp $(ORFS_LOGS)/eco1_place.log $(@D)/
+
+# Route the changed nets
+eco1_route_inputs := $(ECO1)/place/barite_me.odb flow/eco1_route.tcl flow/antennas.tcl flow/corners.tcl flow/stage.tcl
+
+$(ECO1)/eco1_route.inputs: $(ECO1)/place/barite_me.odb
+
+$(ECO1)/route/barite_me.odb: $(ECO1)/eco1_route.inputs
+	@echo "== eco1 route"
+	mkdir -p $(@D)
+	FLOW_BUILD=$(ECO1) $(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco1_route.tcl RUN_LOG_NAME_STEM=eco1_route
+	cp $(ECO1)/orfs/logs/asap7/barite_me/base/eco1_route.log $(@D)/
+
+# Repair the routed timing with the routed stage of release 1.0
+eco1_eco_inputs := $(ECO1)/route/barite_me.odb flow/eco.tcl flow/corners.tcl flow/stage.tcl $(sort $(wildcard flow/sdc/*.sdc))
+
+$(ECO1)/eco1_eco.inputs: $(ECO1)/route/barite_me.odb
+
+$(ECO1)/eco/barite_me.odb: $(ECO1)/eco1_eco.inputs
+	@echo "== eco1 routed repair"
+	mkdir -p $(@D)
+	FLOW_BUILD=$(ECO1) $(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
+	cp $(ECO1)/orfs/logs/asap7/barite_me/base/eco.log $(@D)/
 
 eco1-cones: $(ECO1)/cones/cones.json
+eco1-place: $(ECO1)/place/barite_me.odb
+eco1-route: $(ECO1)/route/barite_me.odb
 eco1-eco: $(ECO1)/eco/barite_me.odb
-.PHONY: eco1-cones eco1-eco
+.PHONY: eco1-cones eco1-place eco1-route eco1-eco
 
 # Fill, write and extract the ECO database with the final stage of release 1.0
 eco1_final_inputs := $(ECO1)/eco/barite_me.odb flow/final.tcl flow/corners.tcl flow/stage.tcl $(sort $(wildcard flow/sdc/*.sdc))
@@ -378,12 +402,12 @@ eco1-signoff: $(ECO1)/final/barite_me.gds
 	$(MAKE) views-compare $(ECO1_VIEWS)
 
 # The committed frozen table must be the one that this ECO run gives
-eco1-frozen: $(ECO1)/eco/barite_me.odb
-	python3 scripts/eco_frozen.py $(ECO1)/eco/cells.tsv --start build/flow/final/barite_me.odb \
+eco1-frozen: $(ECO1)/place/barite_me.odb
+	python3 scripts/eco_frozen.py $(ECO1)/place/cells.tsv --start build/flow/final/barite_me.odb \
 	  --gate 'u_regs.u_backward_bias_gate.u_icg' --out signoff/barite_me_eco1.frozen.toml
 
-eco1-frozen-check: $(ECO1)/eco/barite_me.odb
-	python3 scripts/eco_frozen.py $(ECO1)/eco/cells.tsv --start build/flow/final/barite_me.odb \
+eco1-frozen-check: $(ECO1)/place/barite_me.odb
+	python3 scripts/eco_frozen.py $(ECO1)/place/cells.tsv --start build/flow/final/barite_me.odb \
 	  --gate 'u_regs.u_backward_bias_gate.u_icg' --out $(ECO1)/frozen.toml
 	diff signoff/barite_me_eco1.frozen.toml $(ECO1)/frozen.toml
 

@@ -1,10 +1,12 @@
-# Barite-ME ECO 1: backward-reference bias
+# Barite-ME ECO 1: backward-reference bias, netlist change and placement
+# Starts from the release 1.0 final database and writes the placed ECO database, whose changed nets the
+# route stage (flow/eco1_route.tcl) routes.
 
 package require json
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/antennas.tcl
 load_corners final
-set eco_dir $::env(ECO1_DIR)/eco
+set eco_dir $::env(ECO1_DIR)/place
 file mkdir $eco_dir
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -30,8 +32,10 @@ proc distance {a b} {
 step "record"
 set cones [json::json2dict [read [open $::env(ECO1_CONES)]]]
 set start_insts [dict create]
+set start_masters [dict create]
 foreach inst [$block getInsts] {
   dict set start_insts [$inst getName] 1
+  dict set start_masters [$inst getName] [[$inst getMaster] getName]
 }
 proc net_pins {net} {
   set pins {}
@@ -71,11 +75,14 @@ foreach endpoint [dict get $cones endpoints] {
 foreach name [dict get $cones nets] {
   odb::dbNet_create $block $name
 }
+# Release 1.0 nets that the new cones read (taps)
+set tapped_nets [dict create]
 proc cone_net {source} {
   lassign $source kind name
   if {$kind eq "new"} {
     return [$::block findNet $name]
   }
+  dict set ::tapped_nets $name 1
   return [existing_net $name]
 }
 set added_cells {}
@@ -377,7 +384,10 @@ puts $stream [join $order "\n"]
 close $stream
 
 # Size the new cells on the placed estimate
-# Every cell and net of release 1.0 is held, so only the new cells are sized and only new nets are buffered.
+# Every cell of release 1.0 is held. Its nets are held too, except those that the new cones tap: their pins
+# change anyway, so they are routed again, and the fan-out that the cones add to them may be buffered.
+# Routed wires came out about 70 ps slower than this estimate on the new paths (run EC3), so setup is
+# repaired to a margin that leaves room for that.
 step "size"
 read_tree_constraints
 estimate_parasitics -placement
@@ -388,23 +398,32 @@ proc hold_start {flag} {
     }
   }
   foreach net [$::block getNets] {
-    if {[dict exists $::start_pins [$net getName]]} {
+    set name [$net getName]
+    if {[dict exists $::start_pins $name] && !($flag && [dict exists $::tapped_nets $name])} {
       $net setDoNotTouch $flag
     }
   }
 }
+puts "eco1: [dict size $tapped_nets] release 1.0 nets tapped by the new cones, free to the sizing"
 hold_start 1
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $eco_dir/placed_before.rpt
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 10 -skip_gate_cloning -skip_pin_swap -max_passes 5
+repair_timing -setup -setup_margin 40 -skip_gate_cloning -skip_pin_swap -max_passes 10
 repair_timing -hold -hold_margin 10 -allow_setup_violations
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $eco_dir/placed_after.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $eco_dir/placed_after.rpt
 hold_start 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_insts $name] && [dict exists $start_masters $name] \
+      && [dict get $start_masters $name] ne [[$inst getMaster] getName]} {
+    error "the sizing changed $name of release 1.0"
+  }
+}
 
 # Legalize the new cells alone in the free sites
 # The fill is taken out, every cell of release 1.0 is fixed, and the new cells are legalized. The fill then
@@ -532,8 +551,8 @@ foreach inst [$block getInsts] {
 }
 puts "eco1: [llength $new_cells] new cells legalized, $moved cells of release 1.0 moved, [llength $replaced_fill] fill cells replaced"
 
-# Rip up every net whose pins changed
-step "route"
+# Record the nets whose pins changed, for the route stage, and the cells
+step "write"
 set changed_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -544,88 +563,13 @@ foreach net [$block getNets] {
     lappend changed_nets $name
   }
 }
-
-# Route every net again
-# The router's incremental mode keeps the routed nets only for its first passes. From its third pass on it
-# rips up routed nets around the remaining violations, and then stopped on a pin of an unchanged flop that it
-# found without an access point (DRT-1231), in two runs with and without padding round the new cells. The
-# whole design is therefore routed again from new guides, as the route stage of release 1.0 does.
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  $net setWireOrdered 0
-}
-puts "eco1: [llength $changed_nets] nets changed of [llength [$block getNets]], all routed again"
-set stream [open $eco_dir/routed_nets.txt w]
-puts $stream "# nets whose pins changed (written by flow/eco1.tcl)"
+puts "eco1: [llength $changed_nets] nets changed of [llength [$block getNets]]"
+set stream [open $eco_dir/changed_nets.txt w]
+puts $stream "# nets whose pins changed (written by flow/eco1_place.tcl)"
 puts $stream [join [lsort $changed_nets] "\n"]
 close $stream
-write_db $eco_dir/placed.odb
-
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-set_global_routing_layer_adjustment M2 0.5
-global_route -congestion_iterations 50 -congestion_report_file $eco_dir/congestion.rpt -verbose
-set route_args [list -output_drc $eco_dir/drc.rpt -output_maze $eco_dir/maze.log -drc_report_iter_step 5 -verbose 1]
-detailed_route {*}$route_args
-repair_routed_antennas $route_args $eco_dir/antenna.rpt
-if {![design_is_routed]} {
-  error "design has unrouted nets"
-}
-write_db $eco_dir/routed.odb
-
-# Time the extracted wires
-# The constraints and scan-input budgets are read after the extracted wires, as in the routed repair of
-# release 1.0.
-step "extraction"
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $eco_dir/routed.spef
-foreach corner [dict keys $::corner_libraries] {
-  read_spef -corner $corner $eco_dir/routed.spef
-}
-read_tree_constraints
-set_input_delay {*}$::outside -min 0 $::scan_main_in
-set_input_delay {*}$::ring_outside -min 0 [get_ports {scan_in[0]}]
-report_corners $eco_dir/routed.rpt
-
-# Swap threshold voltages on the routed paths
-# Only footprint-equal twins are taken, so no wire changes. Extraction drops the router's patches from the
-# loaded database, so the swaps are made again on a copy read from the routed file, which is written.
-step "repair"
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-repair_timing -setup -setup_margin 2 -sequence vt_swap -match_cell_footprint -max_passes 10
-set clean_db [odb::dbDatabase_create]
-odb::read_db $clean_db $eco_dir/routed.odb
-set clean_block [[$clean_db getChip] getBlock]
-set resized {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {![dict exists $masters $name]} {
-    error "the routed repair added $name, which would need routing"
-  }
-  if {$master ne [dict get $masters $name]} {
-    set copy [$clean_block findInst $name]
-    if {$copy eq "NULL" || ![$copy swapMaster [$clean_db findMaster $master]]} {
-      error "swap of $name to $master failed on the written copy"
-    }
-    lappend resized [list $name [dict get $masters $name] $master]
-  }
-}
-odb::write_db $clean_db $eco_dir/barite_me.odb
-puts "eco1: [llength $resized] cells swapped on the routed database"
-report_corners $eco_dir/eco.rpt
-
-# Record the change
 set stream [open $eco_dir/cells.tsv w]
-puts $stream "# cells added and removed by ECO 1 (written by flow/eco1.tcl)"
+puts $stream "# cells added and removed by ECO 1 (written by flow/eco1_place.tcl)"
 foreach inst $new_cells {
   puts $stream "added\t[$inst getName]\t[[$inst getMaster] getName]"
 }
@@ -635,8 +579,6 @@ foreach cell $removed_cells {
 foreach name $replaced_fill {
   puts $stream "fill\t$name"
 }
-foreach swap $resized {
-  puts $stream "resized\t[join $swap \t]"
-}
 close $stream
+write_db $eco_dir/barite_me.odb
 puts "eco1: [expr {[clock seconds] - $::stage_start}] s"
