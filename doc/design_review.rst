@@ -205,12 +205,14 @@ always suffice.
      - The guide gives the operand ranges and 17-bit unsigned sums. The
        0xFFFF plus 1 case is a model check. At the ports a block of zeros
        against windows of 255, with ``INTRA_BIAS`` 0xFFFF and
-       ``BACKWARD_BIAS`` 0x0100, gives hint 0 when both directions are
-       searched and 2 when only backward is.
+       ``BACKWARD_BIAS`` 0x0100, gives hint 0 for the block and every
+       quadrant when both directions are searched. When only backward is,
+       the block hint is 2 and the quadrant hints stay 1, because a
+       quadrant's backward sum is only 0x40C0.
      - bench run ``backward`` (sums that carry into bit 16, on the release
-       1.0 cases at biases 0xFFFF and 0xFFFE); ``check_model.py`` bit-16
-       checks. The block of zeros against windows of 255 needs a new test
-       case and is not in the bench.
+       1.0 cases at biases 0xFFFF and 0xFFFE, and the ``carry`` case, a
+       block of zeros against windows of 255, at ``BACKWARD_BIAS`` 0x00FF
+       and 0x0100 against fixed hints); ``check_model.py`` bit-16 checks
    * - E3
      - Backward plus bias equal to intra plus bias with a carry into bit 16
        (0x101DF on both sides).

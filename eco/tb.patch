@@ -19,14 +19,22 @@ diff -ruN a/tb/barite_me_tb.sv b/tb/barite_me_tb.sv
 -  int case_first [3];
 -  int case_packets [3];
 -  int case_bias [3];
-+  string case_name [6];
-+  int case_first [6];
-+  int case_packets [6];
-+  int case_bias [6];
++  string case_name [7];
++  int case_first [7];
++  int case_packets [7];
++  int case_bias [7];
  
    logic [128:0] packet_mem [PACKET_DEPTH];
    logic [64:0] result_mem [RESULT_DEPTH];
-@@ -237,10 +238,22 @@
+@@ -209,6 +210,7 @@
+   int header_cycle [PACKET_LIMIT];
+   real header_time [PACKET_LIMIT];
+   int last_cycle [PACKET_LIMIT];
++  logic [9:0] hints_taken [PACKET_LIMIT];
+ 
+   function automatic bit file_exists(input string path);
+     int handle;
+@@ -237,10 +239,22 @@
      return result_word(result, 0)[21:19] != 3'b000;
    endfunction
  
@@ -51,7 +59,7 @@ diff -ruN a/tb/barite_me_tb.sv b/tb/barite_me_tb.sv
      logic [9:0] hints;
      int intra;
      int sad_forward;
-@@ -248,28 +261,19 @@
+@@ -248,28 +262,19 @@
      int best;
      int value;
      header = result_word(result, 0);
@@ -83,7 +91,7 @@ diff -ruN a/tb/barite_me_tb.sv b/tb/barite_me_tb.sv
        end
        if (best < 0 || intra + int'(bias) < value) best = 2;
        hints[2 * part +: 2] = 2'(best);
-@@ -277,6 +281,136 @@
+@@ -277,6 +282,136 @@
      return hints;
    endfunction
  
@@ -220,7 +228,33 @@ diff -ruN a/tb/barite_me_tb.sv b/tb/barite_me_tb.sv
    task automatic load_case(input string name);
      string directory;
      int index;
-@@ -333,7 +467,7 @@
+@@ -285,6 +420,8 @@
+     int packets;
+     int found;
+     int first;
++    logic [128:0] last_word;
++    logic [128:0] next_word;
+     directory = {case_dir, "/", name};
+     index = case_count;
+     foreach (meta_mem[i]) meta_mem[i] = '1;
+@@ -304,9 +441,15 @@
+     if (result_words != packets * RESULT_WORDS) fail($sformatf("case %s: %0d result words for %0d packets", name, result_words, packets));
+ 
+     // Load packets behind a sentinel so that a short file is seen
++    // A word of 255s with pix_last is all ones, so the file is read behind
++    // zeros as well, and a word counts as read when either read changed it.
++    for (int i = word_total; i <= word_total + words; i++) packet_mem[i] = '0;
++    $readmemh({directory, "/packets.hex"}, packet_mem, word_total);
++    last_word = packet_mem[word_total + words - 1];
++    next_word = packet_mem[word_total + words];
+     for (int i = word_total; i <= word_total + words; i++) packet_mem[i] = '1;
+     $readmemh({directory, "/packets.hex"}, packet_mem, word_total);
+-    if (packet_mem[word_total + words - 1] == '1 || packet_mem[word_total + words] != '1)
++    if ((packet_mem[word_total + words - 1] == '1 && last_word == '0) || packet_mem[word_total + words] != '1 || next_word != '0)
+       fail($sformatf("case %s: packets.hex does not hold %0d words", name, words));
+     found = 0;
+     packet_start[packet_total] = word_total;
+@@ -333,7 +476,7 @@
          if (result_mem[r * RESULT_WORDS + w][64] != (w == RESULT_WORDS - 1))
            fail($sformatf("case %s: results.hex result %0d word %0d has a wrong res_last", name, r - first, w));
        end
@@ -229,7 +263,7 @@ diff -ruN a/tb/barite_me_tb.sv b/tb/barite_me_tb.sv
          fail($sformatf("case %s: expected result %0d has hints that disagree with its own costs", name, r - first));
      end
  
-@@ -555,6 +689,7 @@
+@@ -555,6 +698,7 @@
      logic [64:0] mask;
      logic [9:0] hints_main;
      logic [9:0] hints_other;
@@ -237,7 +271,7 @@ diff -ruN a/tb/barite_me_tb.sv b/tb/barite_me_tb.sv
      got = {res_last, res_data};
      mask = '1;
      last_progress = cycle;
-@@ -566,6 +701,7 @@
+@@ -566,6 +710,7 @@
        mask[41:32] = '0;
        got_header = res_data;
        packet_tolerant = bias_tolerant;
@@ -245,7 +279,7 @@ diff -ruN a/tb/barite_me_tb.sv b/tb/barite_me_tb.sv
      end
      if ((got & mask) != (expected & mask)) report_mismatch(expect_word, expected, got);
      words_checked++;
-@@ -574,13 +710,28 @@
+@@ -574,14 +719,30 @@
        return;
      end
  
@@ -276,9 +310,11 @@ diff -ruN a/tb/barite_me_tb.sv b/tb/barite_me_tb.sv
 +      backward_moved++;
 +    backward_floor = matched;
      if (got_header[41:32] != result_word(expect_result, 0)[41:32]) hints_changed++;
++    hints_taken[expect_result] = got_header[41:32];
      if (last_cycle[expect_result] >= 0 && cycle - last_cycle[expect_result] > latency_max)
        latency_max = cycle - last_cycle[expect_result];
-@@ -1295,7 +1446,7 @@
+     expect_word = 0;
+@@ -1295,7 +1456,7 @@
      ring_expect(REG_ID, ID_VALUE);
      ring_expect_status(1'b1, REG_RESULTS, 32'h0000_0055, DONE);
      ring_expect(REG_RESULTS, 32'h0000_0000);
@@ -287,7 +323,7 @@ diff -ruN a/tb/barite_me_tb.sv b/tb/barite_me_tb.sv
      ring_expect_status(1'b0, 8'h40, '0, NO_REGISTER);
      ring_expect_status(1'b0, 8'hFF, '0, NO_REGISTER);
      ring_expect_status(1'b1, 8'h08, 32'h0000_0001, NO_REGISTER);
-@@ -1338,7 +1489,7 @@
+@@ -1338,7 +1499,7 @@
        candidate = (trial == 0) ? 16'h0000 : 16'(16 << (2 * trial));
        moved = 0;
        for (int r = first; r < last; r++) begin
@@ -296,7 +332,7 @@ diff -ruN a/tb/barite_me_tb.sv b/tb/barite_me_tb.sv
        end
        if (candidate != bias && moved > most) begin
          bias_second = candidate;
-@@ -1487,6 +1638,576 @@
+@@ -1487,6 +1648,643 @@
      check_registers(last - middle, count_errors(middle, last), {30'd0, 1'b1, window_after(middle, last, 1'b0)});
    endtask
  
@@ -514,6 +550,65 @@ diff -ruN a/tb/barite_me_tb.sv b/tb/barite_me_tb.sv
 +    ring_expect(REG_BACKWARD_BIAS, done ? {16'h0000, bias} : 32'h0000_0000);
 +  endtask
 +
++  function automatic string hint_text(input logic [9:0] hints);
++    return $sformatf("block %0d, quadrants %0d %0d %0d %0d", hints[1:0], hints[3:2], hints[5:4], hints[7:6], hints[9:8]);
++  endfunction
++
++  // Stream the carry case at BACKWARD_BIAS 0x00FF and 0x0100, and check its hints against fixed values
++  // Every result has block SADs of 0xFF00, quadrant SADs of 0x3FC0 and intra
++  // costs of 0, so at INTRA_BIAS 0xFFFF the backward block sum meets the intra
++  // sum of 0xFFFF at 0x00FF and passes it at 0x0100 with a carry into bit 16.
++  // The quadrant sums stay far below it. A 16-bit adder would wrap the block sum
++  // to 0 and give backward.
++  task automatic stream_carry(input int first, input int count);
++    logic [15:0] backward_values [2];
++    logic [9:0] backward_hints [2];
++    logic [9:0] both_hints;
++    logic [9:0] expected;
++    logic [63:0] header;
++    int intra;
++    int sad_forward;
++    int sad_backward;
++    int sad;
++    backward_values = '{16'h00FF, 16'h0100};
++    backward_hints = '{10'h155, 10'h156};
++    both_hints = 10'h000;
++
++    // Check the costs that the expected hints rest on
++    for (int r = first; r < first + count; r++) begin
++      header = result_word(r, 0);
++      if (!header[17] || header[21:19] != 3'b000) fail($sformatf("carry result %0d is not a backward search without errors", r - first));
++      for (int part = 0; part < 5; part++) begin
++        part_costs(r, part, intra, sad_forward, sad_backward);
++        sad = (part == 0) ? 'hFF00 : 'h3FC0;
++        if (intra != 0 || sad_backward != sad || sad_forward != (header[16] ? sad : 0))
++          fail($sformatf("carry result %0d part %0d has intra %0d and SADs %0d and %0d, not 0 and %0d", r - first, part, intra,
++                         sad_forward, sad_backward, sad));
++      end
++    end
++
++    set_bias(16'hFFFF);
++    for (int pass = 0; pass < 2; pass++) begin
++      set_backward_bias(backward_values[pass]);
++      for (int r = first; r < first + count; r++) hints_taken[r] = '1;
++      @(negedge clk);
++      expect_results(first, first + count);
++      start_stream(first, first + count, 0);
++      note($sformatf("streaming carry with INTRA_BIAS 0xFFFF and BACKWARD_BIAS 0x%04h", backward_values[pass]));
++      wait_results($sformatf("carry at BACKWARD_BIAS 0x%04h", backward_values[pass]));
++
++      // Compare with the fixed hints
++      for (int r = first; r < first + count; r++) begin
++        expected = result_word(r, 0)[16] ? both_hints : backward_hints[pass];
++        if (hints_taken[r] != expected)
++          fail($sformatf("carry result %0d at BACKWARD_BIAS 0x%04h: %s, expected %s", r - first, backward_values[pass],
++                         hint_text(hints_taken[r]), hint_text(expected)));
++      end
++      note($sformatf("carry at BACKWARD_BIAS 0x%04h: both directions %s, backward only %s", backward_values[pass],
++                     hint_text(both_hints), hint_text(backward_hints[pass])));
++    end
++  endtask
++
 +  // Check BACKWARD_BIAS: map, resets, hints at every tie, writes during traffic
 +  task automatic run_backward();
 +    int rows;
@@ -522,6 +617,7 @@ diff -ruN a/tb/barite_me_tb.sv b/tb/barite_me_tb.sv
 +    int bist_first;
 +    int headers;
 +    int errors;
++    int carry;
 +    int split;
 +    int finish;
 +    int moved;
@@ -546,6 +642,7 @@ diff -ruN a/tb/barite_me_tb.sv b/tb/barite_me_tb.sv
 +    load_case("bist_before");
 +    load_case("errors");
 +    load_case("headers");
++    load_case("carry");
 +    set_limits();
 +    cycle_limit += 100000;
 +    reset_both();
@@ -555,6 +652,7 @@ diff -ruN a/tb/barite_me_tb.sv b/tb/barite_me_tb.sv
 +    bist_first = case_first[3];
 +    errors = case_first[4];
 +    headers = case_first[5];
++    carry = case_first[6];
 +    foreach (tie_count[k, c]) tie_count[k][c] = 0;
 +    foreach (tie_planned[k, c]) tie_planned[k][c] = 0;
 +
@@ -659,6 +757,11 @@ diff -ruN a/tb/barite_me_tb.sv b/tb/barite_me_tb.sv
 +    note("strips again with other ties");
 +    stream_planned(strips, strips + case_packets[1], "strips");
 +    results += case_packets[0] + 16 + 2 * case_packets[1];
++    check_registers(results, result_errors, {30'd0, 1'b1, 1'b1});
++
++    // Stream the block of zeros against windows of 255 on both sides of the carry into bit 16
++    stream_carry(carry, case_packets[6]);
++    results += 2 * case_packets[6];
 +    check_registers(results, result_errors, {30'd0, 1'b1, 1'b1});
 +
 +    // Run BIST with BACKWARD_BIAS set, and write it during the run
@@ -873,7 +976,7 @@ diff -ruN a/tb/barite_me_tb.sv b/tb/barite_me_tb.sv
    // Select the test
    initial begin
      string test;
-@@ -1507,6 +2228,7 @@
+@@ -1507,6 +2305,7 @@
      else if (test == "ring") run_ring();
      else if (test == "protocol") run_protocol();
      else if (test == "headers") run_stream("headers", 0, 100);

@@ -21,13 +21,99 @@ comparator takes the biased backward sum, and ``ID`` reads 0x4D450101. The
 register is not registered again beside the adders, as ``INTRA_BIAS`` is,
 because the ECO places it beside them. ``eco/tb.patch`` adds the bench run
 ``backward`` and moves the unused-address probe of ``ring`` from 0x07 to
-0x09, and ``eco/model.patch`` adds the bias to the model and 60 checks to its
-self-check. The bench passes all twelve runs in about 4.4 s of simulation,
-and ``backward`` fails on the release 1.0 RTL at its first check:
+0x09, and ``eco/model.patch`` adds the bias to the model, 60 checks to its
+self-check and the ``carry`` case to the case generator. The bench passes all
+twelve runs in about 4.4 s of simulation, and ``backward`` fails on the
+release 1.0 RTL at its first check:
 
 .. code-block:: text
 
    BENCH FAIL: register 0x00 reads 4d450100, expected 4d450101
+
+Carry case
+----------
+
+Review row E2 asks for a block of zeros against windows of 255 at the ports.
+The ``carry`` case holds a bidirectional row and a backward-only row, each a
+row start and one normal packet of such blocks. Every block SAD is then
+0xFF00, every quadrant SAD 0x3FC0 and every intra cost 0. ``backward`` streams
+the case with ``INTRA_BIAS`` 0xFFFF twice, at ``BACKWARD_BIAS`` 0x00FF, where
+the backward block sum ties the intra sum at 0xFFFF, and at 0x0100, where it
+carries into bit 16. The mode-hint rule of the interface guide and the
+patched model give these hints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - packet
+     - ``BACKWARD_BIAS`` 0x00FF
+     - ``BACKWARD_BIAS`` 0x0100
+   * - both directions
+     - block 0, quadrants 0
+     - block 0, quadrants 0
+   * - backward only
+     - block 1, quadrants 1
+     - block 2, quadrants 1
+
+Row E2 had given hint 2 for the backward-only packet without naming the
+quadrants. Their backward sums are 0x40C0, far below the intra sum, so they
+stay backward, and the row now says so. The bench compares every carry
+result with this table, beside its usual check of the hints against the
+result's own costs.
+
+The loader of the bench marked the end of ``packets.hex`` with an all-ones
+word, which the last word of a carry packet (255s with ``pix_last``) equals.
+It now reads the file behind ones and again behind zeros. Copies of
+``carry`` with its last line removed, and with that line repeated, both stop
+the run at loading:
+
+.. code-block:: text
+
+   BENCH FAIL: case carry: packets.hex does not hold 1412 words
+
+The eleven release 1.0 cases come out of the patched generator byte for byte
+as committed. The logs of the eleven release 1.0 runs of the ECO bench are
+the same as before the change, apart from the line number of ``$finish``.
+With the case in, the ECO bench passes all twelve runs and coverage stays
+full:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 108 s
+   figures: bench_cycles_per_block=247 bench_latency_max_cycles=189 bench_steady_start_ns=1103.7 bench_steady_end_ns=9384.7
+   PASS  coverage     5 of 5 items passed, 129 s
+   pass lines 100 % (at least 90), 1492 of 1492 covered
+   pass branches 100 % (at least 90), 605 of 605 covered
+
+.. list-table::
+   :header-rows: 1
+
+   * - run ``backward``
+     - before
+     - with ``carry``
+   * - results checked
+     - 154
+     - 162
+   * - clk cycles
+     - 86,449
+     - 91,399
+
+The new checks were seen to fail on scratch copies that were not kept: the
+fixed table with hint 2 in every part of the backward-only packet at 0x0100,
+then the release 1.0 RTL under a run that streams ``carry`` alone and takes
+0x0100 as the bias without writing it, since release 1.0 has no such
+register, and last the patched RTL with a 16-bit backward block sum:
+
+.. code-block:: text
+
+   fail run/test=backward: BENCH FAIL: carry result 2 at BACKWARD_BIAS 0x0100: block 2, quadrants 1 1 1 1, expected block 2, quadrants 2 2 2 2
+   fail run/test=carry: BENCH FAIL: mismatch in case carry, result 2, word 0: expected 0_000001560006c002, got 0_000001550006c002
+   fail run/test=carry: BENCH FAIL: mismatch in case carry, result 0, word 0: expected 0_000000000007c000, got 0_000000010007c000
+
+With the 16-bit sum, the full ``backward`` run already fails earlier, in
+``headers`` at ``BACKWARD_BIAS`` 0xFFFF. The case therefore adds the largest
+SADs with a small bias and a fixed table of hints, not a fault that the run
+missed before.
 
 Cones
 -----
@@ -234,6 +320,5 @@ configuration. What is left, in order:
   and the project's checks on the ECO netlist (scan shift, reset, BIST,
   layout) have not run. ``make signoff`` from a clean checkout of release
   1.1 has not run.
-- The bench does not hold the block of zeros against windows of 255 that
-  review row E2 asks for, and E5's four-state forward-only row rests on
-  ``make reset-x``, which has not run on an ECO netlist.
+- E5's four-state forward-only row rests on ``make reset-x``, which has not
+  run on an ECO netlist.

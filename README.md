@@ -177,7 +177,8 @@ OpenROAD-flow-scripts (`$FLOW_HOME`, asap7 platform), OpenROAD, Yosys with
 | `make bench` | the sign-off function checks alone |
 | `make columns` | synthesis at each `COLUMNS` value of `COLUMN_COUNTS` |
 | `scripts/run_bench.sh all` | the testbench in Verilator outside the sign-off tool |
-| `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` |
+| `python3 model/gen_cases.py` | regenerates the release 1.0 test cases in `tests/cases/` |
+| `python3 build/eco1/src/model/gen_cases.py tests/cases` | after `make eco1-sources`, regenerates them and the ECO 1 case `carry` |
 | `python3 scripts/pin_order.py` | regenerates the pin table `doc/pin_order.rst` and `flow/pins.tcl` |
 
 `.ci/run` calls `make ci`, which runs the function checks of release 1.0 and then those of ECO 1 on 6 cores beside the flow on 8. With mutants drawn on both, a clean-checkout run of commit 7b6b54f took about 21 minutes to reach the floorplan check (where it failed on a moved configuration key, since mended), so the mutants are now drawn on the ECO's RTL alone; the release 1.0 RTL and bench are frozen, and its mutant result stands in `runs/mutants.rst`. The CI run of commit c27b0b1, with the release 1.0 checks alone, passed in 928 s on a clean checkout with an empty HOME (1,598 s for commit 4a5260c). A clean-checkout run of commit 47d46ca with an empty HOME passed in 1,250 s, 50 s over the aim of 20 minutes; the flow through placement and repair, not the function checks, sets that time. Build results go to `build/`.
