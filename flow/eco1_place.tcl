@@ -135,6 +135,35 @@ foreach flop $new_flops {
   [$flop findITerm CLK] connect $gate_clock
 }
 
+# Buffer the taps with several new loads
+# The sizing below holds every release 1.0 cell and net, so a tapped net could not be buffered there: it
+# refuses a buffer in front of a held load (RSZ-3006). A buffer of its own between the tap and the new loads
+# takes them off the release 1.0 driver, and its output net is new, so the sizing may work on it.
+set tap_buffers 0
+dict for {name flag} $tapped_nets {
+  set net [$block findNet $name]
+  set new_loads {}
+  foreach iterm [$net getITerms] {
+    if {![dict exists $start_insts [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
+      lappend new_loads $iterm
+    }
+  }
+  if {[llength $new_loads] < 4} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] eco1_tap_$tap_buffers]
+  set buffered [odb::dbNet_create $block eco1_tap_net_$tap_buffers]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  foreach iterm $new_loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  lappend added_cells $buffer
+  incr tap_buffers
+}
+puts "eco1: $tap_buffers tapped nets with four or more new loads buffered"
+
 # Sweep the gates that drive nothing
 # Only the fan-in of the freed register inputs is swept, back to registers, ports and shared nets.
 set removed_cells {}
@@ -384,8 +413,7 @@ puts $stream [join $order "\n"]
 close $stream
 
 # Size the new cells on the placed estimate
-# Every cell of release 1.0 is held. Its nets are held too, except those that the new cones tap: their pins
-# change anyway, so they are routed again, and the fan-out that the cones add to them may be buffered.
+# Every cell and net of release 1.0 is held, so only the new cells are sized and only new nets buffered.
 # Routed wires came out about 70 ps slower than this estimate on the new paths (run EC3), so setup is
 # repaired to a margin that leaves room for that.
 step "size"
@@ -398,13 +426,11 @@ proc hold_start {flag} {
     }
   }
   foreach net [$::block getNets] {
-    set name [$net getName]
-    if {[dict exists $::start_pins $name] && !($flag && [dict exists $::tapped_nets $name])} {
+    if {[dict exists $::start_pins [$net getName]]} {
       $net setDoNotTouch $flag
     }
   }
 }
-puts "eco1: [dict size $tapped_nets] release 1.0 nets tapped by the new cones, free to the sizing"
 hold_start 1
 report_worst_slack -max
 report_worst_slack -min
