@@ -389,7 +389,8 @@ $(ECO1)/final/barite_me.gds: $(ECO1)/final/barite_me.odb
 eco1: $(ECO1)/final/barite_me.gds
 
 # Sign-off of ECO 1, on the ECO database built from the release 1.0 final database
-ECO1_CHECKS := FINAL=$(ECO1)/final/barite_me.odb CHECK_NETLIST=$(ECO1)/final/barite_me.v CHECK_BUILD=build/checks/eco1
+ECO1_CHECKS := FINAL=$(ECO1)/final/barite_me.odb CHECK_NETLIST=$(ECO1)/final/barite_me.v CHECK_BUILD=build/checks/eco1 \
+	CHECK_TB=$(ECO1_SOURCES)/tb
 ECO1_VIEWS := VIEWS_DB=$(ECO1)/final/barite_me.odb VIEWS_GDS=$(ECO1)/final/barite_me.gds \
 	VIEWS_DIR=$(VIEWS)/eco1/handoff VIEWS_CHECK=$(VIEWS)/eco1/check SIGNOFF_TIMING=build/signoff/barite_me_eco1/timing
 

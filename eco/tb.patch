@@ -984,3 +984,15 @@ diff -ruN a/tb/barite_me_tb.sv b/tb/barite_me_tb.sv
      else fail({"unknown test ", test});
  
      summary();
+diff -ruN a/tb/bist_netlist_tb.sv b/tb/bist_netlist_tb.sv
+--- a/tb/bist_netlist_tb.sv
++++ b/tb/bist_netlist_tb.sv
+@@ -8,7 +8,7 @@
+   localparam logic [7:0] REG_CONTROL = 8'h01;
+   localparam logic [7:0] REG_STATUS = 8'h02;
+   localparam logic [7:0] REG_BIST_FAIL = 8'h03;
+-  localparam logic [31:0] ID_VALUE = 32'h4D45_0100;
++  localparam logic [31:0] ID_VALUE = 32'h4D45_0101;
+   localparam int RING_TIMEOUT = 16;
+   localparam int POLL_LIMIT = 400;
+   localparam int MACROS = 11;

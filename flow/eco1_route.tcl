@@ -115,6 +115,16 @@ repair_routed_antennas $route_args $route_dir/antenna.rpt
 if {![design_is_routed]} {
   error "design has unrouted nets"
 }
+
+# Fail on violations left by the router
+# The full route after two stops ended at 1,317 violations in run EC4 and was saved all the same.
+set stream [open $route_dir/drc.rpt]
+set violations [regexp -all {violation type:} [read $stream]]
+close $stream
+if {$violations} {
+  save_stage route_failed
+  error "$violations routing violations remain (route/drc.rpt)"
+}
 set stream [open $route_dir/routed_nets.tsv w]
 puts $stream "# nets routed again by ECO 1 and why (written by flow/eco1_route.tcl)"
 foreach name [lsort [dict keys $rerouted]] {

@@ -36,6 +36,8 @@ def main():
                         help='value of the stuck bit (default: the macro number modulo 2)')
     parser.add_argument('--fault-expect', type=lambda text: int(text, 0),
                         help='BIST_FAIL that every fault run must give (default: the fault macro alone)')
+    parser.add_argument('--bench', default=os.environ.get('CHECK_TB', 'tb'),
+                        help='folder of the bench, the patched copy for an ECO netlist')
     parser.add_argument('--rtl', action='store_true', help='run on the RTL instead of a netlist')
     parser.add_argument('--jobs', type=int, default=3)
     args = parser.parse_args()
@@ -67,7 +69,7 @@ def main():
                        check=True, stdout=subprocess.DEVNULL)
         design = [cells, netlist]
         say('design: netlist %s, cell models from the Liberty' % netlist)
-    sources = ['tb/bist_netlist_tb.sv'] + design + macros + ['tb/models/icg_cells.v']
+    sources = [os.path.join(args.bench, 'bist_netlist_tb.sv')] + design + macros + ['tb/models/icg_cells.v']
 
     # Build
     log_build = os.path.join(build, 'build.log')

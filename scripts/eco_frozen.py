@@ -2,7 +2,6 @@
 """ECO frozen table"""
 
 import argparse
-import re
 
 
 def toml_list(names):
@@ -17,7 +16,7 @@ def main():
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
-    removed, fill = [], []
+    removed, flops = [], []
     with open(arguments.cells) as stream:
         for line in stream:
             if line.startswith("#"):
@@ -25,14 +24,15 @@ def main():
             fields = line.rstrip("\n").split("\t")
             if fields[0] == "removed":
                 removed.append(fields[1])
-            elif fields[0] == "fill":
-                fill.append(fields[1])
-    if not removed or not fill:
-        raise SystemExit(f"eco frozen: {arguments.cells} lists {len(removed)} removed cells and {len(fill)} fill cells")
+            elif fields[0] == "added" and fields[2].startswith("SDFH"):
+                flops.append(fields[1])
+    if not removed or not flops:
+        raise SystemExit(f"eco frozen: {arguments.cells} lists {len(removed)} removed cells and {len(flops)} added flops")
 
-    # The database and the failures name instances with escaped brackets
-    names = [re.sub(r"\\\\", r"\\\\\\\\", name) for name in removed + fill + [arguments.gate]]
-    print(f"eco frozen: {len(removed)} removed cone cells, {len(fill)} replaced fill cells, 1 added clock sink")
+    # Names as the check prints them, without the database's escapes
+    sinks = [flop.replace("\\", "") for flop in sorted(flops)]
+    names = removed + [arguments.gate] + sinks
+    print(f"eco frozen: {len(removed)} removed cone cells, {len(sinks) + 1} added clock sinks")
     with open(arguments.out, "w") as stream:
         stream.write(f"""# Frozen layout of ECO 1
 # Written by scripts/eco_frozen.py from the ECO stage's cell record; make eco1-frozen writes it again.
@@ -40,7 +40,7 @@ def main():
 [frozen]
 start = "{arguments.start}"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "ECO 1 removes the cells of the replaced register cones that drive nothing after the change ({len(removed)}), takes out the fill cells where the new cells are placed ({len(fill)}), and adds one clock sink, the clock gate of BACKWARD_BIAS on a leaf of the clk tree"
+reason = "ECO 1 removes the cells of the replaced register cones that drive nothing after the change ({len(removed)}), and adds {len(sinks) + 1} clock sinks, the clock gate of BACKWARD_BIAS on a leaf of the clk tree and the {len(sinks)} register flops below it"
 except = {toml_list(names)}
 """)
 

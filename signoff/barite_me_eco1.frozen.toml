@@ -4,7 +4,7 @@
 [frozen]
 start = "build/flow/final/barite_me.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "ECO 1 removes the cells of the replaced register cones that drive nothing after the change (995), takes out the fill cells where the new cells are placed (1467), and adds one clock sink, the clock gate of BACKWARD_BIAS on a leaf of the clk tree"
+reason = "ECO 1 removes the cells of the replaced register cones that drive nothing after the change (995), and adds 17 clock sinks, the clock gate of BACKWARD_BIAS on a leaf of the clk tree and the 16 register flops below it"
 except = [
   "_139546_",
   "_139491_",
@@ -1001,1472 +1001,21 @@ except = [
   "_138323_",
   "_137862_",
   "_137903_",
-  "FILLER_5_2325",
-  "FILLER_19_2521",
-  "FILLER_20_2524",
-  "FILLER_20_2598",
-  "FILLER_21_2596",
-  "FILLER_21_2602",
-  "FILLER_22_2532",
-  "FILLER_22_2564",
-  "FILLER_22_2586",
-  "FILLER_25_2544",
-  "FILLER_26_2588",
-  "FILLER_32_2524",
-  "FILLER_33_2447",
-  "FILLER_34_2524",
-  "FILLER_34_2538",
-  "FILLER_35_2572",
-  "FILLER_35_2607",
-  "FILLER_39_2546",
-  "FILLER_40_2493",
-  "FILLER_41_2524",
-  "FILLER_41_2546",
-  "FILLER_42_2524",
-  "FILLER_42_2546",
-  "FILLER_43_2516",
-  "FILLER_43_2538",
-  "FILLER_43_2560",
-  "FILLER_44_2524",
-  "FILLER_44_2546",
-  "FILLER_45_2524",
-  "FILLER_45_2546",
-  "FILLER_45_2585",
-  "FILLER_52_2559",
-  "FILLER_52_2581",
-  "FILLER_53_2533",
-  "FILLER_53_2559",
-  "FILLER_53_2590",
-  "FILLER_54_2558",
-  "FILLER_54_2599",
-  "FILLER_55_2560",
-  "FILLER_55_2594",
-  "FILLER_57_2592",
-  "FILLER_57_2606",
-  "FILLER_57_2619",
-  "FILLER_58_2565",
-  "FILLER_58_2587",
-  "FILLER_58_2609",
-  "FILLER_58_2631",
-  "FILLER_59_2623",
-  "FILLER_60_2579",
-  "FILLER_60_2589",
-  "FILLER_61_2580",
-  "FILLER_61_2590",
-  "FILLER_61_2599",
-  "FILLER_61_2605",
-  "FILLER_62_2568",
-  "FILLER_62_2590",
-  "FILLER_63_2555",
-  "FILLER_63_2577",
-  "FILLER_63_2599",
-  "FILLER_64_2573",
-  "FILLER_64_2595",
-  "FILLER_65_2578",
-  "FILLER_66_2568",
-  "FILLER_66_2590",
-  "FILLER_68_2584",
-  "FILLER_68_2606",
-  "FILLER_69_2585",
-  "FILLER_69_2607",
-  "FILLER_71_2305",
-  "FILLER_71_2327",
-  "FILLER_76_2624",
-  "FILLER_78_2582",
-  "FILLER_80_2611",
-  "FILLER_86_2621",
-  "FILLER_86_2635",
-  "FILLER_91_2590",
-  "FILLER_95_2522",
-  "FILLER_95_2544",
-  "FILLER_95_2604",
-  "FILLER_96_2585",
-  "FILLER_96_2599",
-  "FILLER_100_2606",
-  "FILLER_101_2643",
-  "FILLER_101_2665",
-  "FILLER_101_2671",
-  "FILLER_102_2623",
-  "FILLER_102_2645",
-  "FILLER_103_2684",
-  "FILLER_105_2677",
-  "FILLER_106_2648",
-  "FILLER_106_2662",
-  "FILLER_107_2646",
-  "FILLER_107_2660",
-  "FILLER_108_2675",
-  "FILLER_116_2625",
-  "FILLER_116_2647",
-  "FILLER_125_2677",
-  "FILLER_126_2524",
-  "FILLER_128_2687",
-  "FILLER_128_2701",
-  "FILLER_130_2691",
-  "FILLER_150_2892",
-  "FILLER_150_2906",
-  "FILLER_186_2853",
-  "FILLER_186_2888",
-  "FILLER_187_2825",
-  "FILLER_187_2847",
-  "FILLER_187_2878",
-  "FILLER_187_2892",
-  "FILLER_188_2839",
-  "FILLER_188_2861",
-  "FILLER_188_2883",
-  "FILLER_189_2850",
-  "FILLER_189_2864",
-  "FILLER_190_2875",
-  "FILLER_190_2881",
-  "FILLER_190_2903",
-  "FILLER_191_2820",
-  "FILLER_191_2863",
-  "FILLER_191_2877",
-  "FILLER_191_2885",
-  "FILLER_191_2907",
-  "FILLER_192_2828",
-  "FILLER_192_2842",
-  "FILLER_192_2857",
-  "FILLER_192_2867",
-  "FILLER_193_2819",
-  "FILLER_193_2841",
-  "FILLER_193_2851",
-  "FILLER_193_2864",
-  "FILLER_193_2886",
-  "FILLER_194_2814",
-  "FILLER_194_2828",
-  "FILLER_194_2843",
-  "FILLER_194_2932",
-  "FILLER_195_2905",
-  "FILLER_196_2868",
-  "FILLER_196_2874",
-  "FILLER_196_2887",
-  "FILLER_196_2900",
-  "FILLER_196_2922",
-  "FILLER_197_2790",
-  "FILLER_197_2800",
-  "FILLER_197_2812",
-  "FILLER_197_2818",
-  "FILLER_197_2824",
-  "FILLER_197_2846",
-  "FILLER_197_2864",
-  "FILLER_197_2908",
-  "FILLER_198_2774",
-  "FILLER_198_2796",
-  "FILLER_198_2840",
-  "FILLER_198_2846",
-  "FILLER_198_2940",
-  "FILLER_199_2813",
-  "FILLER_199_2882",
-  "FILLER_200_2837",
-  "FILLER_200_2843",
-  "FILLER_200_2943",
-  "FILLER_201_2795",
-  "FILLER_201_2801",
-  "FILLER_201_2861",
-  "FILLER_201_2897",
-  "FILLER_201_2916",
-  "FILLER_201_2942",
-  "FILLER_201_2948",
-  "FILLER_201_2953",
-  "FILLER_201_2966",
-  "FILLER_202_2816",
-  "FILLER_202_2838",
-  "FILLER_202_2877",
-  "FILLER_202_2891",
-  "FILLER_202_2968",
-  "FILLER_203_2755",
-  "FILLER_203_2769",
-  "FILLER_203_2831",
-  "FILLER_203_2943",
-  "FILLER_203_2949",
-  "FILLER_203_2977",
-  "FILLER_203_2983",
-  "FILLER_204_2753",
-  "FILLER_204_2767",
-  "FILLER_204_2772",
-  "FILLER_204_2778",
-  "FILLER_204_2838",
-  "FILLER_204_2859",
-  "FILLER_204_2865",
-  "FILLER_204_2943",
-  "FILLER_204_2953",
-  "FILLER_205_2888",
-  "FILLER_206_2753",
-  "FILLER_206_2775",
-  "FILLER_206_2825",
-  "FILLER_206_2925",
-  "FILLER_206_2931",
-  "FILLER_207_2729",
-  "FILLER_207_2751",
-  "FILLER_207_2761",
-  "FILLER_207_2774",
-  "FILLER_207_2846",
-  "FILLER_207_2868",
-  "FILLER_207_2885",
-  "FILLER_207_2921",
-  "FILLER_207_2983",
-  "FILLER_207_2997",
-  "FILLER_208_2730",
-  "FILLER_208_2744",
-  "FILLER_208_2841",
-  "FILLER_208_2877",
-  "FILLER_208_2883",
-  "FILLER_208_2910",
-  "FILLER_208_2983",
-  "FILLER_209_2764",
-  "FILLER_209_2770",
-  "FILLER_209_2841",
-  "FILLER_209_2901",
-  "FILLER_209_2947",
-  "FILLER_209_2984",
-  "FILLER_210_2830",
-  "FILLER_210_2836",
-  "FILLER_210_2841",
-  "FILLER_210_2883",
-  "FILLER_210_2905",
-  "FILLER_210_2927",
-  "FILLER_210_2948",
-  "FILLER_210_2958",
-  "FILLER_210_2983",
-  "FILLER_210_2997",
-  "FILLER_210_3010",
-  "FILLER_210_3016",
-  "FILLER_211_2715",
-  "FILLER_211_2729",
-  "FILLER_211_2758",
-  "FILLER_211_2764",
-  "FILLER_211_2828",
-  "FILLER_211_2864",
-  "FILLER_211_2882",
-  "FILLER_211_2919",
-  "FILLER_211_2940",
-  "FILLER_211_2983",
-  "FILLER_212_2842",
-  "FILLER_212_2866",
-  "FILLER_212_2888",
-  "FILLER_212_2890",
-  "FILLER_212_2916",
-  "FILLER_213_2727",
-  "FILLER_213_2749",
-  "FILLER_213_2841",
-  "FILLER_213_2847",
-  "FILLER_213_2919",
-  "FILLER_213_2925",
-  "FILLER_213_2953",
-  "FILLER_213_2981",
-  "FILLER_213_2987",
-  "FILLER_214_2830",
-  "FILLER_214_2852",
-  "FILLER_214_2854",
-  "FILLER_214_2882",
-  "FILLER_214_2888",
-  "FILLER_214_2915",
-  "FILLER_214_2935",
-  "FILLER_214_2986",
-  "FILLER_215_2723",
-  "FILLER_215_2729",
-  "FILLER_215_2734",
-  "FILLER_215_2744",
-  "FILLER_215_2800",
-  "FILLER_215_2806",
-  "FILLER_215_2868",
-  "FILLER_215_2874",
-  "FILLER_215_2936",
-  "FILLER_215_2993",
-  "FILLER_215_3019",
-  "FILLER_216_2731",
-  "FILLER_216_2805",
-  "FILLER_216_2811",
-  "FILLER_216_2838",
-  "FILLER_216_2870",
-  "FILLER_216_2914",
-  "FILLER_217_2367",
-  "FILLER_217_2727",
-  "FILLER_217_2741",
-  "FILLER_217_2829",
-  "FILLER_217_2851",
-  "FILLER_217_2880",
-  "FILLER_217_2890",
-  "FILLER_217_2928",
-  "FILLER_217_2934",
-  "FILLER_217_2979",
-  "FILLER_218_2809",
-  "FILLER_218_2833",
-  "FILLER_218_2855",
-  "FILLER_218_2861",
-  "FILLER_218_2898",
-  "FILLER_218_3000",
-  "FILLER_218_3014",
-  "FILLER_218_3046",
-  "FILLER_219_2673",
-  "FILLER_219_2695",
-  "FILLER_219_2717",
-  "FILLER_219_2739",
-  "FILLER_219_2774",
-  "FILLER_219_2807",
-  "FILLER_219_2813",
-  "FILLER_219_2846",
-  "FILLER_219_2899",
-  "FILLER_219_2913",
-  "FILLER_219_2939",
-  "FILLER_219_2949",
-  "FILLER_219_3017",
-  "FILLER_219_3023",
-  "FILLER_219_3045",
-  "FILLER_220_2699",
-  "FILLER_220_2721",
-  "FILLER_220_2735",
-  "FILLER_220_2848",
-  "FILLER_220_2870",
-  "FILLER_220_2876",
-  "FILLER_220_2907",
-  "FILLER_220_2985",
-  "FILLER_220_3019",
-  "FILLER_220_3054",
-  "FILLER_221_2757",
-  "FILLER_221_2784",
-  "FILLER_221_2811",
-  "FILLER_221_2837",
-  "FILLER_221_2876",
-  "FILLER_221_2886",
-  "FILLER_221_2983",
-  "FILLER_221_2997",
-  "FILLER_222_2671",
-  "FILLER_222_2758",
-  "FILLER_222_2858",
-  "FILLER_222_2868",
-  "FILLER_222_2907",
-  "FILLER_222_2947",
-  "FILLER_222_2982",
-  "FILLER_223_2718",
-  "FILLER_223_2755",
-  "FILLER_223_2769",
-  "FILLER_223_2854",
-  "FILLER_223_2909",
-  "FILLER_223_2919",
-  "FILLER_223_2940",
-  "FILLER_223_2983",
-  "FILLER_223_2993",
-  "FILLER_223_3023",
-  "FILLER_223_3060",
-  "FILLER_223_3066",
-  "FILLER_224_2699",
-  "FILLER_224_2705",
-  "FILLER_224_2711",
-  "FILLER_224_2725",
-  "FILLER_224_2782",
-  "FILLER_224_2788",
-  "FILLER_224_2815",
-  "FILLER_224_2825",
-  "FILLER_224_2893",
-  "FILLER_224_2915",
-  "FILLER_224_2921",
-  "FILLER_224_2935",
-  "FILLER_224_2995",
-  "FILLER_224_3035",
-  "FILLER_225_2684",
-  "FILLER_225_2706",
-  "FILLER_225_2742",
-  "FILLER_225_2764",
-  "FILLER_225_2770",
-  "FILLER_225_2807",
-  "FILLER_225_2821",
-  "FILLER_225_2916",
-  "FILLER_225_2947",
-  "FILLER_225_2982",
-  "FILLER_225_3071",
-  "FILLER_225_3085",
-  "FILLER_226_2678",
-  "FILLER_226_2692",
-  "FILLER_226_2722",
-  "FILLER_226_2736",
-  "FILLER_226_2764",
-  "FILLER_226_2786",
-  "FILLER_226_2808",
-  "FILLER_226_2830",
-  "FILLER_226_2849",
-  "FILLER_226_2859",
-  "FILLER_226_2941",
-  "FILLER_226_2951",
-  "FILLER_226_2979",
-  "FILLER_226_3001",
-  "FILLER_226_3065",
-  "FILLER_226_3087",
-  "FILLER_227_2678",
-  "FILLER_227_2692",
-  "FILLER_227_2721",
-  "FILLER_227_2735",
-  "FILLER_227_2781",
-  "FILLER_227_2795",
-  "FILLER_227_2822",
-  "FILLER_227_2847",
-  "FILLER_227_2861",
-  "FILLER_227_2872",
-  "FILLER_227_2886",
-  "FILLER_227_2898",
-  "FILLER_227_2920",
-  "FILLER_227_2926",
-  "FILLER_227_2979",
-  "FILLER_227_3023",
-  "FILLER_227_3037",
-  "FILLER_227_3081",
-  "FILLER_227_3087",
-  "FILLER_228_2695",
-  "FILLER_228_2746",
-  "FILLER_228_2756",
-  "FILLER_228_2790",
-  "FILLER_228_2796",
-  "FILLER_228_2883",
-  "FILLER_228_2905",
-  "FILLER_228_2911",
-  "FILLER_228_2938",
-  "FILLER_229_2690",
-  "FILLER_229_2704",
-  "FILLER_229_2716",
-  "FILLER_229_2730",
-  "FILLER_229_2799",
-  "FILLER_229_2809",
-  "FILLER_229_2837",
-  "FILLER_229_2843",
-  "FILLER_229_2876",
-  "FILLER_229_2889",
-  "FILLER_229_2926",
-  "FILLER_229_2948",
-  "FILLER_229_3006",
-  "FILLER_229_3044",
-  "FILLER_229_3050",
-  "FILLER_229_3080",
-  "FILLER_230_2701",
-  "FILLER_230_2707",
-  "FILLER_230_2727",
-  "FILLER_230_2741",
-  "FILLER_230_2768",
-  "FILLER_230_2863",
-  "FILLER_230_2920",
-  "FILLER_230_2967",
-  "FILLER_230_2989",
-  "FILLER_230_3011",
-  "FILLER_230_3033",
-  "FILLER_230_3075",
-  "FILLER_230_3089",
-  "FILLER_231_2749",
-  "FILLER_231_2763",
-  "FILLER_231_2774",
-  "FILLER_231_2809",
-  "FILLER_231_2823",
-  "FILLER_231_2832",
-  "FILLER_231_2854",
-  "FILLER_231_2861",
-  "FILLER_231_2911",
-  "FILLER_231_2933",
-  "FILLER_231_2987",
-  "FILLER_231_2993",
-  "FILLER_231_3004",
-  "FILLER_231_3026",
-  "FILLER_231_3032",
-  "FILLER_231_3051",
-  "FILLER_232_2816",
-  "FILLER_232_2830",
-  "FILLER_232_2842",
-  "FILLER_232_2856",
-  "FILLER_232_2869",
-  "FILLER_232_2883",
-  "FILLER_232_2915",
-  "FILLER_232_2929",
-  "FILLER_232_2931",
-  "FILLER_232_2941",
-  "FILLER_232_2949",
-  "FILLER_232_2956",
-  "FILLER_232_2964",
-  "FILLER_232_2978",
-  "FILLER_232_2999",
-  "FILLER_232_3008",
-  "FILLER_232_3021",
-  "FILLER_232_3052",
-  "FILLER_232_3058",
-  "FILLER_232_3116",
-  "FILLER_233_2691",
-  "FILLER_233_2707",
-  "FILLER_233_2731",
-  "FILLER_233_2760",
-  "FILLER_233_2799",
-  "FILLER_233_2908",
-  "FILLER_233_2945",
-  "FILLER_233_2967",
-  "FILLER_233_2981",
-  "FILLER_233_2983",
-  "FILLER_233_3007",
-  "FILLER_233_3038",
-  "FILLER_233_3042",
-  "FILLER_233_3051",
-  "FILLER_233_3073",
-  "FILLER_234_2734",
-  "FILLER_234_2894",
-  "FILLER_234_2919",
-  "FILLER_234_2933",
-  "FILLER_234_2943",
-  "FILLER_234_2949",
-  "FILLER_234_2951",
-  "FILLER_234_2966",
-  "FILLER_234_2988",
-  "FILLER_234_3008",
-  "FILLER_234_3052",
-  "FILLER_234_3074",
-  "FILLER_234_3096",
-  "FILLER_235_2716",
-  "FILLER_235_2764",
-  "FILLER_235_2770",
-  "FILLER_235_2774",
-  "FILLER_235_2790",
-  "FILLER_235_2812",
-  "FILLER_235_2825",
-  "FILLER_235_2847",
-  "FILLER_235_2857",
-  "FILLER_235_2895",
-  "FILLER_235_2920",
-  "FILLER_235_2942",
-  "FILLER_235_2944",
-  "FILLER_235_2965",
-  "FILLER_235_2987",
-  "FILLER_235_2993",
-  "FILLER_235_3005",
-  "FILLER_235_3057",
-  "FILLER_235_3099",
-  "FILLER_236_2702",
-  "FILLER_236_2724",
-  "FILLER_236_2826",
-  "FILLER_236_2836",
-  "FILLER_236_2864",
-  "FILLER_236_2936",
-  "FILLER_236_2942",
-  "FILLER_236_2970",
-  "FILLER_236_2984",
-  "FILLER_236_2988",
-  "FILLER_236_3000",
-  "FILLER_236_3016",
-  "FILLER_236_3022",
-  "FILLER_237_2763",
-  "FILLER_237_2769",
-  "FILLER_237_2774",
-  "FILLER_237_2791",
-  "FILLER_237_2797",
-  "FILLER_237_2825",
-  "FILLER_237_2847",
-  "FILLER_237_2869",
-  "FILLER_237_2883",
-  "FILLER_237_2892",
-  "FILLER_237_2928",
-  "FILLER_237_2938",
-  "FILLER_237_2962",
-  "FILLER_237_2975",
-  "FILLER_237_2996",
-  "FILLER_237_3011",
-  "FILLER_237_3033",
-  "FILLER_237_3037",
-  "FILLER_237_3049",
-  "FILLER_237_3071",
-  "FILLER_238_2705",
-  "FILLER_238_2719",
-  "FILLER_238_2724",
-  "FILLER_238_2763",
-  "FILLER_238_2790",
-  "FILLER_238_2812",
-  "FILLER_238_2832",
-  "FILLER_238_2854",
-  "FILLER_238_2864",
-  "FILLER_238_2872",
-  "FILLER_238_2901",
-  "FILLER_238_2915",
-  "FILLER_238_2937",
-  "FILLER_238_2951",
-  "FILLER_238_2957",
-  "FILLER_238_2978",
-  "FILLER_238_2984",
-  "FILLER_238_2994",
-  "FILLER_238_3010",
-  "FILLER_238_3022",
-  "FILLER_238_3032",
-  "FILLER_238_3044",
-  "FILLER_238_3056",
-  "FILLER_238_3078",
-  "FILLER_239_2738",
-  "FILLER_239_2761",
-  "FILLER_239_2774",
-  "FILLER_239_2780",
-  "FILLER_239_2792",
-  "FILLER_239_2802",
-  "FILLER_239_2813",
-  "FILLER_239_2835",
-  "FILLER_239_2837",
-  "FILLER_239_2881",
-  "FILLER_239_2903",
-  "FILLER_239_2921",
-  "FILLER_239_2943",
-  "FILLER_239_2965",
-  "FILLER_239_2997",
-  "FILLER_239_3020",
-  "FILLER_239_3042",
-  "FILLER_239_3057",
-  "FILLER_239_3071",
-  "FILLER_239_3081",
-  "FILLER_239_3091",
-  "FILLER_240_2763",
-  "FILLER_240_2823",
-  "FILLER_240_2831",
-  "FILLER_240_2835",
-  "FILLER_240_2842",
-  "FILLER_240_2851",
-  "FILLER_240_2879",
-  "FILLER_240_2901",
-  "FILLER_240_2911",
-  "FILLER_240_2920",
-  "FILLER_240_2954",
-  "FILLER_240_2964",
-  "FILLER_240_2990",
-  "FILLER_240_3004",
-  "FILLER_240_3025",
-  "FILLER_240_3039",
-  "FILLER_240_3064",
-  "FILLER_240_3070",
-  "FILLER_240_3083",
-  "FILLER_241_2753",
-  "FILLER_241_2786",
-  "FILLER_241_2808",
-  "FILLER_241_2812",
-  "FILLER_241_2828",
-  "FILLER_241_2880",
-  "FILLER_241_2911",
-  "FILLER_241_2965",
-  "FILLER_241_2993",
-  "FILLER_241_2999",
-  "FILLER_241_3018",
-  "FILLER_241_3063",
-  "FILLER_242_2751",
-  "FILLER_242_2773",
-  "FILLER_242_2785",
-  "FILLER_242_2807",
-  "FILLER_242_2836",
-  "FILLER_242_2858",
-  "FILLER_242_2882",
-  "FILLER_242_2884",
-  "FILLER_242_2896",
-  "FILLER_242_2911",
-  "FILLER_242_2933",
-  "FILLER_242_2990",
-  "FILLER_242_3012",
-  "FILLER_242_3022",
-  "FILLER_242_3036",
-  "FILLER_242_3040",
-  "FILLER_242_3047",
-  "FILLER_242_3057",
-  "FILLER_243_2687",
-  "FILLER_243_2701",
-  "FILLER_243_2713",
-  "FILLER_243_2752",
-  "FILLER_243_2758",
-  "FILLER_243_2768",
-  "FILLER_243_2788",
-  "FILLER_243_2810",
-  "FILLER_243_2834",
-  "FILLER_243_2856",
-  "FILLER_243_2916",
-  "FILLER_243_2938",
-  "FILLER_243_2960",
-  "FILLER_243_2983",
-  "FILLER_243_3005",
-  "FILLER_243_3021",
-  "FILLER_244_2684",
-  "FILLER_244_2698",
-  "FILLER_244_2712",
-  "FILLER_244_2754",
-  "FILLER_244_2767",
-  "FILLER_244_2787",
-  "FILLER_244_2793",
-  "FILLER_244_2800",
-  "FILLER_244_2832",
-  "FILLER_244_2846",
-  "FILLER_244_2866",
-  "FILLER_244_2888",
-  "FILLER_244_2913",
-  "FILLER_244_2942",
-  "FILLER_244_2960",
-  "FILLER_244_2980",
-  "FILLER_244_2990",
-  "FILLER_244_3030",
-  "FILLER_245_2688",
-  "FILLER_245_2718",
-  "FILLER_245_2774",
-  "FILLER_245_2788",
-  "FILLER_245_2801",
-  "FILLER_245_2823",
-  "FILLER_245_2845",
-  "FILLER_245_2857",
-  "FILLER_245_2872",
-  "FILLER_245_2894",
-  "FILLER_245_2916",
-  "FILLER_245_2926",
-  "FILLER_245_2963",
-  "FILLER_245_2969",
-  "FILLER_245_3019",
-  "FILLER_245_3021",
-  "FILLER_245_3033",
-  "FILLER_245_3055",
-  "FILLER_246_2764",
-  "FILLER_246_2811",
-  "FILLER_246_2821",
-  "FILLER_246_2823",
-  "FILLER_246_2833",
-  "FILLER_246_2847",
-  "FILLER_246_2849",
-  "FILLER_246_2862",
-  "FILLER_246_2874",
-  "FILLER_246_2885",
-  "FILLER_246_2899",
-  "FILLER_246_2914",
-  "FILLER_246_2928",
-  "FILLER_246_2952",
-  "FILLER_246_2958",
-  "FILLER_246_2976",
-  "FILLER_246_2998",
-  "FILLER_246_3012",
-  "FILLER_246_3054",
-  "FILLER_247_2686",
-  "FILLER_247_2700",
-  "FILLER_247_2758",
-  "FILLER_247_2767",
-  "FILLER_247_2774",
-  "FILLER_247_2788",
-  "FILLER_247_2805",
-  "FILLER_247_2827",
-  "FILLER_247_2843",
-  "FILLER_247_2890",
-  "FILLER_247_2906",
-  "FILLER_247_2922",
-  "FILLER_247_2928",
-  "FILLER_247_2950",
-  "FILLER_247_2972",
-  "FILLER_247_2986",
-  "FILLER_247_2999",
-  "FILLER_247_3013",
-  "FILLER_247_3023",
-  "FILLER_247_3045",
-  "FILLER_248_2650",
-  "FILLER_248_2685",
-  "FILLER_248_2749",
-  "FILLER_248_2755",
-  "FILLER_248_2757",
-  "FILLER_248_2767",
-  "FILLER_248_2773",
-  "FILLER_248_2784",
-  "FILLER_248_2790",
-  "FILLER_248_2807",
-  "FILLER_248_2829",
-  "FILLER_248_2846",
-  "FILLER_248_2860",
-  "FILLER_248_2864",
-  "FILLER_248_2894",
-  "FILLER_248_2908",
-  "FILLER_248_2934",
-  "FILLER_248_2956",
-  "FILLER_248_2980",
-  "FILLER_248_3008",
-  "FILLER_248_3030",
-  "FILLER_248_3055",
-  "FILLER_248_3069",
-  "FILLER_248_3073",
-  "FILLER_249_2637",
-  "FILLER_249_2734",
-  "FILLER_249_2774",
-  "FILLER_249_2796",
-  "FILLER_249_2818",
-  "FILLER_249_2847",
-  "FILLER_249_2861",
-  "FILLER_249_2892",
-  "FILLER_249_2914",
-  "FILLER_249_2928",
-  "FILLER_249_2943",
-  "FILLER_249_2957",
-  "FILLER_249_2963",
-  "FILLER_249_2970",
-  "FILLER_249_2986",
-  "FILLER_249_2990",
-  "FILLER_249_3014",
-  "FILLER_249_3024",
-  "FILLER_249_3026",
-  "FILLER_250_2676",
-  "FILLER_250_2698",
-  "FILLER_250_2748",
-  "FILLER_250_2762",
-  "FILLER_250_2799",
-  "FILLER_250_2816",
-  "FILLER_250_2851",
-  "FILLER_250_2873",
-  "FILLER_250_2891",
-  "FILLER_250_2913",
-  "FILLER_250_2956",
-  "FILLER_250_2992",
-  "FILLER_250_2998",
-  "FILLER_250_3008",
-  "FILLER_250_3114",
-  "FILLER_251_2765",
-  "FILLER_251_2778",
-  "FILLER_251_2821",
-  "FILLER_251_2848",
-  "FILLER_251_2874",
-  "FILLER_251_2896",
-  "FILLER_251_2918",
-  "FILLER_251_2924",
-  "FILLER_251_2949",
-  "FILLER_251_2985",
-  "FILLER_251_2994",
-  "FILLER_251_3008",
-  "FILLER_251_3085",
-  "FILLER_252_2637",
-  "FILLER_252_2734",
-  "FILLER_252_2770",
-  "FILLER_252_2792",
-  "FILLER_252_2830",
-  "FILLER_252_2836",
-  "FILLER_252_2845",
-  "FILLER_252_2859",
-  "FILLER_252_2898",
-  "FILLER_252_2920",
-  "FILLER_252_2922",
-  "FILLER_252_2942",
-  "FILLER_252_2964",
-  "FILLER_252_2978",
-  "FILLER_252_2982",
-  "FILLER_252_2989",
-  "FILLER_252_3011",
-  "FILLER_252_3025",
-  "FILLER_252_3035",
-  "FILLER_252_3057",
-  "FILLER_252_3100",
-  "FILLER_253_2675",
-  "FILLER_253_2750",
-  "FILLER_253_2783",
-  "FILLER_253_2801",
-  "FILLER_253_2829",
-  "FILLER_253_2851",
-  "FILLER_253_2861",
-  "FILLER_253_2888",
-  "FILLER_253_2933",
-  "FILLER_253_2941",
-  "FILLER_253_2963",
-  "FILLER_253_2985",
-  "FILLER_253_3022",
-  "FILLER_253_3061",
-  "FILLER_253_3071",
-  "FILLER_254_2624",
-  "FILLER_254_2681",
-  "FILLER_254_2742",
-  "FILLER_254_2752",
-  "FILLER_254_2754",
-  "FILLER_254_2768",
-  "FILLER_254_2789",
-  "FILLER_254_2811",
-  "FILLER_254_2820",
-  "FILLER_254_2843",
-  "FILLER_254_2857",
-  "FILLER_254_2871",
-  "FILLER_254_2881",
-  "FILLER_254_2893",
-  "FILLER_254_2943",
-  "FILLER_254_2953",
-  "FILLER_254_2955",
-  "FILLER_254_3062",
-  "FILLER_255_2746",
-  "FILLER_255_2768",
-  "FILLER_255_2800",
-  "FILLER_255_2821",
-  "FILLER_255_2831",
-  "FILLER_255_2856",
-  "FILLER_255_2878",
-  "FILLER_255_2891",
-  "FILLER_255_2905",
-  "FILLER_255_2909",
-  "FILLER_255_2943",
-  "FILLER_255_2957",
-  "FILLER_255_2961",
-  "FILLER_255_2984",
-  "FILLER_255_3011",
-  "FILLER_255_3033",
-  "FILLER_255_3056",
-  "FILLER_255_3095",
-  "FILLER_255_3105",
-  "FILLER_255_3133",
-  "FILLER_255_3139",
-  "FILLER_256_2742",
-  "FILLER_256_2764",
-  "FILLER_256_2806",
-  "FILLER_256_2828",
-  "FILLER_256_2838",
-  "FILLER_256_2847",
-  "FILLER_256_2857",
-  "FILLER_256_2871",
-  "FILLER_256_2885",
-  "FILLER_256_2901",
-  "FILLER_256_2907",
-  "FILLER_256_2936",
-  "FILLER_256_2943",
-  "FILLER_256_2957",
-  "FILLER_256_2982",
-  "FILLER_256_3004",
-  "FILLER_256_3018",
-  "FILLER_256_3040",
-  "FILLER_256_3085",
-  "FILLER_257_2662",
-  "FILLER_257_2705",
-  "FILLER_257_2759",
-  "FILLER_257_2774",
-  "FILLER_257_2813",
-  "FILLER_257_2827",
-  "FILLER_257_2848",
-  "FILLER_257_2869",
-  "FILLER_257_2882",
-  "FILLER_257_2896",
-  "FILLER_257_2918",
-  "FILLER_257_2939",
-  "FILLER_257_2961",
-  "FILLER_257_2963",
-  "FILLER_257_2978",
-  "FILLER_257_3024",
-  "FILLER_257_3028",
-  "FILLER_257_3040",
-  "FILLER_257_3059",
-  "FILLER_257_3073",
-  "FILLER_257_3091",
-  "FILLER_257_3113",
-  "FILLER_257_3131",
-  "FILLER_257_3137",
-  "FILLER_258_2684",
-  "FILLER_258_2706",
-  "FILLER_258_2720",
-  "FILLER_258_2750",
-  "FILLER_258_2764",
-  "FILLER_258_2770",
-  "FILLER_258_2777",
-  "FILLER_258_2783",
-  "FILLER_258_2812",
-  "FILLER_258_2840",
-  "FILLER_258_2874",
-  "FILLER_258_2888",
-  "FILLER_258_2898",
-  "FILLER_258_2920",
-  "FILLER_258_2926",
-  "FILLER_258_2942",
-  "FILLER_258_2964",
-  "FILLER_258_2966",
-  "FILLER_258_2979",
-  "FILLER_258_3001",
-  "FILLER_258_3034",
-  "FILLER_258_3040",
-  "FILLER_258_3064",
-  "FILLER_258_3099",
-  "FILLER_258_3105",
-  "FILLER_258_3133",
-  "FILLER_259_2713",
-  "FILLER_259_2751",
-  "FILLER_259_2765",
-  "FILLER_259_2774",
-  "FILLER_259_2778",
-  "FILLER_259_2802",
-  "FILLER_259_2816",
-  "FILLER_259_2874",
-  "FILLER_259_2896",
-  "FILLER_259_2916",
-  "FILLER_259_2942",
-  "FILLER_259_2982",
-  "FILLER_259_3004",
-  "FILLER_259_3037",
-  "FILLER_259_3056",
-  "FILLER_259_3070",
-  "FILLER_259_3131",
-  "FILLER_259_3137",
-  "FILLER_260_2673",
-  "FILLER_260_2712",
-  "FILLER_260_2741",
-  "FILLER_260_2749",
-  "FILLER_260_2759",
-  "FILLER_260_2761",
-  "FILLER_260_2770",
-  "FILLER_260_2792",
-  "FILLER_260_2802",
-  "FILLER_260_2812",
-  "FILLER_260_2826",
-  "FILLER_260_2837",
-  "FILLER_260_2859",
-  "FILLER_260_2874",
-  "FILLER_260_2888",
-  "FILLER_260_2902",
-  "FILLER_260_2951",
-  "FILLER_260_2965",
-  "FILLER_260_2988",
-  "FILLER_260_3010",
-  "FILLER_260_3020",
-  "FILLER_260_3030",
-  "FILLER_260_3056",
-  "FILLER_260_3078",
-  "FILLER_260_3096",
-  "FILLER_260_3106",
-  "FILLER_260_3125",
-  "FILLER_261_2670",
-  "FILLER_261_2714",
-  "FILLER_261_2724",
-  "FILLER_261_2726",
-  "FILLER_261_2735",
-  "FILLER_261_2745",
-  "FILLER_261_2758",
-  "FILLER_261_2789",
-  "FILLER_261_2799",
-  "FILLER_261_2819",
-  "FILLER_261_2829",
-  "FILLER_261_2840",
-  "FILLER_261_2862",
-  "FILLER_261_2905",
-  "FILLER_261_2948",
-  "FILLER_261_2984",
-  "FILLER_261_3020",
-  "FILLER_261_3059",
-  "FILLER_261_3073",
-  "FILLER_261_3086",
-  "FILLER_261_3108",
-  "FILLER_261_3134",
-  "FILLER_261_3144",
-  "FILLER_262_2735",
-  "FILLER_262_2789",
-  "FILLER_262_2818",
-  "FILLER_262_2881",
-  "FILLER_262_2895",
-  "FILLER_262_2900",
-  "FILLER_262_2922",
-  "FILLER_262_2924",
-  "FILLER_262_2940",
-  "FILLER_262_2962",
-  "FILLER_262_2983",
-  "FILLER_262_3015",
-  "FILLER_262_3029",
-  "FILLER_262_3057",
-  "FILLER_262_3087",
-  "FILLER_263_2786",
-  "FILLER_263_2790",
-  "FILLER_263_2816",
-  "FILLER_263_2848",
-  "FILLER_263_2892",
-  "FILLER_263_2914",
-  "FILLER_263_2920",
-  "FILLER_263_2940",
-  "FILLER_263_2975",
-  "FILLER_263_2997",
-  "FILLER_263_3025",
-  "FILLER_263_3039",
-  "FILLER_263_3041",
-  "FILLER_263_3060",
-  "FILLER_264_2755",
-  "FILLER_264_2777",
-  "FILLER_264_2790",
-  "FILLER_264_2804",
-  "FILLER_264_2822",
-  "FILLER_264_2846",
-  "FILLER_264_2860",
-  "FILLER_264_2862",
-  "FILLER_264_2869",
-  "FILLER_264_2875",
-  "FILLER_264_2893",
-  "FILLER_264_2915",
-  "FILLER_264_2921",
-  "FILLER_264_2970",
-  "FILLER_264_2992",
-  "FILLER_264_3026",
-  "FILLER_264_3040",
-  "FILLER_264_3061",
-  "FILLER_264_3075",
-  "FILLER_264_3079",
-  "FILLER_265_2758",
-  "FILLER_265_2791",
-  "FILLER_265_2805",
-  "FILLER_265_2826",
-  "FILLER_265_2842",
-  "FILLER_265_2864",
-  "FILLER_265_2889",
-  "FILLER_265_2933",
-  "FILLER_265_2947",
-  "FILLER_265_2974",
-  "FILLER_265_2989",
-  "FILLER_265_3021",
-  "FILLER_265_3062",
-  "FILLER_265_3068",
-  "FILLER_265_3085",
-  "FILLER_265_3099",
-  "FILLER_266_2708",
-  "FILLER_266_2761",
-  "FILLER_266_2795",
-  "FILLER_266_2799",
-  "FILLER_266_2809",
-  "FILLER_266_2829",
-  "FILLER_266_2860",
-  "FILLER_266_2899",
-  "FILLER_266_2915",
-  "FILLER_266_2921",
-  "FILLER_266_2932",
-  "FILLER_266_2963",
-  "FILLER_266_2977",
-  "FILLER_266_2989",
-  "FILLER_266_3052",
-  "FILLER_266_3082",
-  "FILLER_266_3096",
-  "FILLER_267_2730",
-  "FILLER_267_2744",
-  "FILLER_267_2755",
-  "FILLER_267_2759",
-  "FILLER_267_2797",
-  "FILLER_267_2826",
-  "FILLER_267_2844",
-  "FILLER_267_2850",
-  "FILLER_267_2865",
-  "FILLER_267_2892",
-  "FILLER_267_2934",
-  "FILLER_267_2956",
-  "FILLER_267_2978",
-  "FILLER_267_2984",
-  "FILLER_267_3057",
-  "FILLER_267_3063",
-  "FILLER_267_3082",
-  "FILLER_267_3104",
-  "FILLER_267_3133",
-  "FILLER_268_2753",
-  "FILLER_268_2797",
-  "FILLER_268_2811",
-  "FILLER_268_2824",
-  "FILLER_268_2834",
-  "FILLER_268_2847",
-  "FILLER_268_2851",
-  "FILLER_268_2859",
-  "FILLER_268_2873",
-  "FILLER_268_2889",
-  "FILLER_268_2903",
-  "FILLER_268_2917",
-  "FILLER_268_2932",
-  "FILLER_268_2942",
-  "FILLER_268_2944",
-  "FILLER_268_2953",
-  "FILLER_268_2975",
-  "FILLER_268_2997",
-  "FILLER_269_2743",
-  "FILLER_269_2774",
-  "FILLER_269_2798",
-  "FILLER_269_2820",
-  "FILLER_269_2830",
-  "FILLER_269_2850",
-  "FILLER_269_2864",
-  "FILLER_269_2877",
-  "FILLER_269_2879",
-  "FILLER_269_2883",
-  "FILLER_269_2905",
-  "FILLER_269_2922",
-  "FILLER_269_2944",
-  "FILLER_269_2970",
-  "FILLER_269_2984",
-  "FILLER_269_3000",
-  "FILLER_269_3022",
-  "FILLER_269_3036",
-  "FILLER_269_3085",
-  "FILLER_270_2718",
-  "FILLER_270_2724",
-  "FILLER_270_2768",
-  "FILLER_270_2806",
-  "FILLER_270_2810",
-  "FILLER_270_2847",
-  "FILLER_270_2861",
-  "FILLER_270_2877",
-  "FILLER_270_2899",
-  "FILLER_270_2914",
-  "FILLER_270_2936",
-  "FILLER_270_2950",
-  "FILLER_270_3007",
-  "FILLER_270_3056",
-  "FILLER_270_3083",
-  "FILLER_270_3097",
-  "FILLER_270_3132",
-  "FILLER_271_2723",
-  "FILLER_271_2808",
-  "FILLER_271_2823",
-  "FILLER_271_2829",
-  "FILLER_271_2841",
-  "FILLER_271_2870",
-  "FILLER_271_2872",
-  "FILLER_271_2884",
-  "FILLER_271_2898",
-  "FILLER_271_2943",
-  "FILLER_271_2973",
-  "FILLER_271_2979",
-  "FILLER_271_2983",
-  "FILLER_271_3005",
-  "FILLER_272_2767",
-  "FILLER_272_2809",
-  "FILLER_272_2831",
-  "FILLER_272_2837",
-  "FILLER_272_2850",
-  "FILLER_272_2856",
-  "FILLER_272_2884",
-  "FILLER_272_2898",
-  "FILLER_272_2900",
-  "FILLER_272_2933",
-  "FILLER_272_2943",
-  "FILLER_272_2964",
-  "FILLER_272_3014",
-  "FILLER_272_3104",
-  "FILLER_272_3110",
-  "FILLER_273_2707",
-  "FILLER_273_2729",
-  "FILLER_273_2745",
-  "FILLER_273_2774",
-  "FILLER_273_2793",
-  "FILLER_273_2810",
-  "FILLER_273_2832",
-  "FILLER_273_2845",
-  "FILLER_273_2876",
-  "FILLER_273_2918",
-  "FILLER_273_2920",
-  "FILLER_273_2962",
-  "FILLER_273_2991",
-  "FILLER_274_2718",
-  "FILLER_274_2812",
-  "FILLER_274_2826",
-  "FILLER_274_2863",
-  "FILLER_274_2869",
-  "FILLER_274_2877",
-  "FILLER_274_2920",
-  "FILLER_274_2932",
-  "FILLER_274_2987",
-  "FILLER_274_3099",
-  "FILLER_275_2727",
-  "FILLER_275_2749",
-  "FILLER_275_2751",
-  "FILLER_275_2774",
-  "FILLER_275_2788",
-  "FILLER_275_2824",
-  "FILLER_275_2826",
-  "FILLER_275_2846",
-  "FILLER_275_2880",
-  "FILLER_275_2951",
-  "FILLER_275_3070",
-  "FILLER_275_3084",
-  "FILLER_275_3091",
-  "FILLER_276_2768",
-  "FILLER_276_2799",
-  "FILLER_276_2819",
-  "FILLER_276_2842",
-  "FILLER_276_2880",
-  "FILLER_276_2920",
-  "FILLER_276_2958",
-  "FILLER_276_2997",
-  "FILLER_276_3011",
-  "FILLER_276_3026",
-  "FILLER_276_3050",
-  "FILLER_276_3072",
-  "FILLER_276_3104",
-  "FILLER_277_2774",
-  "FILLER_277_2797",
-  "FILLER_277_2819",
-  "FILLER_277_2829",
-  "FILLER_277_2840",
-  "FILLER_277_2879",
-  "FILLER_277_2893",
-  "FILLER_277_2919",
-  "FILLER_277_2948",
-  "FILLER_277_2977",
-  "FILLER_277_3017",
-  "FILLER_278_2773",
-  "FILLER_278_2795",
-  "FILLER_278_2805",
-  "FILLER_278_2807",
-  "FILLER_278_2817",
-  "FILLER_278_2832",
-  "FILLER_278_2854",
-  "FILLER_278_2864",
-  "FILLER_278_2866",
-  "FILLER_278_2878",
-  "FILLER_278_2917",
-  "FILLER_278_2950",
-  "FILLER_278_2964",
-  "FILLER_278_2972",
-  "FILLER_278_3098",
-  "FILLER_278_3112",
-  "FILLER_279_2774",
-  "FILLER_279_2796",
-  "FILLER_279_2815",
-  "FILLER_279_2821",
-  "FILLER_279_2828",
-  "FILLER_279_2840",
-  "FILLER_279_2854",
-  "FILLER_279_2876",
-  "FILLER_279_2913",
-  "FILLER_279_2983",
-  "FILLER_280_2769",
-  "FILLER_280_2783",
-  "FILLER_280_2803",
-  "FILLER_280_2817",
-  "FILLER_280_2842",
-  "FILLER_280_2852",
-  "FILLER_280_2869",
-  "FILLER_280_2875",
-  "FILLER_280_2918",
-  "FILLER_281_2760",
-  "FILLER_281_2770",
-  "FILLER_281_2774",
-  "FILLER_281_2780",
-  "FILLER_281_2799",
-  "FILLER_281_2813",
-  "FILLER_281_2843",
-  "FILLER_281_2857",
-  "FILLER_281_2861",
-  "FILLER_281_2917",
-  "FILLER_281_2952",
-  "FILLER_281_3079",
-  "FILLER_281_3093",
-  "FILLER_282_2745",
-  "FILLER_282_2751",
-  "FILLER_282_2763",
-  "FILLER_282_2785",
-  "FILLER_282_2791",
-  "FILLER_282_2793",
-  "FILLER_282_2797",
-  "FILLER_282_2819",
-  "FILLER_282_2829",
-  "FILLER_282_2851",
-  "FILLER_282_2868",
-  "FILLER_282_2948",
-  "FILLER_282_2954",
-  "FILLER_282_2998",
-  "FILLER_283_2754",
-  "FILLER_283_2797",
-  "FILLER_283_2811",
-  "FILLER_283_2834",
-  "FILLER_283_2844",
-  "FILLER_283_2880",
-  "FILLER_283_2903",
-  "FILLER_283_2909",
-  "FILLER_283_2911",
-  "FILLER_283_2946",
-  "FILLER_283_2968",
-  "FILLER_283_2998",
-  "FILLER_284_2733",
-  "FILLER_284_2747",
-  "FILLER_284_2758",
-  "FILLER_284_2776",
-  "FILLER_284_2798",
-  "FILLER_284_2812",
-  "FILLER_284_2831",
-  "FILLER_284_2853",
-  "FILLER_284_2876",
-  "FILLER_285_2738",
-  "FILLER_285_2752",
-  "FILLER_285_2796",
-  "FILLER_285_2810",
-  "FILLER_285_2820",
-  "FILLER_285_2845",
-  "FILLER_285_2878",
-  "FILLER_285_2892",
-  "FILLER_285_2921",
-  "FILLER_285_2946",
-  "FILLER_286_2743",
-  "FILLER_286_2782",
-  "FILLER_286_2804",
-  "FILLER_286_2816",
-  "FILLER_286_2830",
-  "FILLER_286_2853",
-  "FILLER_286_2867",
-  "FILLER_287_2741",
-  "FILLER_287_2763",
-  "FILLER_287_2774",
-  "FILLER_287_2796",
-  "FILLER_287_2806",
-  "FILLER_287_2808",
-  "FILLER_287_2825",
-  "FILLER_287_2845",
-  "FILLER_287_2867",
-  "FILLER_287_2882",
-  "FILLER_288_2731",
-  "FILLER_288_2744",
-  "FILLER_288_2751",
-  "FILLER_288_2780",
-  "FILLER_288_2801",
-  "FILLER_288_2824",
-  "FILLER_288_2844",
-  "FILLER_288_2858",
-  "FILLER_288_2860",
-  "FILLER_288_2867",
-  "FILLER_288_2874",
-  "FILLER_288_2896",
-  "FILLER_289_2733",
-  "FILLER_289_2741",
-  "FILLER_289_2763",
-  "FILLER_289_2769",
-  "FILLER_289_2774",
-  "FILLER_289_2788",
-  "FILLER_289_2792",
-  "FILLER_289_2817",
-  "FILLER_289_2827",
-  "FILLER_289_2848",
-  "FILLER_289_2873",
-  "FILLER_289_2883",
-  "FILLER_290_2736",
-  "FILLER_290_2772",
-  "FILLER_290_2809",
-  "FILLER_290_2843",
-  "FILLER_290_2857",
-  "FILLER_290_2861",
-  "FILLER_291_2753",
-  "FILLER_291_2767",
-  "FILLER_291_2799",
-  "FILLER_291_2821",
-  "FILLER_291_2843",
-  "FILLER_291_2857",
-  "FILLER_291_2859",
-  "FILLER_292_2742",
-  "FILLER_292_2752",
-  "FILLER_292_2779",
-  "FILLER_292_2785",
-  "FILLER_292_2810",
-  "FILLER_292_2832",
-  "FILLER_292_2854",
-  "FILLER_293_2748",
-  "FILLER_293_2774",
-  "FILLER_293_2788",
-  "FILLER_293_2847",
-  "FILLER_295_2755",
-  "FILLER_295_2769",
-  "FILLER_295_2774",
-  "FILLER_295_2802",
-  "FILLER_296_2766",
-  "FILLER_296_2836",
-  "FILLER_296_2850",
-  "FILLER_297_2799",
-  "FILLER_297_2805",
-  "FILLER_297_2827",
-  "FILLER_297_2837",
-  "FILLER_297_2861",
-  "FILLER_297_2875",
-  "FILLER_299_2786",
-  "FILLER_299_2796",
-  "FILLER_300_2777",
-  "FILLER_300_2863",
-  "FILLER_300_2869",
-  "FILLER_301_2783",
-  "FILLER_301_2805",
-  "FILLER_301_2879",
-  "FILLER_304_2794",
-  "FILLER_304_2899",
-  "FILLER_306_2869",
-  "FILLER_307_2878",
-  "FILLER_340_2196",
-  "FILLER_423_2109",
-  "FILLER_425_2188",
-  "FILLER_434_1737",
-  "FILLER_436_1983",
-  "FILLER_436_2005",
-  "FILLER_449_1945",
-  "FILLER_449_1959",
   "u_regs.u_backward_bias_gate.u_icg",
+  "backward_bias[0]$_DFF_P_",
+  "backward_bias[10]$_DFF_P_",
+  "backward_bias[11]$_DFF_P_",
+  "backward_bias[12]$_DFF_P_",
+  "backward_bias[13]$_DFF_P_",
+  "backward_bias[14]$_DFF_P_",
+  "backward_bias[15]$_DFF_P_",
+  "backward_bias[1]$_DFF_P_",
+  "backward_bias[2]$_DFF_P_",
+  "backward_bias[3]$_DFF_P_",
+  "backward_bias[4]$_DFF_P_",
+  "backward_bias[5]$_DFF_P_",
+  "backward_bias[6]$_DFF_P_",
+  "backward_bias[7]$_DFF_P_",
+  "backward_bias[8]$_DFF_P_",
+  "backward_bias[9]$_DFF_P_",
 ]
