@@ -4,12 +4,15 @@ ECO 1: backward-reference bias (release 1.1)
 ECO 1 adds the ``BACKWARD_BIAS`` register at ring address 0x07 and weighs the
 backward SAD with it in every mode hint (``doc/interface.rst``, Mode hints).
 The release 1.0 RTL, bench, model and flow stay as they are. The change is
-three patches in ``eco/``, which ``make eco1-sources`` applies to a copy, and
-the stage ``flow/eco1.tcl``, which starts from the release 1.0 final
-database. The figures below come from run EC3 of the ECO stage as committed in
-9cf7500, started from the release 1.0 final database of R13 (byte for byte
-that of B1). EC3 routed, but its database is not closed and has not been
-through sign-off, so release 1.1 is not signed off (Open, below).
+three patches in ``eco/``, which ``make eco1-sources`` applies to a copy,
+the place stage ``flow/eco1_place.tcl``, which starts from the release 1.0
+final database, and the route stage ``flow/eco1_route.tcl``. The routed
+repair and final stage of release 1.0 (``flow/eco.tcl``, ``flow/final.tcl``)
+then run unchanged on the ECO's build folder. The figures below come from
+run EC4, the stages of commit afd9800 on the release 1.0 database of build
+B2 (commit 321bdde from a clean checkout), and from its sign-off S18. EC4
+routed, but its database holds routing violations and misses setup, so
+release 1.1 is not signed off (Open, below).
 
 Patch
 -----
@@ -140,123 +143,242 @@ inside the old intra-bias adders and ended 122 ps short on the placed
 estimate, because the new comparators then followed the whole old carry
 chain.
 
-ECO stage
----------
+Place stage
+-----------
 
-The stage frees the changed register inputs, builds the new cones under new
-names, and sweeps the old cone cells that no longer drive anything. The 16
-new flops are scan flops like the others, and their clock gate is an ICGx4,
-as the tree stage makes every gate of more than five registers.
+``flow/eco1_place.tcl`` frees the changed register inputs, builds the new
+cones under new names, and sweeps the old cone cells that no longer drive
+anything. The 16 new flops are scan flops like the others, and their clock
+gate is an ICGx4, as the tree stage makes every gate of more than five
+registers. Run EC4 gave:
 
 .. code-block:: text
 
-   eco1: 1569 cells added, 995 removed
-   eco1: u_regs.u_backward_bias_gate.u_icg clocked from clknet_leaf_401_clk, 6.314 um from its buffer
+   eco1: 123 tapped nets with four or more new loads buffered
+   eco1: 1692 cells added, 995 removed
+   eco1: u_regs.u_backward_bias_gate.u_icg clocked from clknet_leaf_399_clk, 5.254 um from its buffer
    eco1: u_regs.u_backward_bias_gate.u_icg test enable from test_mode_leaf_12
-   eco1: scan u_result.dir_word\[472\]$_DFF_P_ -> 16 new flops -> u_result.dir_word\[473\]$_DFF_P_/SI
-   eco1: 1571 new cells legalized, 0 cells of release 1.0 moved, 1467 fill cells replaced
-   eco1: 2060 fill cells added in the gaps
-   eco1: 2123 nets changed of 98649, all routed again
+   eco1: scan u_result.dir_word\[474\]$_DFF_P_ -> 16 new flops -> u_result.dir_word\[472\]$_DFF_P_/SI
+   eco1: 1698 new cells legalized, 0 cells of release 1.0 moved, 1571 fill cells replaced
+   eco1: 2152 fill cells added in the gaps
+   eco1: 2250 nets changed of 98776
+
+``ec4.png`` is EC4's final layout, drawn by ``scripts/layout_image.py``
+from its final DEF. It does not mark the new cells apart from the others.
 
 The new cells go to the centre of what they connect to, a new register to the
 centre of its loads, and are sized on the placed estimate with every cell and
 net of release 1.0 held. The fill is taken out, every release 1.0 cell is
 fixed, and the new cells are legalized with a site of padding on each side.
-The fill goes back wherever no new cell landed, and the gaps get new fill
-of the replaced cell's flavour. The new flops follow the nearest clk scan
-flop, ``u_result.dir_word[472]``, at position 207 of chain 11, which grows from 1,364 to 1,380 flops and keeps
-a direct output (an even number of inverting stages). A buffer of their own on the chain's
-entry net lets the hold repair pad that step, because the new gate's clock
-arrives about 100 ps after the anchor's.
+The fill goes back wherever no new cell landed, and the gaps get new fill of
+the replaced cell's flavour. The new flops follow the nearest clk scan flop,
+``u_result.dir_word[474]``, and a buffer of their own on the chain's entry
+net lets the hold repair pad that step, because the new gate's clock arrives
+later than the anchor's. The scan-shift check on the ECO netlist gives the
+chain and its new length (Checks, below).
 
-On the placed estimate the new hint cones start 81.6 ps short at SS, and
-sizing the new cells alone (125 threshold-voltage swaps and upsizes, one
-buffer) brings that to 44.3 ps:
+In EC3 the worst new path started at ``u_result.bias_q[0]``, a release 1.0
+flop whose output the new cones load 26 times. The sizing holds every release
+1.0 net, so it could not buffer that net, and freeing the tapped nets alone
+does not serve either: ``repair_design`` then stops, since a buffer in front
+of a held load is refused.
 
 .. code-block:: text
 
-   worst slack max -81.56
-   [INFO RSZ-0051] Resized 125 instances: 3 up, 0 up match, 0 down, 122 VT
-   [WARNING RSZ-0062] Unable to repair all setup violations.
-   worst slack max -44.30
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin '_138228_/B' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net _004478_
+
+The stage therefore puts a buffer of its own between each tap with four or
+more new loads and those loads (123 of the 456 taps). The release 1.0 driver
+then sees one load in their place, and the buffer's output net is new, so
+the sizing may work on it. Setup on the placed estimate now ends positive,
+against -44.3 ps after sizing in EC3:
+
+.. code-block:: text
+
+   worst slack max -71.02
+   [INFO RSZ-0040] Inserted 5 buffers.
+   [INFO RSZ-0051] Resized 107 instances: 5 up, 0 up match, 0 down, 102 VT
+   worst slack max 7.92
    worst slack min 6.24
 
 Routing
 -------
 
-The ECO was meant to route only the 2,123 changed nets (2.15%). Two runs did
-that with the router's incremental mode. Both failed in the third pass, the
-first pass in which the router rips up nets that were already routed, on a
-pin of an unchanged flop, with and without padding round the new cells:
+The ECO is meant to route only the nets whose pins changed. Runs EC1 and EC2
+routed the 2,123 changed nets of that time with the router's incremental
+mode, and both stopped on a pin of an unchanged flop once the router began
+to rip up nets that were already routed. EC3 then routed every net again,
+which reached no violation in 55 minutes at a peak of 45.5 GB.
+
+``flow/eco1_route.tcl`` (EC4) rips up the 2,250 changed nets, computes pin
+access for every cell again, and routes. On DRT-1231 it rips up the nets of
+the named cell too and routes again, and after a second stop it rips up
+every net, as EC3 did. The first two runs stopped in the router's third
+pass, each on a different unchanged flop of the sub-pel unit, so the
+ripped-up nets of the first cell did not help the second run:
 
 .. code-block:: text
 
-   [INFO DRT-0199]   Number of violations = 3200.
-   [INFO DRT-0199]   Number of violations = 627.
+   [INFO DRT-0199]   Number of violations = 3629.
+   [INFO DRT-0199]   Number of violations = 705.
    [ERROR DRT-1231] Pin u_subpel.g_ref\[1\].a3_quad\[19\]$_DFF_P_/D does not have access point
+   [INFO DRT-0199]   Number of violations = 4551.
+   [INFO DRT-0199]   Number of violations = 1366.
+   [ERROR DRT-1231] Pin u_subpel.g_ref\[0\].acc\[197\]$_DFF_P_/SE does not have access point
+   eco1: DRT-1231 again in attempt 2; every net is ripped up
 
-That flop's neighbours are all release 1.0 cells, and the nearest new cell
-lies 1.7 um and two rows away. The stage therefore routes every net again
-from new guides, as the route stage of release 1.0 does:
-
-.. code-block:: text
-
-   [INFO DRT-0199]   Number of violations = 23620.
-   [INFO DRT-0199]   Number of violations = 20.
-   [INFO DRT-0199]   Number of violations = 0.
-   [INFO DRT-0267] cpu time = 06:49:57, elapsed time = 00:55:23, memory = 42516.94 (MB), peak = 45540.75 (MB)
-   [INFO ANT-0002] Found 0 net violations.
-
-The whole route took 55 minutes on 8 threads and peaked at 45.5 GB, against
-47 minutes and 40.7 GB for the release 1.0 route, so nothing else can run
-beside it on this 47 GB machine.
-
-This misses the ECO's aim of routing only the changed nets, and the
-sign-off's ``nets_rerouted`` figure counts every net.
-
-Timing, power and drop
-----------------------
-
-On the extracted wires the routed ECO database is 117.7 ps short of setup
-at SS and 9.2 ps short of hold. Every net was routed again, so hold moved on
-paths that ECO 1 did not touch, for example the pixel parser's
-``spare_data`` inputs (-4.4 ps at FF). The stage's repair then swapped 188
-cells, which left -7.35 ps of setup and -9.17 ps of hold:
+The first pin is the one on which EC1 and EC2 stopped. The route of every
+net, in the same session after the two stopped runs, did not converge. It
+held 1,317 violations from its sixth pass to its last:
 
 .. code-block:: text
 
-   worst slack max -117.73
-   worst slack min -9.17
-   [INFO RSZ-0051] Resized 201 instances: 12 up, 0 up match, 0 down, 189 VT
-   [INFO RSZ-0043] Swapped pins on 2 instances.
-   [WARNING RSZ-0062] Unable to repair all setup violations.
-   eco1: 188 cells swapped on the routed database
-   worst slack max -7.35
-   worst slack min -9.17
+   [INFO DRT-0199]   Number of violations = 25461.
+   [INFO DRT-0199]   Number of violations = 3750.
+   [INFO DRT-0199]   Number of violations = 2782.
+   [INFO DRT-0199]   Number of violations = 1364.
+   [INFO DRT-0199]   Number of violations = 1318.
+   [INFO DRT-0199]   Number of violations = 1317.
+   [INFO DRT-0267] cpu time = 05:43:57, elapsed time = 00:47:30, memory = 40764.57 (MB), peak = 44101.25 (MB)
+   eco1: 98774 nets routed again of 98776 in 3 detailed route runs
 
-The repair was meant to swap threshold voltages alone, but the resizer also
-made 12 upsizes, one buffer and two pin swaps in the loaded database. Eight
-of the upsizes reached the written copy (for example ``eco1_83``, BUFx2 to
-BUFx4f), and they change the cell's outline, so the written ECO database
-has overlapping cells and pins off their routes. The worst setup path runs
-from ``u_result.bias_q[0]``, whose output now drives 26 loads with 245 ps
-of slew (177.6 ps), through 16 levels of the new intra and backward sums to
-``u_result.q_hint[2]``, with a clock 38 ps later at the launch than at the
-capture. That net is a release 1.0 net tapped by the new cones, which the
-sizing step holds, so it could not be buffered.
+Of the 1,317 violations, 902 name a net of the ECO, mostly
+end-of-line keep-outs, shorts and spacing beside the new cells and against
+the rails. The stage checked only for open nets and saved the database
+regardless; it now fails on any violation left in ``route/drc.rpt``. The
+whole route stage took 7,827 s (2 h 10 min). Whether the route of every net
+fails to converge because of the new placement (1,698 cells against 1,571
+in EC3) or because it ran in the session of the two stopped runs has not
+been separated.
 
-Power and static drop were not measured on the ECO database.
+Timing
+------
 
-Frozen figures
---------------
+``flow/eco.tcl``, the routed repair of release 1.0, ran unchanged on the
+ECO's route database. On the extracted wires it found -129.9 ps of setup and
+-10.2 ps of hold, and its 104 threshold-voltage swaps (89 to SLVT, 15 to
+RVT, no outline changed) left:
 
-The stage's own record gives 1,571 cells added (1,569 from the cones, the
-scan entry buffer and one sizing buffer), 995 removed, 0 cells of release 1.0
-moved and 1,467 fill cells replaced by 2,060 new ones. The pins of 2,123 of
-the 98,649 nets changed (2.15%), but every net was routed again. The
-``[frozen]`` table (``signoff/barite_me_eco1.frozen.toml``) names the 995
-removed cone cells, the 1,467 replaced fill cells and the new clock gate.
-The sign-off's ``frozen`` check has not run on it.
+.. code-block:: text
+
+   worst slack max -101.09
+   worst slack min -1.39
+   tns max -505.84
+   eco: setup endpoints under 0: 10, hold endpoints under 0: 1, pins over the slew limit: 0
+
+The hold miss is ``u_front.u_parser.spare_data[125]`` (-1.4 ps), a release
+1.0 path that moved only because every net was routed again. The worst setup
+path runs from the new ``backward_bias[2]`` through 18 cells of the new sums
+to ``u_result.q_hint[5]``:
+
+.. code-block:: text
+
+                      340.4  340.4   clock network delay (propagated)
+     8   12.5  126.3  126.8  467.2 v backward_bias[2]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+                            1229.1   data arrival time
+                      275.3 1164.2   clock network delay (propagated)
+                            -101.1   slack (VIOLATED)
+
+Two causes stand out. The new flops are clocked 65 ps later than the hint
+flops, because their gate hangs below a leaf of the tree and no branch was
+balanced for it. And the sizing ran on positions from before legalization,
+with the new gate's clock net not yet routed, so its estimate (+7.9 ps)
+was 138 ps better than the routed result. Taking the gate's clock from the
+level above the leaves and sizing again after legalization are the next
+steps; neither has run.
+
+Power and static drop of the ECO database come from its sign-off run
+(below).
+
+Sign-off
+--------
+
+S18 is ``signoff run signoff/barite_me_eco1.toml -j 8`` on EC4's final
+database, run in the build folder of B2 beside the release 1.0 sign-off of
+B2. It ends ``SIGNOFF FAIL`` with 26 checks passing:
+
+.. code-block:: text
+
+   FAIL  frozen       5 of 7 items passed, 334 s
+   FAIL  slack        39 of 42 items passed, 429 s
+           fail setup/func/SS: -0.10109 ns (at least 0), backward_bias[2]$_DFF_P_/QN to u_result.q_hint[5]$_SDFF_PP0_/D; 10 of 43871 endpoints miss, by 0.5058 ns in all
+           fail hold/func/FF: -0.001336 ns (at least 0), pix_data[125] to u_front.u_parser.spare_data[125]$_DFF_P_/D; 1 of 43869 endpoints miss, by 0.001336 ns in all
+   PASS  mutants      2 of 2 items passed, 1879 s
+   FAIL  goals        6 of 7 items passed, 0 s
+           fail nets_rerouted: 71097 (at most 2500)
+   SIGNOFF FAIL barite_me_eco1 (not signed off): 26 passed; failed: frozen, slack, goals; not applicable: antenna, rebuilt, levels, faults, record
+
+The ``frozen`` failure was the table's: it listed the replaced fill, which
+the check does not count as placement, and left out the 16 new flops, which
+``clock_tree`` counts as added sinks. ``scripts/eco_frozen.py`` now lists the
+removed cone cells, the gate and the 16 flops by the names that the check
+prints, and ``signoff run signoff/barite_me_eco1.toml --only frozen`` on the
+same database then passes all seven items. ``equiv``, ``rtl``, ``gatesim``,
+``bench``, ``coverage``, ``crossings``, ``routing``, ``drc`` (101 of 504
+windows), ``lvs``, ``power`` and ``ir`` pass. The mutants stand at 27 of 30
+and 15 of 20 caught, as for release 1.0. The sign-off's ``routing`` and
+sampled ``drc`` pass although the router reported 1,317 violations, which
+stay open on the router's own report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (S17)
+     - ECO 1 (S18)
+   * - setup slack at SS
+     - +6.3 ps
+     - -101.1 ps
+   * - hold slack
+     - +2.3 ps
+     - -1.3 ps
+   * - power at the workload
+     - 93.99 mW
+     - 94.02 mW
+   * - static drop
+     - 1.80%
+     - 1.80%
+   * - cell area
+     - 16,183 um2
+     - 16,269 um2
+   * - cells added, removed, resized, moved
+     - n/a
+     - 1,698, 995, 41, 0
+   * - nets routed again
+     - n/a
+     - 71,097
+
+The run wrote its figures to ``runs/signoff.csv`` with ``--record``. They are
+not committed, since a failing run is no reference for the release.
+
+Checks on the ECO netlist
+-------------------------
+
+The project's own checks ran on EC4's final database and netlist
+(``make eco1-signoff`` runs them with ``ECO1_CHECKS``):
+
+.. code-block:: text
+
+   check-layout:  48 passed, 0 failed (floorplan); 4 passed, 0 failed (routed wiring)
+   scan_shift: scan chain 11 traced:  1380 flops on clk, output direct
+   scan chain 11: 1380 flops, direct output, 256 bits checked, 0 mismatches, PASS
+   SCAN SHIFT PASS
+   reset_x: rtl      PASS
+   reset_x: netlist  PASS
+   bist_netlist: PASS
+
+Every chain flushes, and chain 11 grows from 1,364 to 1,380 flops. The
+first BIST run failed on every case at its first read, because the bench
+of release 1.0 expects the ``ID`` of release 1.0:
+
+.. code-block:: text
+
+   bist_netlist_tb: 143.4 ns: ID reads 4d450101, expected 4d450100
+
+``eco/tb.patch`` now gives the patched copy of that bench the new ``ID``,
+and ``scripts/bist_netlist.py`` takes the bench from ``CHECK_TB``, which the
+ECO's checks point at the patched copy. All twelve cases then pass.
 
 Final stage
 -----------
@@ -303,22 +425,19 @@ agrees with sign-off S17 within 0.9 ps at every corner:
 Open
 ----
 
-Release 1.1 is not signed off, and ``signoff/pending`` lists the whole ECO 1
-configuration. What is left, in order:
+Release 1.1 is not signed off. ``signoff/pending`` lists the misses of S18
+(``slack``, ``goals``) and the router's violations (``eco1_route``). What is
+left, in order:
 
-- The sizing step holds every release 1.0 net, the tapped ones too, so the
-  fan-out of ``u_result.bias_q`` could not be buffered. The nets that the
-  ECO changes anyway must be released to it, and threshold-voltage swaps of
-  release 1.0 cells, which move nothing, allowed before routing.
-- The routed repair must keep every footprint. The release 1.0 stage
-  ``flow/eco.tcl`` does that, with hold as well as setup, and can be run on
-  the ECO's routed database if the ECO stage writes it as a route stage.
-- Incremental routing of the changed nets alone stopped twice on DRT-1231
-  in its third pass. Until that is understood every net is routed again,
-  which misses the ECO's own aim and takes 55 minutes and 45.5 GB.
-- The final stage, the GDS, the sign-off of ``signoff/barite_me_eco1.toml``
-  and the project's checks on the ECO netlist (scan shift, reset, BIST,
-  layout) have not run. ``make signoff`` from a clean checkout of release
-  1.1 has not run.
-- E5's four-state forward-only row rests on ``make reset-x``, which has not
-  run on an ECO netlist.
+- Take the new gate's clock from the level above the tree leaves, so that
+  the new flops launch with the hint flops, and size the new cells again
+  after legalization on the legal positions.
+- Route the changed nets alone. Three runs of the router's incremental mode
+  stopped on DRT-1231 at unchanged flops, each on a cell that the router had
+  ripped up itself, and ripping up the named cell's nets moved the stop to
+  another cell. The route of every net that followed in the same session did
+  not converge, while EC3's, in a session of its own, did.
+- ``make signoff`` from a clean checkout of release 1.1 has not run. Build
+  B2 ran the release 1.0 flow from a clean checkout of 321bdde, and the ECO
+  stages of later commits were added to its build folder.
+- The hand-off views of 1.1 were not built.

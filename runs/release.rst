@@ -89,6 +89,45 @@ blocks break too, which the check does not judge. The draws overlap, so
 they do not cover the whole die: how many distinct windows they reached is
 not established here, and the whole-die DRC stays open.
 
+Build B2
+--------
+
+B2 is ``make gds`` from a clean checkout of commit 321bdde on a new machine
+of the same kind, with an empty build folder, on 8 threads. It ran from
+23:28 to 00:55 (1 hour 27 minutes) and repeats B1 at every stage that its log
+shows: global route ends at -1.58 ps of setup and +10.08 ps of hold, the
+first routing pass at 22,381 violations and the route at none, and the
+routed repair makes the same 32 swaps. The final DEF of B1 was not at hand
+to compare byte for byte.
+
+.. code-block:: text
+
+   [INFO DRT-0267] cpu time = 05:22:01, elapsed time = 00:43:55, memory = 37508.09 (MB), peak = 40489.52 (MB)
+   eco: 32 cells swapped (SL:10, R:22); 0 nets routed again; 202 s
+   eco: setup endpoints under 0: 0, hold endpoints under 0: 0, pins over the slew limit: 0
+   check_stream: PASS, the GDS holds exactly the DEF's wires and vias
+
+``check-layout``, ``check-negative``, ``scan-shift``, ``reset-x`` and
+``bist-netlist`` passed on it. S19 is ``signoff run signoff/barite_me.toml
+-j 5`` on B2, run beside the ECO's sign-off S18 on 8 threads. Its figures
+equal S17's, and its ``record`` check passes all 19 items, but the routing
+rule check was killed (exit -9) while both runs shared the machine's
+memory:
+
+.. code-block:: text
+
+   ERROR routing      5 of 6 items passed, 1184 s
+           error rules: openroad exited with -9: [INFO DRT-0177] GCELLGRID Y 0 DO 71 STEP 2428 ;; see .../signoff/b2/routing/tile17-2.log
+   SIGNOFF FAIL barite_me (not signed off): 28 passed; failed: routing; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Run alone afterwards, ``signoff run signoff/barite_me.toml --only routing``
+on the same database passed all six items in 651 s, so every check of S19
+has passed on B2, though not in one run:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 651 s
+
 Noticed
 -------
 

@@ -301,6 +301,16 @@ global router's.
      - 0 after routing; not closed, 8 footprint-changing upsizes in the written copy (``eco1.rst``)
      - n/a
      - 1571 added, 995 removed
+   * - EC4
+     - ECO 1 patch on ac732c5, stages of afd9800
+     - ECO 1 with tap buffers, incremental route with retries, then every net routed again; repair by ``flow/eco.tcl``
+     - -101.09 (flow report)
+     - -0.506
+     - -1.39 (flow report)
+     - n/a
+     - 1317 after routing every net; two incremental runs stopped on DRT-1231 (``eco1.rst``)
+     - n/a
+     - 1698 added, 995 removed
 
 P1 and P2 are the flow's development runs on the RTL of the commit named, P3
 and P4 runs of ``make place`` and ``make repair`` at commit 321abc9 with the
@@ -362,9 +372,12 @@ clean checkout of commit 4a5260c. It repeats R13 byte for byte in its final
 DEF and netlist, and its release sign-off S17 ends ``SIGNOFF PASS`` with 29
 checks and the same figures as S14.
 
-EC1 to EC3 (``eco1.rst``) are ECO 1 on the release 1.0 final database. The
-router's incremental mode stopped twice on a pin of an unchanged flop, so
-EC3 routes every net again, and its database is not closed.
+EC1 to EC4 (``eco1.rst``) are ECO 1 on the release 1.0 final database. The
+router's incremental mode stopped on a pin of an unchanged flop in EC1, EC2
+and twice in EC4, so EC3 and EC4 route every net again. Neither database is
+closed, and EC4's route ended at 1,317 violations. EC4 started from build
+B2, the release 1.0 flow of commit 321bdde from a clean checkout on a new
+machine, whose global route and routed repair give the figures of B1.
 
 G8 to G12 (``closure_groute.rst``) close setup and hold at global route at
 three corners: clock gates copied for groups of at most 16 registers and
@@ -373,7 +386,7 @@ clock arrival after the tree, hold margins of 15 ps after the tree and 10 ps
 at global route, and the pins from the pin table.
 
 Records: ``placement_timing.rst`` (P1 to P4), ``clock_tree.rst`` (C1 to R2),
-``routing.rst`` (G1 to D6, E1, E2), ``closure_groute.rst`` (G7 to G12, R10, R11), ``closure_routed.rst`` (G13, R13, E3, E4, S13, S14), ``netlist_r13.rst`` (netlist tests on R13), ``release.rst`` (release 1.0: build B1 and its sign-off runs S15 to S17, and the further DRC draws), ``eco1.rst`` (ECO 1: EC1 to EC3 and the final stage's constraint order), ``timing_signoff.rst`` (timing record of S14), ``views.rst`` (hand-off views of R13), ``power_workload.rst`` and ``power_units.rst`` (power and static drop of S14), ``signoff_r11.rst`` (S11), ``ir_grid.rst`` (grid runs I1 to I7), ``gds_stream.rst``, ``signoff_routed.rst`` (F1), ``signoff_partial.rst`` (sign-off without a routed
+``routing.rst`` (G1 to D6, E1, E2), ``closure_groute.rst`` (G7 to G12, R10, R11), ``closure_routed.rst`` (G13, R13, E3, E4, S13, S14), ``netlist_r13.rst`` (netlist tests on R13), ``release.rst`` (release 1.0: builds B1 and B2, their sign-off runs S15 to S17 and S19, and the further DRC draws), ``eco1.rst`` (ECO 1: EC1 to EC4, its sign-off S18, the carry case and the final stage's constraint order), ``timing_signoff.rst`` (timing record of S14), ``views.rst`` (hand-off views of R13), ``power_workload.rst`` and ``power_units.rst`` (power and static drop of S14), ``signoff_r11.rst`` (S11), ``ir_grid.rst`` (grid runs I1 to I7), ``gds_stream.rst``, ``signoff_routed.rst`` (F1), ``signoff_partial.rst`` (sign-off without a routed
 layout), ``checks.rst`` and ``checks_layout.rst`` (the project's checks),
 ``coverage.rst``, ``synthesis_size.rst`` (cell
 counts per ``COLUMNS``), ``bench_throughput.rst`` (block period) and

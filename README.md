@@ -22,17 +22,19 @@ bump pins in orange and the signal pins in red.
 
 Release 1.0 is signed off and released. Release 1.1 is to add ECO 1, the
 backward-reference bias of the mode hints (`BACKWARD_BIAS`, `doc/interface.rst`),
-made on the release 1.0 database by its own stage, `flow/eco1.tcl`, and
-judged by its own configuration, `signoff/barite_me_eco1.toml`. ECO 1 is
-not closed: its RTL, bench and model patches pass the function checks, but
-its routed database (run EC3) is 7.35 ps short of setup and 9.17 ps short of
-hold in the flow's own report and has not been through sign-off, so release
-1.1 is not signed off and has no commit yet (`runs/eco1.rst`).
+made on the release 1.0 database by its own stages, `flow/eco1_place.tcl` and
+`flow/eco1_route.tcl`, followed by the routed repair and final stage of
+release 1.0, and judged by its own configuration,
+`signoff/barite_me_eco1.toml`. ECO 1 is not closed: its RTL, bench and
+model patches pass the function checks, but its routed database (run EC4)
+holds 1,317 routing violations and is 101.1 ps short of setup and 1.4 ps
+short of hold in the flow's own report, so release 1.1 is not signed off
+and has no commit yet (`runs/eco1.rst`).
 
 | release | commit | content | sign-off |
 |---|---|---|---|
 | 1.0 | 4a5260c | the block as designed | `SIGNOFF PASS` in `signoff run signoff/barite_me.toml --release`, 29 checks, run S17 on build B1 from a clean checkout (`runs/release.rst`) |
-| 1.1 | not released | release 1.0 and ECO 1 | not signed off; `signoff/pending` lists the ECO 1 configuration |
+| 1.1 | not released | release 1.0 and ECO 1 | not signed off; S18 on run EC4 fails `slack` and `goals`, listed in `signoff/pending` |
 
 Release 1.0 is named by its commit alone; the repository holds no tags. A
 clean checkout of 4a5260c, built by `make signoff` with an empty build
@@ -40,10 +42,12 @@ folder (run B1), gave `SIGNOFF PASS` with none open and none left out, and
 the project's own layout and netlist checks pass on the same database. B1
 repeats run R13 exactly: its final DEF and netlist are byte for byte those
 of R13, which run S14 signed off first, and all of S17's figures but the
-bench's simulation time equal S14's. `signoff/pending` is empty. Since then
+bench's simulation time equal S14's. At that release `signoff/pending` was empty. Since then
 the final stage reads its constraints after the extracted wires, which
 leaves the final database, DEF and netlist byte for byte the same
-(`runs/eco1.rst`, Final stage).
+(`runs/eco1.rst`, Final stage). Build B2 ran the release 1.0 flow again from a clean checkout of
+321bdde on a new machine in 1 h 27 min to the GDS, with B1's figures at
+global route, routing and repair (`runs/release.rst`, Build B2).
 
 The outline is a 269.568 x 168.480 um core in a 273.888 x 172.800 um die
 (47,328 um2) with six bump columns and grid K of `runs/ir_grid.rst`. Run R13
@@ -116,11 +120,18 @@ Left open:
   counted, so the whole die is not shown clean. `make drc-full` on the whole
   die had not passed the 28th of 272 rules after 96 minutes and 30 GB and
   was stopped (`runs/closure_routed.rst`, `runs/release.rst`).
-- ECO 1 (`runs/eco1.rst`, Open): the routed ECO database of EC3 misses
-  setup by 7.35 ps and hold by 9.17 ps, its repair made eight upsizes that
-  change cell outlines, every net was routed again because the router's
-  incremental mode stopped on DRT-1231, and the ECO's final stage, GDS,
-  sign-off and netlist checks have not run.
+- ECO 1 (`runs/eco1.rst`, Open): its sign-off S18 on run EC4 fails
+  `slack` (setup -101.1 ps at SS, hold -1.3 ps at FF) and the goal
+  `nets_rerouted` (71,097 against 2,500), and passes equivalence, the RTL
+  comparison, gate simulation, the bench, coverage, mutants, DRC on its
+  sampled windows, LVS, power (94.02 mW) and drop (1.80%); its table of
+  frozen items passes since it was corrected. Incremental routing stopped
+  on DRT-1231 at unchanged flops in EC1, EC2 and twice in EC4, and EC4's
+  route of every net that followed ended at 1,317 router violations. The
+  setup miss comes from the new clock gate, which hangs below a tree leaf
+  and launches 65 ps late, and from sizing the new cells before
+  legalization. The project's scan-shift, reset, BIST and layout checks
+  pass on the ECO netlist.
 - The macros have typical-only timing views, so paths through them are
   estimates, and the Liberty models give only the latest clock-to-output, so
   output hold at the top is optimistic (`doc/views.rst`).
@@ -162,8 +173,8 @@ OpenROAD-flow-scripts (`$FLOW_HOME`, asap7 platform), OpenROAD, Yosys with
 | `make ci` | the test command: sign-off function checks of release 1.0 (lock, design, bench, coverage) and of ECO 1 (the same and mutants), the flow through placement and timing repair, `signoff run --early` on the placed database, the floorplan check, and the check that every bad copy of the placed database fails its layout check |
 | `make synth`, `floorplan`, `scan`, `grid`, `place`, `repair` | one flow stage each, restarted from the saved database of the stage before |
 | `make cts`, `cts_repair`, `groute`, `route`, `eco`, `final`, `gds` | clock trees, repair against them, global route with repair, detailed route with antenna repair, extraction and timing of the routed wires, fill with the final netlist, DEF and extraction, and the GDS |
-| `make signoff` | every stage whose inputs changed down to the GDS, then the project's checks, the hand-off views and `signoff run` on the whole configuration, then the same for ECO 1 (`make eco1-signoff`); it runs outside CI, and on 8 threads release 1.0 alone took from 2 h 23 min (B1) to 4 h 16 min (a later clean build of commit c27b0b1), to which the ECO stage adds 72 minutes (run EC3, of which 55 minutes route every net again) and its own sign-off |
-| `make eco1` | ECO 1: the patched sources, their synthesis, the changed cones, the ECO stage on the release 1.0 final database, its final stage and GDS (`build/eco1/`) |
+| `make signoff` | every stage whose inputs changed down to the GDS, then the project's checks, the hand-off views and `signoff run` on the whole configuration, then the same for ECO 1 (`make eco1-signoff`); it runs outside CI, and on 8 threads release 1.0 alone took from 2 h 23 min (B1) to 4 h 16 min (a later clean build of commit c27b0b1), to which the ECO stages add about 2 h 30 min (run EC4, of which 2 h 10 min are the route stage with its two stopped runs) and its own sign-off; the flow of release 1.0 alone, from a clean checkout of commit 321bdde to the GDS, took 1 h 27 min (build B2) |
+| `make eco1` | ECO 1: the patched sources, their synthesis, the changed cones, the place and route stages on the release 1.0 final database, the routed repair and final stage of release 1.0 on the ECO, and its GDS (`build/eco1/`); `make eco1-place`, `eco1-route` and `eco1-eco` stop after a stage |
 | `make eco1-frozen` | writes the `[frozen]` table of ECO 1 (`signoff/barite_me_eco1.frozen.toml`) from the ECO stage's cell record |
 | `make early`, `make check` | the early sign-off check and the project's floorplan check on the placed database |
 | `make check-layout`, `make check-negative` | the floorplan and routed-wiring checks of the final database, and the bad copies that must fail them |
@@ -181,7 +192,7 @@ OpenROAD-flow-scripts (`$FLOW_HOME`, asap7 platform), OpenROAD, Yosys with
 | `python3 build/eco1/src/model/gen_cases.py tests/cases` | after `make eco1-sources`, regenerates them and the ECO 1 case `carry` |
 | `python3 scripts/pin_order.py` | regenerates the pin table `doc/pin_order.rst` and `flow/pins.tcl` |
 
-`.ci/run` calls `make ci`, which runs the function checks of release 1.0 and then those of ECO 1 on 6 cores beside the flow on 8. With mutants drawn on both, a clean-checkout run of commit 7b6b54f took about 21 minutes to reach the floorplan check (where it failed on a moved configuration key, since mended), so the mutants are now drawn on the ECO's RTL alone; the release 1.0 RTL and bench are frozen, and its mutant result stands in `runs/mutants.rst`. The CI run of commit c27b0b1, with the release 1.0 checks alone, passed in 928 s on a clean checkout with an empty HOME (1,598 s for commit 4a5260c). A clean-checkout run of commit 47d46ca with an empty HOME passed in 1,250 s, 50 s over the aim of 20 minutes; the flow through placement and repair, not the function checks, sets that time. Build results go to `build/`.
+`.ci/run` calls `make ci`, which runs the function checks of release 1.0 and then those of ECO 1 on 6 cores beside the flow on 8. With mutants drawn on both, a clean-checkout run of commit 7b6b54f took about 21 minutes to reach the floorplan check (where it failed on a moved configuration key, since mended), so the mutants are now drawn on the ECO's RTL alone; the release 1.0 RTL and bench are frozen, and its mutant result stands in `runs/mutants.rst`. The CI run of commit c27b0b1, with the release 1.0 checks alone, passed in 928 s on a clean checkout with an empty HOME (1,598 s for commit 4a5260c). A clean-checkout run of commit 47d46ca with an empty HOME passed in 1,250 s, 50 s over the aim of 20 minutes; the flow through placement and repair, not the function checks, sets that time. `make ci` now runs the early sign-off and the floorplan check beside the repair; the time of that change has not been measured on a clean checkout. Build results go to `build/`.
 
 ## Contents
 
@@ -192,7 +203,7 @@ OpenROAD-flow-scripts (`$FLOW_HOME`, asap7 platform), OpenROAD, Yosys with
 | `tb/` | the self-checking testbench, the testbenches of the netlist checks, the counting macro models of the bench (`tb/models/`) and the clock-gate cell models for own simulations |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/` | generated test cases |
-| `flow/` | synthesis script, Tcl stages and constraints by mode (`flow/sdc/`), and the ECO 1 stage `flow/eco1.tcl` |
+| `flow/` | synthesis script, Tcl stages and constraints by mode (`flow/sdc/`), and the ECO 1 stages `flow/eco1_place.tcl` and `flow/eco1_route.tcl` |
 | `eco/` | the RTL, bench and model patches of ECO 1 and its design file |
 | `signoff/` | the sign-off configurations of release 1.0 and ECO 1, their shared settings, the generated frozen table of ECO 1, the locked limits and the pending list |
 | `scripts/` | the layout and netlist checks, the hand-off views, the bench runner and the layout picture |
