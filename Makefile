@@ -364,17 +364,29 @@ eco1-cones: $(ECO1)/cones/cones.json
 eco1-place: $(ECO1)/place/barite_me.odb
 eco1-route: $(ECO1)/route/barite_me.odb
 eco1-eco: $(ECO1)/eco/barite_me.odb
-.PHONY: eco1-cones eco1-place eco1-route eco1-eco
+eco1-fix: $(ECO1)/eco_fix/barite_me.odb
+.PHONY: eco1-cones eco1-place eco1-route eco1-eco eco1-fix
+
+# Mend the last timing misses below zero by threshold-voltage swaps
+eco1_fix_inputs := $(ECO1)/eco/barite_me.odb flow/eco1_fix.tcl flow/corners.tcl flow/stage.tcl $(sort $(wildcard flow/sdc/*.sdc))
+
+$(ECO1)/eco1_fix.inputs: $(ECO1)/eco/barite_me.odb
+
+$(ECO1)/eco_fix/barite_me.odb: $(ECO1)/eco1_fix.inputs
+	@echo "== eco1 fix"
+	mkdir -p $(@D)
+	FLOW_BUILD=$(ECO1) $(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco1_fix.tcl RUN_LOG_NAME_STEM=eco1_fix
+	cp $(ECO1)/orfs/logs/asap7/barite_me/base/eco1_fix.log $(@D)/
 
 # Fill, write and extract the ECO database with the final stage of release 1.0
-eco1_final_inputs := $(ECO1)/eco/barite_me.odb flow/final.tcl flow/corners.tcl flow/stage.tcl $(sort $(wildcard flow/sdc/*.sdc))
+eco1_final_inputs := $(ECO1)/eco_fix/barite_me.odb flow/final.tcl flow/corners.tcl flow/stage.tcl $(sort $(wildcard flow/sdc/*.sdc))
 
-$(ECO1)/eco1_final.inputs: $(ECO1)/eco/barite_me.odb
+$(ECO1)/eco1_final.inputs: $(ECO1)/eco_fix/barite_me.odb
 
 $(ECO1)/final/barite_me.odb: $(ECO1)/eco1_final.inputs
 	@echo "== eco1 final"
 	mkdir -p $(@D)
-	FLOW_BUILD=$(ECO1) $(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/final.tcl RUN_LOG_NAME_STEM=final
+	FLOW_BUILD=$(ECO1) FINAL_FROM=eco_fix $(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/final.tcl RUN_LOG_NAME_STEM=final
 	cp $(ECO1)/orfs/logs/asap7/barite_me/base/final.log $(@D)/
 
 # Stream the ECO GDS as release 1.0 does

@@ -275,11 +275,14 @@ foreach inst $added_cells {
   $inst setPlacementStatus PLACED
 }
 
-# Clock the gate from the nearest leaf of the clk tree
+# Clock the gate from the level above the nearest leaf of the clk tree
 # The leaves that clock the other gates and registers of the result formatter and the register file are
-# clk leaves, so the new gate joins the nearest of them.
+# clk leaves. Hung below the nearest of them (run EC4), the gate added its own delay to the leaf's, and the
+# new registers launched 61 ps after the hint registers that they feed (-70.6 ps of setup on the placed
+# estimate, -101.1 ps at sign-off). The gate therefore takes the net that drives the nearest leaf buffer:
+# it then stands beside that buffer, and its registers are clocked with the leaf's.
 set gate_centre [dict get $placed [$gate getName]]
-set best_clock NULL
+set best_leaf NULL
 set best_distance 1e18
 foreach inst [$block getInsts] {
   if {![dict exists $start_insts [$inst getName]] || ![string match {u_re[gs]*} [$inst getName]]} {
@@ -291,20 +294,24 @@ foreach inst [$block getInsts] {
   }
   set net [$clock_pin getNet]
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+  if {$driver eq "NULL" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} {
     continue
   }
   set here [distance [inst_centre [$driver getInst]] $gate_centre]
   if {$here < $best_distance} {
     set best_distance $here
-    set best_clock $net
+    set best_leaf [$driver getInst]
   }
 }
-if {$best_clock eq "NULL"} {
+if {$best_leaf eq "NULL"} {
   error "no clk leaf found for the new clock gate"
 }
+set best_clock [[$best_leaf findITerm A] getNet]
+if {$best_clock eq "NULL" || [$best_clock getSigType] ne "CLOCK"} {
+  error "the input of [$best_leaf getName] is not a clock net"
+}
 [$gate findITerm CLK] connect $best_clock
-puts "eco1: [$gate getName] clocked from [$best_clock getName], [um $best_distance] um from its buffer"
+puts "eco1: [$gate getName] clocked from [$best_clock getName], the input of leaf buffer [$best_leaf getName] [um $best_distance] um away"
 
 # Join the test enables at the nearest leaves
 proc nearest_net {pattern pin centre} {
@@ -368,8 +375,8 @@ set next_ports [$anchor_net getBTerms]
 if {[llength $next_pins] + [llength $next_ports] != 1} {
   error "the scan successor of [$anchor getName] is not unique"
 }
-# The new flops hang off a gate below a tree leaf, so their clock comes later than the anchor's. A buffer of
-# their own on the entry net lets the hold repair pad that step without touching the anchor's net.
+# A buffer of their own on the entry net lets the hold repair pad the step from the anchor to the new flops
+# without touching the anchor's net.
 set entry_buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] eco1_scan_entry]
 set entry_net [odb::dbNet_create $block eco1_scan_entry_net]
 [$entry_buffer findITerm A] connect $anchor_net
@@ -408,48 +415,9 @@ if {[llength $next_pins]} {
   error "the scan successor of [$anchor getName] is a port, which this stage does not rewire"
 }
 set stream [open $eco_dir/scan_order.txt w]
-puts $stream "# scan order of the new flops after [$anchor getName] (written by flow/eco1.tcl)"
+puts $stream "# scan order of the new flops after [$anchor getName] (written by flow/eco1_place.tcl)"
 puts $stream [join $order "\n"]
 close $stream
-
-# Size the new cells on the placed estimate
-# Every cell and net of release 1.0 is held, so only the new cells are sized and only new nets buffered.
-# Routed wires came out about 70 ps slower than this estimate on the new paths (run EC3), so setup is
-# repaired to a margin that leaves room for that.
-step "size"
-read_tree_constraints
-estimate_parasitics -placement
-proc hold_start {flag} {
-  foreach inst [$::block getInsts] {
-    if {[dict exists $::start_insts [$inst getName]]} {
-      $inst setDoNotTouch $flag
-    }
-  }
-  foreach net [$::block getNets] {
-    if {[dict exists $::start_pins [$net getName]]} {
-      $net setDoNotTouch $flag
-    }
-  }
-}
-hold_start 1
-report_worst_slack -max
-report_worst_slack -min
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $eco_dir/placed_before.rpt
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 40 -skip_gate_cloning -skip_pin_swap -max_passes 10
-repair_timing -hold -hold_margin 10 -allow_setup_violations
-report_worst_slack -max
-report_worst_slack -min
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $eco_dir/placed_after.rpt
-report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $eco_dir/placed_after.rpt
-hold_start 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_insts $name] && [dict exists $start_masters $name] \
-      && [dict get $start_masters $name] ne [[$inst getMaster] getName]} {
-    error "the sizing changed $name of release 1.0"
-  }
-}
 
 # Legalize the new cells alone in the free sites
 # The fill is taken out, every cell of release 1.0 is fixed, and the new cells are legalized. The fill then
@@ -466,24 +434,103 @@ foreach inst [$block getInsts] {
   }
 }
 set statuses [dict create]
-set new_cells {}
 foreach inst [$block getInsts] {
   if {[dict exists $start_insts [$inst getName]]} {
     dict set statuses [$inst getName] [$inst getPlacementStatus]
     $inst setPlacementStatus FIRM
-  } else {
-    lappend new_cells $inst
   }
+}
+proc new_cells {} {
+  set cells {}
+  foreach inst [$::block getInsts] {
+    if {![dict exists $::start_insts [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
 }
 # A site of padding on each side keeps the pins of the new cells and of their neighbours reachable, since
 # the router computed the neighbours' pin access with fill beside them.
-set_placement_padding -instances [get_cells [lmap inst $new_cells {$inst getName}]] -left 1 -right 1
-detailed_placement
+proc legalize_new_cells {} {
+  set_placement_padding -instances [get_cells [lmap inst [new_cells] {$inst getName}]] -left 1 -right 1
+  detailed_placement
+}
+legalize_new_cells
+
+# Size the new cells on the legalized estimate, then legalize what the sizing changed
+# Every cell and net of release 1.0 is held, so only the new cells are sized and only new nets buffered. In
+# run EC4 the cells were sized where the placement above had put them, before legalization: sizing gave
+# +7.9 ps of setup there, and the same cells, legalized, read -70.6 ps. Sizing now follows legalization,
+# and a second round sizes what the first round's legalization moved. Routed wires came out about 70 ps
+# slower than the placed estimate on the new paths (run EC3), so setup is repaired to a margin that leaves
+# room for that.
+step "size"
+read_tree_constraints
+proc hold_start {flag} {
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::start_insts [$inst getName]]} {
+      $inst setDoNotTouch $flag
+    }
+  }
+  foreach net [$::block getNets] {
+    if {[dict exists $::start_pins [$net getName]]} {
+      $net setDoNotTouch $flag
+    }
+  }
+}
+# The hold repair pads in front of a load, which it refuses on a held cell (RSZ-3009 on the scan step from
+# the last new flop to its release 1.0 successor, once the new flops were clocked with the leaves). For
+# the hold repair, the release 1.0 cells that read a new net are therefore not held: the repair may put a
+# buffer in front of their pins. That none of them was resized is checked below, and the legalization
+# keeps them fixed.
+proc free_new_loads {} {
+  foreach inst [$::block getInsts] {
+    if {![dict exists $::start_insts [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm isInputSignal] && ![dict exists $::start_pins [$net getName]]} {
+        $inst setDoNotTouch 0
+        break
+      }
+    }
+  }
+}
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $eco_dir/placed_before.rpt
+for {set round 1} {$round <= 2} {incr round} {
+  hold_start 1
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 40 -skip_gate_cloning -skip_pin_swap -max_passes 10
+  free_new_loads
+  repair_timing -hold -hold_margin 10 -allow_setup_violations
+  legalize_new_cells
+  estimate_parasitics -placement
+  puts "eco1: sizing round $round, legalized"
+  report_worst_slack -max
+  report_worst_slack -min
+}
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $eco_dir/placed_after.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $eco_dir/placed_after.rpt
+report_checks -path_delay max -from [get_cells {backward_bias*}] -group_path_count 5 -fields {slew cap fanout} \
+  -digits 1 >> $eco_dir/placed_after.rpt
+hold_start 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_insts $name] && [dict exists $start_masters $name] \
+      && [dict get $start_masters $name] ne [[$inst getMaster] getName]} {
+    error "the sizing changed $name of release 1.0"
+  }
+}
 foreach inst [$block getInsts] {
   if {[dict exists $statuses [$inst getName]]} {
     $inst setPlacementStatus [dict get $statuses [$inst getName]]
   }
 }
+set new_cells [new_cells]
 set row_boxes [dict create]
 foreach inst $new_cells {
   set box [$inst getBBox]

@@ -1,7 +1,8 @@
 # Barite-ME final database
 
 source $::env(FLOW_DIR)/corners.tcl
-load_corners eco
+# The routed repair's stage, or the stage that FINAL_FROM names (ECO 1: eco_fix)
+load_corners [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "eco"}]
 set final_dir $::env(FLOW_BUILD)/final
 file mkdir $final_dir
 
