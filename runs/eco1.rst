@@ -6,13 +6,19 @@ backward SAD with it in every mode hint (``doc/interface.rst``, Mode hints).
 The release 1.0 RTL, bench, model and flow stay as they are. The change is
 three patches in ``eco/``, which ``make eco1-sources`` applies to a copy,
 the place stage ``flow/eco1_place.tcl``, which starts from the release 1.0
-final database, and the route stage ``flow/eco1_route.tcl``. The routed
-repair and final stage of release 1.0 (``flow/eco.tcl``, ``flow/final.tcl``)
-then run unchanged on the ECO's build folder. The figures below come from
-run EC4, the stages of commit afd9800 on the release 1.0 database of build
-B2 (commit 321bdde from a clean checkout), and from its sign-off S18. EC4
-routed, but its database holds routing violations and misses setup, so
-release 1.1 is not signed off (Open, below).
+final database, the route stage ``flow/eco1_route.tcl``, the routed repair
+of release 1.0 (``flow/eco.tcl``), the ECO's own swap stage
+``flow/eco1_fix.tcl`` and the final stage of release 1.0
+(``flow/final.tcl``), all on the ECO's build folder. The figures below
+come from run EC5 (place stage), run EC6 (every net routed again from EC5's
+placement, then the routed repair, the swap stage and the final stage) and
+its sign-off S21, on the release 1.0 database of build B2 (commit 321bdde
+from a clean checkout), with the stages of the commit that adds this
+record; EC6's route ran the full route of that stage before its held mode
+got the two changes of EC7, which the full route does not use. EC5's and
+EC7's routes of the changed nets alone stopped in the router. EC6 meets
+timing and every sign-off check but the ECO's goal of at most 2,500 nets
+routed again, so release 1.1 is not signed off (Open, below).
 
 Patch
 -----
@@ -150,57 +156,67 @@ Place stage
 cones under new names, and sweeps the old cone cells that no longer drive
 anything. The 16 new flops are scan flops like the others, and their clock
 gate is an ICGx4, as the tree stage makes every gate of more than five
-registers. Run EC4 gave:
+registers. Run EC5 (commit of this record) gave:
 
 .. code-block:: text
 
    eco1: 123 tapped nets with four or more new loads buffered
    eco1: 1692 cells added, 995 removed
-   eco1: u_regs.u_backward_bias_gate.u_icg clocked from clknet_leaf_399_clk, 5.254 um from its buffer
+   eco1: u_regs.u_backward_bias_gate.u_icg clocked from clknet_6_33__leaf_clk, the input of leaf buffer clkbuf_leaf_399_clk 5.254 um away
    eco1: u_regs.u_backward_bias_gate.u_icg test enable from test_mode_leaf_12
    eco1: scan u_result.dir_word\[474\]$_DFF_P_ -> 16 new flops -> u_result.dir_word\[472\]$_DFF_P_/SI
-   eco1: 1698 new cells legalized, 0 cells of release 1.0 moved, 1571 fill cells replaced
-   eco1: 2152 fill cells added in the gaps
-   eco1: 2250 nets changed of 98776
-
-``ec4.png`` is EC4's final layout, drawn by ``scripts/layout_image.py``
-from its final DEF. It does not mark the new cells apart from the others.
+   eco1: 2168 fill cells added in the gaps
+   eco1: 1706 new cells legalized, 0 cells of release 1.0 moved, 1575 fill cells replaced
+   eco1: 2258 nets changed of 98784
+   eco1: 324 s
 
 The new cells go to the centre of what they connect to, a new register to the
-centre of its loads, and are sized on the placed estimate with every cell and
-net of release 1.0 held. The fill is taken out, every release 1.0 cell is
-fixed, and the new cells are legalized with a site of padding on each side.
-The fill goes back wherever no new cell landed, and the gaps get new fill of
-the replaced cell's flavour. The new flops follow the nearest clk scan flop,
-``u_result.dir_word[474]``, and a buffer of their own on the chain's entry
-net lets the hold repair pad that step, because the new gate's clock arrives
-later than the anchor's. The scan-shift check on the ECO netlist gives the
-chain and its new length (Checks, below).
+centre of its loads. The fill is taken out, every release 1.0 cell is fixed,
+and the new cells are legalized with a site of padding on each side. The
+new flops follow the nearest clk scan flop, ``u_result.dir_word[474]``, and
+a buffer of their own on the chain's entry net lets the hold repair pad that
+step. The scan-shift check on the ECO netlist gives the chain and its new
+length (Checks, below).
 
-In EC3 the worst new path started at ``u_result.bias_q[0]``, a release 1.0
-flop whose output the new cones load 26 times. The sizing holds every release
-1.0 net, so it could not buffer that net, and freeing the tapped nets alone
-does not serve either: ``repair_design`` then stops, since a buffer in front
-of a held load is refused.
+Two changes since EC4 address its setup miss:
+
+- The clock gate takes the net that drives the nearest clk leaf buffer
+  (``clknet_6_33__leaf_clk``, the tree level above the leaves) instead of
+  that leaf's output. Hung below the leaf in EC4, the gate added its own
+  delay to the leaf's, and the new flops launched 61 ps after the hint
+  flops that they feed. Now the gate stands beside the leaf buffer: it
+  still joins the existing tree at the nearest leaf, one level up, and no
+  branch of the tree is added or rebuilt.
+- The new cells are sized after legalization, in two rounds of sizing and
+  legalization, with every release 1.0 cell and net held. EC4 sized them
+  where the centring had put them and legalized afterwards: its sizing
+  ended at +7.9 ps, and the same database, reloaded and estimated on its
+  legal positions, read -70.6 ps on ``backward_bias[2]`` to
+  ``u_result.q_hint[5]``.
+
+With the flops clocked from the leaf level, the hold repair met the scan
+step from the last new flop to its release 1.0 successor, and refused to pad
+in front of that held pin (RSZ-3009). For the hold repair alone, the release
+1.0 cells that read a new net are no longer held; the stage checks
+afterwards that none of them was resized, and the legalization keeps them
+fixed. On the placed estimate of EC5:
 
 .. code-block:: text
 
-   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin '_138228_/B' is dont_touch. Cannot insert a buffer.
-   [ERROR RSZ-3006] Failed to insert buffer before loads for net _004478_
-
-The stage therefore puts a buffer of its own between each tap with four or
-more new loads and those loads (123 of the 456 taps). The release 1.0 driver
-then sees one load in their place, and the buffer's output net is new, so
-the sizing may work on it. Setup on the placed estimate now ends positive,
-against -44.3 ps after sizing in EC3:
-
-.. code-block:: text
-
-   worst slack max -71.02
-   [INFO RSZ-0040] Inserted 5 buffers.
-   [INFO RSZ-0051] Resized 107 instances: 5 up, 0 up match, 0 down, 102 VT
+   worst slack max -95.22      (legalized, before sizing)
+   [INFO RSZ-0040] Inserted 9 buffers.
+   [INFO RSZ-0051] Resized 218 instances: 28 up, 0 up match, 0 down, 190 VT
+   eco1: sizing round 1, legalized
    worst slack max 7.92
    worst slack min 6.24
+   eco1: sizing round 2, legalized
+   worst slack max 7.92
+   worst slack min 6.24
+
+Both worst paths are release 1.0 paths (``res_ready`` to a result clock
+gate, and a hold path into a pixel macro), which the stage holds. The worst
+path from the new flops reads +41.6 ps (``place/placed_after.rpt``), where
+EC4's read -70.6 ps on its legal positions.
 
 Routing
 -------
@@ -209,84 +225,135 @@ The ECO is meant to route only the nets whose pins changed. Runs EC1 and EC2
 routed the 2,123 changed nets of that time with the router's incremental
 mode, and both stopped on a pin of an unchanged flop once the router began
 to rip up nets that were already routed. EC3 then routed every net again,
-which reached no violation in 55 minutes at a peak of 45.5 GB.
-
-``flow/eco1_route.tcl`` (EC4) rips up the 2,250 changed nets, computes pin
-access for every cell again, and routes. On DRT-1231 it rips up the nets of
-the named cell too and routes again, and after a second stop it rips up
-every net, as EC3 did. The first two runs stopped in the router's third
-pass, each on a different unchanged flop of the sub-pel unit, so the
-ripped-up nets of the first cell did not help the second run:
+which reached no violation in 55 minutes at a peak of 45.5 GB. EC4 ripped up
+the 2,250 changed nets, computed pin access for every cell and routed; it
+stopped twice on DRT-1231, first at the same pin as EC1 and EC2, then, with
+that cell's nets ripped up too, at another unchanged flop of the sub-pel
+unit:
 
 .. code-block:: text
 
-   [INFO DRT-0199]   Number of violations = 3629.
-   [INFO DRT-0199]   Number of violations = 705.
    [ERROR DRT-1231] Pin u_subpel.g_ref\[1\].a3_quad\[19\]$_DFF_P_/D does not have access point
-   [INFO DRT-0199]   Number of violations = 4551.
-   [INFO DRT-0199]   Number of violations = 1366.
    [ERROR DRT-1231] Pin u_subpel.g_ref\[0\].acc\[197\]$_DFF_P_/SE does not have access point
-   eco1: DRT-1231 again in attempt 2; every net is ripped up
 
-The first pin is the one on which EC1 and EC2 stopped. The route of every
-net, in the same session after the two stopped runs, did not converge. It
-held 1,317 violations from its sixth pass to its last:
+EC4's route of every net, in the same session after the two stopped runs,
+ended at 1,317 violations (902 on ECO nets) after 47 minutes, and the stage
+took 2 h 10 min in all.
+
+Run EC5 held every other net. ``flow/eco1_route.tcl`` with
+``ECO1_ROUTE=held`` rips up the 2,258 changed nets, computes pin access for
+every cell, and then makes each of the other 96,509 routed nets a special
+net for the route, with its wires copied as 1,937,192 special shapes of the
+same geometry (33 s). The router reads special nets as fixed, so only the
+changed nets are routed; afterwards the copies are deleted, the nets are
+made regular again, and a signature of each held wire shows it unchanged.
+Computing pin access with the nets held crashed the tool (signal 11 in
+``dbITerm::setAccessPoint``), so pin access runs before the nets are held.
+The route of the changed nets went well for two passes and then stopped on
+the same pin as before, although that pin's net
+(``u_subpel.g_ref[1].a2_quad[19]``) was held and no new cell abuts the
+flop:
 
 .. code-block:: text
 
-   [INFO DRT-0199]   Number of violations = 25461.
-   [INFO DRT-0199]   Number of violations = 3750.
-   [INFO DRT-0199]   Number of violations = 2782.
-   [INFO DRT-0199]   Number of violations = 1364.
-   [INFO DRT-0199]   Number of violations = 1318.
-   [INFO DRT-0199]   Number of violations = 1317.
-   [INFO DRT-0267] cpu time = 05:43:57, elapsed time = 00:47:30, memory = 40764.57 (MB), peak = 44101.25 (MB)
-   eco1: 98774 nets routed again of 98776 in 3 detailed route runs
+   eco1: 2258 changed nets ripped up of 98784
+   eco1: 96509 nets held with 1937192 special shapes
+   [INFO DRT-0199]   Number of violations = 3729.
+   [INFO DRT-0267] cpu time = 01:56:21, elapsed time = 00:15:53, memory = 41794.62 (MB), peak = 43450.51 (MB)
+   [INFO DRT-0199]   Number of violations = 734.
+   [INFO DRT-0267] cpu time = 01:57:35, elapsed time = 00:15:59, memory = 42266.00 (MB), peak = 44795.49 (MB)
+   [ERROR DRT-1231] Pin u_subpel.g_ref\[1\].a3_quad\[19\]$_DFF_P_/D does not have access point
 
-Of the 1,317 violations, 902 name a net of the ECO, mostly
-end-of-line keep-outs, shorts and spacing beside the new cells and against
-the rails. The stage checked only for open nets and saved the database
-regardless; it now fails on any violation left in ``route/drc.rpt``. The
-whole route stage took 7,827 s (2 h 10 min). Whether the route of every net
-fails to converge because of the new placement (1,698 cells against 1,571
-in EC3) or because it ran in the session of the two stopped runs has not
-been separated.
+The stop comes in the router's third pass, the first that rips up nets
+around the remaining violations rather than only unrouted ones, so the
+router takes a net from next to a violation into its repair and then finds
+no access point on one of its pins. Where its pin access leaves that pin
+without a point in the incremental mode was not found.
+
+Run EC7 repeated EC5's held route with two changes: the held nets lose
+their global-route guides, which the router needs before it may rip a net
+up, and the router takes the access points that the pin access before the
+hold wrote into the database (``detailed_route -no_pin_access``), in which
+every signal pin of the database has a preferred access point. It stopped at
+the same pin in the same pass:
+
+.. code-block:: text
+
+   [INFO DRT-0157] Number of guides:     35345
+   [INFO DRT-0199]   Number of violations = 4107.
+   [INFO DRT-0199]   Number of violations = 693.
+   [ERROR DRT-1231] Pin u_subpel.g_ref\[1\].a3_quad\[19\]$_DFF_P_/D does not have access point
+
+So the router reports no access point for a pin that has one in the
+database, on a net that it was given as fixed. The router's incremental mode
+cannot serve this ECO as it stands, and the route of the changed nets alone
+is left open; its 33 minutes (EC7) to 45 minutes (EC5) a try are spent
+before the stop.
+
+Run EC6 routed every net again, from EC5's placed database, in a session of
+its own (``ECO1_ROUTE=all``, the default). It reached no violation in the
+router's seventh pass, as EC3 had:
+
+.. code-block:: text
+
+   eco1: 98782 nets ripped up of 98784, 2258 of them changed
+   [INFO DRT-0199]   Number of violations = 24076.
+   [INFO DRT-0199]   Number of violations = 2305.
+   [INFO DRT-0199]   Number of violations = 1535.
+   [INFO DRT-0199]   Number of violations = 90.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 05:59:24, elapsed time = 00:49:43, memory = 40498.79 (MB), peak = 44271.44 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+   eco1: 98782 nets routed again of 98784 (all; 0 free repair runs)
+   eco1 route: 3430 s
+
+Global routing had no overflow (21.45% of the resources used). The whole
+route stage took 57 minutes on 8 threads. ``ec6.png`` is the final layout
+of EC6, drawn by ``scripts/layout_image.py`` from its final DEF; it does not
+mark the new cells apart from the others.
 
 Timing
 ------
 
-``flow/eco.tcl``, the routed repair of release 1.0, ran unchanged on the
-ECO's route database. On the extracted wires it found -129.9 ps of setup and
--10.2 ps of hold, and its 104 threshold-voltage swaps (89 to SLVT, 15 to
-RVT, no outline changed) left:
+``flow/eco.tcl``, the routed repair of release 1.0, ran unchanged on EC6's
+route database. On the extracted wires it found -29.3 ps of setup and -9.2 ps
+of hold (EC4: -129.9 and -10.2), and its 58 threshold-voltage swaps (46 to
+SLVT, 12 to RVT, no outline changed) left:
 
 .. code-block:: text
 
-   worst slack max -101.09
-   worst slack min -1.39
-   tns max -505.84
-   eco: setup endpoints under 0: 10, hold endpoints under 0: 1, pins over the slew limit: 0
+   worst slack max -0.24
+   worst slack min -0.55
+   eco: 58 cells swapped (SL:46, R:12); 0 nets routed again; 211 s
+   eco: setup endpoints under 0: 1, hold endpoints under 0: 1, pins over the slew limit: 0
 
-The hold miss is ``u_front.u_parser.spare_data[125]`` (-1.4 ps), a release
-1.0 path that moved only because every net was routed again. The worst setup
-path runs from the new ``backward_bias[2]`` through 18 cells of the new sums
-to ``u_result.q_hint[5]``:
+The setup miss runs from ``u_result.dir_word[403]`` through the new sums to
+``u_result.q_hint[1]``; every faster twin on it was refused by the repair's
+hold margin of 2 ps. The hold miss is ``pix_data[125]`` to
+``u_front.u_parser.spare_data[125]`` at FF, a release 1.0 path whose input
+net was routed again; its one buffer is already RVT, the slowest flavour,
+and the repair does not swap the capturing flop. Sign-off S20 on this
+database found the same two misses (-0.24 ps and -0.50 ps, below).
+
+The ECO's own stage ``flow/eco1_fix.tcl`` then mends what is below zero with
+the same kind of swap, to a margin of 1 ps, guarding the other check at zero
+rather than at 2 ps, and trying the capturing flop's twins for hold:
 
 .. code-block:: text
 
-                      340.4  340.4   clock network delay (propagated)
-     8   12.5  126.3  126.8  467.2 v backward_bias[2]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
-                            1229.1   data arrival time
-                      275.3 1164.2   clock network delay (propagated)
-                            -101.1   slack (VIOLATED)
+   eco1 fix: setup u_result.q_hint[1]$_SDFF_PP0_/D: 3.26 ps
+   eco1 fix: hold u_front.u_parser.spare_data[125]$_DFF_P_/D: 3.58 ps
+   eco1 fix: 2 cells swapped; setup endpoints under 0: 0, hold endpoints under 0: 0; 0 nets routed again
 
-Two causes stand out. The new flops are clocked 65 ps later than the hint
-flops, because their gate hangs below a leaf of the tree and no branch was
-balanced for it. And the sizing ran on positions from before legalization,
-with the new gate's clock net not yet routed, so its estimate (+7.9 ps)
-was 138 ps better than the routed result. Taking the gate's clock from the
-level above the leaves and sizing again after legalization are the next
-steps; neither has run.
+It swapped ``eco1_534`` (AO32x1) to SLVT and the flop
+``u_front.u_parser.spare_data[125]`` to RVT. The stage's own summary line
+read ``worst slack max -1001.55`` after the swaps, while each path group at
+each corner in the same report is positive; the final stage, in a fresh
+session on the written database, reads +0.65 ps of setup (``u_result.q_hint[6]``
+at SS) and +2.08 ps of hold (``spare_data[64]`` at FF), as does sign-off
+(below). The cause of that one summary figure was not traced.
 
 Power and static drop of the ECO database come from its sign-off run
 (below).
@@ -294,69 +361,80 @@ Power and static drop of the ECO database come from its sign-off run
 Sign-off
 --------
 
-S18 is ``signoff run signoff/barite_me_eco1.toml -j 8`` on EC4's final
-database, run in the build folder of B2 beside the release 1.0 sign-off of
-B2. It ends ``SIGNOFF FAIL`` with 26 checks passing:
+S20 is ``signoff run signoff/barite_me_eco1.toml -j 8`` on EC6's database
+before the swap stage. It failed ``slack`` on the two misses that the swap
+stage then mended:
 
 .. code-block:: text
 
-   FAIL  frozen       5 of 7 items passed, 334 s
-   FAIL  slack        39 of 42 items passed, 429 s
-           fail setup/func/SS: -0.10109 ns (at least 0), backward_bias[2]$_DFF_P_/QN to u_result.q_hint[5]$_SDFF_PP0_/D; 10 of 43871 endpoints miss, by 0.5058 ns in all
-           fail hold/func/FF: -0.001336 ns (at least 0), pix_data[125] to u_front.u_parser.spare_data[125]$_DFF_P_/D; 1 of 43869 endpoints miss, by 0.001336 ns in all
-   PASS  mutants      2 of 2 items passed, 1879 s
-   FAIL  goals        6 of 7 items passed, 0 s
-           fail nets_rerouted: 71097 (at most 2500)
-   SIGNOFF FAIL barite_me_eco1 (not signed off): 26 passed; failed: frozen, slack, goals; not applicable: antenna, rebuilt, levels, faults, record
+   fail setup/func/SS: -0.000239 ns (at least 0), u_result.dir_word[403]$_DFF_P_/QN to u_result.q_hint[1]$_SDFF_PP0_/D; 1 of 43871 endpoints miss, by 0.000239 ns in all
+   fail hold/func/FF: -0.000497 ns (at least 0), pix_data[125] to u_front.u_parser.spare_data[125]$_DFF_P_/D; 1 of 43869 endpoints miss, by 0.000497 ns in all
 
-The ``frozen`` failure was the table's: it listed the replaced fill, which
-the check does not count as placement, and left out the 16 new flops, which
-``clock_tree`` counts as added sinks. ``scripts/eco_frozen.py`` now lists the
-removed cone cells, the gate and the 16 flops by the names that the check
-prints, and ``signoff run signoff/barite_me_eco1.toml --only frozen`` on the
-same database then passes all seven items. ``equiv``, ``rtl``, ``gatesim``,
-``bench``, ``coverage``, ``crossings``, ``routing``, ``drc`` (101 of 504
-windows), ``lvs``, ``power`` and ``ir`` pass. The mutants stand at 27 of 30
-and 15 of 20 caught, as for release 1.0. The sign-off's ``routing`` and
-sampled ``drc`` pass although the router reported 1,317 violations, which
-stay open on the router's own report.
+S21 is ``signoff run signoff/barite_me_eco1.toml -j 8 --record`` on EC6's
+final database after the swap stage (26 minutes). 27 checks pass, among
+them ``frozen`` (7 of 7), ``equiv``, ``rtl``, ``gatesim``, ``bench``,
+``coverage``, ``mutants``, ``crossings``, ``routing``, ``drc`` (sampled
+windows), ``lvs``, ``power`` and ``ir``:
+
+.. code-block:: text
+
+   FAIL  slack        42 of 43 items passed, 340 s
+           fail pending/*: nothing fails under the pending row barite_me_eco1:slack: remove the row
+   PASS  mutants      2 of 2 items passed, 1641 s
+   OPEN  goals        6 of 7 items passed, 0 s
+           fail nets_rerouted: 71164 (at most 2500)
+   SIGNOFF FAIL barite_me_eco1 (not signed off): 27 passed; failed: slack; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+With the row removed, ``signoff run signoff/barite_me_eco1.toml --only
+slack,goals`` on the same database gives ``PASS slack 42 of 42 items``;
+its ``goals`` reads ``0 of 6`` there, since the other checks that give the
+figures did not run. ``nets_rerouted`` stays open in ``signoff/pending``:
+71,164 of the 98,784 nets differ from release 1.0, because EC6 routed every
+net again. ``record`` was not applicable with ``--record``; the rows it
+wrote to ``runs/signoff.csv`` are not committed, since the run is not
+signed off.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.0 (S17)
-     - ECO 1 (S18)
+     - ECO 1, EC4 (S18)
+     - ECO 1, EC6 (S21)
    * - setup slack at SS
      - +6.3 ps
      - -101.1 ps
-   * - hold slack
+     - +0.65 ps
+   * - hold slack (worst corner)
      - +2.3 ps
      - -1.3 ps
+     - +2.13 ps (FF)
    * - power at the workload
      - 93.99 mW
      - 94.02 mW
+     - 94.02 mW
    * - static drop
+     - 1.80%
      - 1.80%
      - 1.80%
    * - cell area
      - 16,183 um2
      - 16,269 um2
+     - 16,270 um2
    * - cells added, removed, resized, moved
      - n/a
      - 1,698, 995, 41, 0
+     - 1,706, 995, 30, 0
    * - nets routed again
      - n/a
      - 71,097
-
-The run wrote its figures to ``runs/signoff.csv`` with ``--record``. They are
-not committed, since a failing run is no reference for the release.
+     - 71,164
 
 Checks on the ECO netlist
 -------------------------
 
-The project's own checks ran on EC4's final database and netlist
-(``make eco1-signoff`` runs them with ``ECO1_CHECKS``):
+The project's own checks ran on EC6's final database and netlist after the
+swap stage (``make eco1-signoff`` runs them with ``ECO1_CHECKS``):
 
 .. code-block:: text
 
@@ -364,21 +442,14 @@ The project's own checks ran on EC4's final database and netlist
    scan_shift: scan chain 11 traced:  1380 flops on clk, output direct
    scan chain 11: 1380 flops, direct output, 256 bits checked, 0 mismatches, PASS
    SCAN SHIFT PASS
-   reset_x: rtl      PASS
+   reset_x: rtl: PASS after 5 s
    reset_x: netlist  PASS
    bist_netlist: PASS
 
-Every chain flushes, and chain 11 grows from 1,364 to 1,380 flops. The
-first BIST run failed on every case at its first read, because the bench
-of release 1.0 expects the ``ID`` of release 1.0:
-
-.. code-block:: text
-
-   bist_netlist_tb: 143.4 ns: ID reads 4d450101, expected 4d450100
-
-``eco/tb.patch`` now gives the patched copy of that bench the new ``ID``,
-and ``scripts/bist_netlist.py`` takes the bench from ``CHECK_TB``, which the
-ECO's checks point at the patched copy. All twelve cases then pass.
+Every chain flushes, and chain 11 grows from 1,364 to 1,380 flops. The BIST
+check runs the patched copy of the release 1.0 bench, which expects the new
+``ID`` (``eco/tb.patch``); with the release 1.0 bench every case fails at
+its first read of ``ID`` (EC4), as it should.
 
 Final stage
 -----------
@@ -422,22 +493,28 @@ agrees with sign-off S17 within 0.9 ps at every corner:
      - +1.81
      - +2.72
 
+``flow/final.tcl`` now loads the stage that ``FINAL_FROM`` names, ``eco``
+by default, so that ECO 1 can finish from its swap stage. Run again on the
+release 1.0 routed repair of B2 with the default, it wrote a final DEF equal
+to B2's but for its date line, and the same netlist.
+
 Open
 ----
 
-Release 1.1 is not signed off. ``signoff/pending`` lists the misses of S18
-(``slack``, ``goals``) and the router's violations (``eco1_route``). What is
-left, in order:
+Release 1.1 is not signed off. ``signoff/pending`` lists the one miss of
+S21, the goal ``nets_rerouted``. What is left:
 
-- Take the new gate's clock from the level above the tree leaves, so that
-  the new flops launch with the hint flops, and size the new cells again
-  after legalization on the legal positions.
-- Route the changed nets alone. Three runs of the router's incremental mode
-  stopped on DRT-1231 at unchanged flops, each on a cell that the router had
-  ripped up itself, and ripping up the named cell's nets moved the stop to
-  another cell. The route of every net that followed in the same session did
-  not converge, while EC3's, in a session of its own, did.
-- ``make signoff`` from a clean checkout of release 1.1 has not run. Build
-  B2 ran the release 1.0 flow from a clean checkout of 321bdde, and the ECO
-  stages of later commits were added to its build folder.
+- Route the changed nets alone. The router's incremental mode stopped on
+  DRT-1231 at the unchanged flop ``u_subpel.g_ref[1].a3_quad[19]`` in EC1,
+  EC2, EC4, EC5 and EC7, in its third pass, with the other nets free, held
+  as special nets, and held with the database's access points. Another
+  router, or a router version whose incremental repair keeps the access
+  points of held pins, is needed; until then the release route is the full
+  one (``ECO1_ROUTE=all``) and the goal stays open.
+- ``make signoff`` from a clean checkout of release 1.1 has not run, nor
+  ``signoff run signoff/barite_me_eco1.toml --release``. EC5 and EC6 ran in
+  the build folder of B2 with the stages of this record.
 - The hand-off views of 1.1 were not built.
+- The swap stage's own summary line read ``worst slack max -1001.55`` with
+  every path group positive in its report; the final stage and sign-off,
+  in fresh sessions, read +0.65 ps. Not traced.

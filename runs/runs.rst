@@ -311,6 +311,36 @@ global router's.
      - 1317 after routing every net; two incremental runs stopped on DRT-1231 (``eco1.rst``)
      - n/a
      - 1698 added, 995 removed
+   * - EC5
+     - ECO 1 patch on ac732c5, stages of this record
+     - ECO 1 with the gate on the level above the leaf and sizing after legalization; changed nets routed with the others held as special nets
+     - +7.92 (placed estimate; +41.6 from the new flops)
+     - n/a
+     - +6.24 (placed estimate)
+     - n/a
+     - stopped on DRT-1231 in the third routing pass at 734 violations (``eco1.rst``)
+     - n/a
+     - 1706 added, 995 removed
+   * - EC6
+     - as EC5
+     - EC5's placement with every net routed again, ``flow/eco.tcl`` and ``flow/eco1_fix.tcl``
+     - +0.65 (S21)
+     - 0
+     - +2.13 (S21)
+     - 0
+     - 0; S21 misses only the goal ``nets_rerouted`` (71,164) (``eco1.rst``)
+     - 16270
+     - 1706 added, 995 removed, 30 resized
+   * - EC7
+     - as EC5
+     - EC5's held route with the held nets' guides removed and the database's access points
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - stopped on DRT-1231 in the third routing pass at 693 violations (``eco1.rst``)
+     - n/a
+     - as EC5
 
 P1 and P2 are the flow's development runs on the RTL of the commit named, P3
 and P4 runs of ``make place`` and ``make repair`` at commit 321abc9 with the
@@ -372,10 +402,12 @@ clean checkout of commit 4a5260c. It repeats R13 byte for byte in its final
 DEF and netlist, and its release sign-off S17 ends ``SIGNOFF PASS`` with 29
 checks and the same figures as S14.
 
-EC1 to EC4 (``eco1.rst``) are ECO 1 on the release 1.0 final database. The
-router's incremental mode stopped on a pin of an unchanged flop in EC1, EC2
-and twice in EC4, so EC3 and EC4 route every net again. Neither database is
-closed, and EC4's route ended at 1,317 violations. EC4 started from build
+EC1 to EC7 (``eco1.rst``) are ECO 1 on the release 1.0 final database. The
+router's incremental mode stopped on a pin of an unchanged flop in EC1, EC2,
+twice in EC4, and in EC5 and EC7 with every other net held, so EC3, EC4 and
+EC6 route every net again. EC4's route ended at 1,317 violations; EC6's
+reached none, and its sign-off S21 misses only the goal of nets routed
+again. EC4 started from build
 B2, the release 1.0 flow of commit 321bdde from a clean checkout on a new
 machine, whose global route and routed repair give the figures of B1.
 
@@ -386,7 +418,7 @@ clock arrival after the tree, hold margins of 15 ps after the tree and 10 ps
 at global route, and the pins from the pin table.
 
 Records: ``placement_timing.rst`` (P1 to P4), ``clock_tree.rst`` (C1 to R2),
-``routing.rst`` (G1 to D6, E1, E2), ``closure_groute.rst`` (G7 to G12, R10, R11), ``closure_routed.rst`` (G13, R13, E3, E4, S13, S14), ``netlist_r13.rst`` (netlist tests on R13), ``release.rst`` (release 1.0: builds B1 and B2, their sign-off runs S15 to S17 and S19, and the further DRC draws), ``eco1.rst`` (ECO 1: EC1 to EC4, its sign-off S18, the carry case and the final stage's constraint order), ``timing_signoff.rst`` (timing record of S14), ``views.rst`` (hand-off views of R13), ``power_workload.rst`` and ``power_units.rst`` (power and static drop of S14), ``signoff_r11.rst`` (S11), ``ir_grid.rst`` (grid runs I1 to I7), ``gds_stream.rst``, ``signoff_routed.rst`` (F1), ``signoff_partial.rst`` (sign-off without a routed
+``routing.rst`` (G1 to D6, E1, E2), ``closure_groute.rst`` (G7 to G12, R10, R11), ``closure_routed.rst`` (G13, R13, E3, E4, S13, S14), ``netlist_r13.rst`` (netlist tests on R13), ``release.rst`` (release 1.0: builds B1 and B2, their sign-off runs S15 to S17 and S19, and the further DRC draws), ``eco1.rst`` (ECO 1: EC1 to EC7, its sign-off runs S18, S20 and S21, the carry case and the final stage's constraint order), ``timing_signoff.rst`` (timing record of S14), ``views.rst`` (hand-off views of R13), ``power_workload.rst`` and ``power_units.rst`` (power and static drop of S14), ``signoff_r11.rst`` (S11), ``ir_grid.rst`` (grid runs I1 to I7), ``gds_stream.rst``, ``signoff_routed.rst`` (F1), ``signoff_partial.rst`` (sign-off without a routed
 layout), ``checks.rst`` and ``checks_layout.rst`` (the project's checks),
 ``coverage.rst``, ``synthesis_size.rst`` (cell
 counts per ``COLUMNS``), ``bench_throughput.rst`` (block period) and

@@ -22,19 +22,22 @@ bump pins in orange and the signal pins in red.
 
 Release 1.0 is signed off and released. Release 1.1 is to add ECO 1, the
 backward-reference bias of the mode hints (`BACKWARD_BIAS`, `doc/interface.rst`),
-made on the release 1.0 database by its own stages, `flow/eco1_place.tcl` and
-`flow/eco1_route.tcl`, followed by the routed repair and final stage of
-release 1.0, and judged by its own configuration,
-`signoff/barite_me_eco1.toml`. ECO 1 is not closed: its RTL, bench and
-model patches pass the function checks, but its routed database (run EC4)
-holds 1,317 routing violations and is 101.1 ps short of setup and 1.4 ps
-short of hold in the flow's own report, so release 1.1 is not signed off
-and has no commit yet (`runs/eco1.rst`).
+made on the release 1.0 database by its own stages, `flow/eco1_place.tcl`,
+`flow/eco1_route.tcl` and `flow/eco1_fix.tcl`, around the routed repair and
+final stage of release 1.0, and judged by its own configuration,
+`signoff/barite_me_eco1.toml`. ECO 1 is not closed. Its database of runs
+EC5 and EC6 routes clean and meets setup (+0.65 ps) and hold (+2.08 ps) in
+its sign-off S21 (`runs/eco1.rst`), but every net was routed again, since
+routing the changed nets alone stops in the router (DRT-1231), so the
+ECO's goal of at most 2,500 nets routed again is missed and release 1.1 is
+not signed off and has no commit yet.
+S21 passes 27 checks; its `slack` check failed only on the pending row that
+EC4's misses had left, and passes 42 of 42 items with that row removed.
 
 | release | commit | content | sign-off |
 |---|---|---|---|
 | 1.0 | 4a5260c | the block as designed | `SIGNOFF PASS` in `signoff run signoff/barite_me.toml --release`, 29 checks, run S17 on build B1 from a clean checkout (`runs/release.rst`) |
-| 1.1 | not released | release 1.0 and ECO 1 | not signed off; S18 on run EC4 fails `slack` and `goals`, listed in `signoff/pending` |
+| 1.1 | not released | release 1.0 and ECO 1 | not signed off; S21 on runs EC5 and EC6 leaves the goal `nets_rerouted` open (`signoff/pending`) |
 
 Release 1.0 is named by its commit alone; the repository holds no tags. A
 clean checkout of 4a5260c, built by `make signoff` with an empty build
@@ -120,18 +123,15 @@ Left open:
   counted, so the whole die is not shown clean. `make drc-full` on the whole
   die had not passed the 28th of 272 rules after 96 minutes and 30 GB and
   was stopped (`runs/closure_routed.rst`, `runs/release.rst`).
-- ECO 1 (`runs/eco1.rst`, Open): its sign-off S18 on run EC4 fails
-  `slack` (setup -101.1 ps at SS, hold -1.3 ps at FF) and the goal
-  `nets_rerouted` (71,097 against 2,500), and passes equivalence, the RTL
-  comparison, gate simulation, the bench, coverage, mutants, DRC on its
-  sampled windows, LVS, power (94.02 mW) and drop (1.80%); its table of
-  frozen items passes since it was corrected. Incremental routing stopped
-  on DRT-1231 at unchanged flops in EC1, EC2 and twice in EC4, and EC4's
-  route of every net that followed ended at 1,317 router violations. The
-  setup miss comes from the new clock gate, which hangs below a tree leaf
-  and launches 65 ps late, and from sizing the new cells before
-  legalization. The project's scan-shift, reset, BIST and layout checks
-  pass on the ECO netlist.
+- ECO 1 (`runs/eco1.rst`, Open): sign-off S21 on runs EC5 and EC6 misses
+  the goal `nets_rerouted` (71,164 against 2,500), because the route
+  of the changed nets alone stopped on DRT-1231 at the unchanged flop
+  `u_subpel.g_ref[1].a3_quad[19]` in EC1, EC2, EC4, EC5 and EC7, also with
+  every other net held as a special net and with the router given the
+  database's access points, so EC6 routed every net again. The project's
+  scan-shift, reset, BIST and layout checks pass on the ECO netlist. A
+  clean-checkout `make signoff` of 1.1, its hand-off views and
+  `signoff run --release` for the ECO have not run.
 - The macros have typical-only timing views, so paths through them are
   estimates, and the Liberty models give only the latest clock-to-output, so
   output hold at the top is optimistic (`doc/views.rst`).
@@ -173,8 +173,8 @@ OpenROAD-flow-scripts (`$FLOW_HOME`, asap7 platform), OpenROAD, Yosys with
 | `make ci` | the test command: sign-off function checks of release 1.0 (lock, design, bench, coverage) and of ECO 1 (the same and mutants), the flow through placement and timing repair, `signoff run --early` on the placed database, the floorplan check, and the check that every bad copy of the placed database fails its layout check |
 | `make synth`, `floorplan`, `scan`, `grid`, `place`, `repair` | one flow stage each, restarted from the saved database of the stage before |
 | `make cts`, `cts_repair`, `groute`, `route`, `eco`, `final`, `gds` | clock trees, repair against them, global route with repair, detailed route with antenna repair, extraction and timing of the routed wires, fill with the final netlist, DEF and extraction, and the GDS |
-| `make signoff` | every stage whose inputs changed down to the GDS, then the project's checks, the hand-off views and `signoff run` on the whole configuration, then the same for ECO 1 (`make eco1-signoff`); it runs outside CI, and on 8 threads release 1.0 alone took from 2 h 23 min (B1) to 4 h 16 min (a later clean build of commit c27b0b1), to which the ECO stages add about 2 h 30 min (run EC4, of which 2 h 10 min are the route stage with its two stopped runs) and its own sign-off; the flow of release 1.0 alone, from a clean checkout of commit 321bdde to the GDS, took 1 h 27 min (build B2) |
-| `make eco1` | ECO 1: the patched sources, their synthesis, the changed cones, the place and route stages on the release 1.0 final database, the routed repair and final stage of release 1.0 on the ECO, and its GDS (`build/eco1/`); `make eco1-place`, `eco1-route` and `eco1-eco` stop after a stage |
+| `make signoff` | every stage whose inputs changed down to the GDS, then the project's checks, the hand-off views and `signoff run` on the whole configuration, then the same for ECO 1 (`make eco1-signoff`); it runs outside CI, and on 8 threads release 1.0 alone took from 2 h 23 min (B1) to 4 h 16 min (a later clean build of commit c27b0b1), to which the ECO stages add about 75 minutes (runs EC5 and EC6: 5 min to place, 57 min to route every net, 4 min of routed repair, 3 min of the ECO's own swaps and 4 min for the final stage and GDS) and its own sign-off of about 26 minutes (S21); the flow of release 1.0 alone, from a clean checkout of commit 321bdde to the GDS, took 1 h 27 min (build B2) |
+| `make eco1` | ECO 1: the patched sources, their synthesis, the changed cones, the place and route stages on the release 1.0 final database, the routed repair of release 1.0, the ECO's own swaps for the last misses, the final stage of release 1.0 on the ECO, and its GDS (`build/eco1/`); `make eco1-place`, `eco1-route`, `eco1-eco` and `eco1-fix` stop after a stage; `ECO1_ROUTE=held` routes the changed nets alone, which stops on DRT-1231 (`runs/eco1.rst`, Routing) |
 | `make eco1-frozen` | writes the `[frozen]` table of ECO 1 (`signoff/barite_me_eco1.frozen.toml`) from the ECO stage's cell record |
 | `make early`, `make check` | the early sign-off check and the project's floorplan check on the placed database |
 | `make check-layout`, `make check-negative` | the floorplan and routed-wiring checks of the final database, and the bad copies that must fail them |
@@ -192,7 +192,7 @@ OpenROAD-flow-scripts (`$FLOW_HOME`, asap7 platform), OpenROAD, Yosys with
 | `python3 build/eco1/src/model/gen_cases.py tests/cases` | after `make eco1-sources`, regenerates them and the ECO 1 case `carry` |
 | `python3 scripts/pin_order.py` | regenerates the pin table `doc/pin_order.rst` and `flow/pins.tcl` |
 
-`.ci/run` calls `make ci`, which runs the function checks of release 1.0 and then those of ECO 1 on 6 cores beside the flow on 8. With mutants drawn on both, a clean-checkout run of commit 7b6b54f took about 21 minutes to reach the floorplan check (where it failed on a moved configuration key, since mended), so the mutants are now drawn on the ECO's RTL alone; the release 1.0 RTL and bench are frozen, and its mutant result stands in `runs/mutants.rst`. The CI run of commit c27b0b1, with the release 1.0 checks alone, passed in 928 s on a clean checkout with an empty HOME (1,598 s for commit 4a5260c). A clean-checkout run of commit 47d46ca with an empty HOME passed in 1,250 s, 50 s over the aim of 20 minutes; the flow through placement and repair, not the function checks, sets that time. `make ci` now runs the early sign-off and the floorplan check beside the repair; the time of that change has not been measured on a clean checkout. Build results go to `build/`.
+`.ci/run` calls `make ci`, which runs the function checks of release 1.0 and then those of ECO 1 on 6 cores beside the flow on 8. With mutants drawn on both, a clean-checkout run of commit 7b6b54f took about 21 minutes to reach the floorplan check (where it failed on a moved configuration key, since mended), so the mutants are now drawn on the ECO's RTL alone; the release 1.0 RTL and bench are frozen, and its mutant result stands in `runs/mutants.rst`. The CI run of commit c27b0b1, with the release 1.0 checks alone, passed in 928 s on a clean checkout with an empty HOME (1,598 s for commit 4a5260c). A clean-checkout run of commit 47d46ca with an empty HOME passed in 1,250 s, 50 s over the aim of 20 minutes; the flow through placement and repair, not the function checks, sets that time. `make ci` now runs the early sign-off and the floorplan check beside the repair, and the CI run of commit 2deb394, on a clean checkout with an empty HOME, passed in 1,128 s, inside the aim of 20 minutes. Build results go to `build/`.
 
 ## Contents
 
@@ -203,7 +203,7 @@ OpenROAD-flow-scripts (`$FLOW_HOME`, asap7 platform), OpenROAD, Yosys with
 | `tb/` | the self-checking testbench, the testbenches of the netlist checks, the counting macro models of the bench (`tb/models/`) and the clock-gate cell models for own simulations |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/` | generated test cases |
-| `flow/` | synthesis script, Tcl stages and constraints by mode (`flow/sdc/`), and the ECO 1 stages `flow/eco1_place.tcl` and `flow/eco1_route.tcl` |
+| `flow/` | synthesis script, Tcl stages and constraints by mode (`flow/sdc/`), and the ECO 1 stages `flow/eco1_place.tcl`, `flow/eco1_route.tcl` and `flow/eco1_fix.tcl` |
 | `eco/` | the RTL, bench and model patches of ECO 1 and its design file |
 | `signoff/` | the sign-off configurations of release 1.0 and ECO 1, their shared settings, the generated frozen table of ECO 1, the locked limits and the pending list |
 | `scripts/` | the layout and netlist checks, the hand-off views, the bench runner and the layout picture |
