@@ -290,6 +290,27 @@ cannot serve this ECO as it stands, and the route of the changed nets alone
 is left open; its 33 minutes (EC7) to 45 minutes (EC5) a try are spent
 before the stop.
 
+Two readings narrow the cause without a further route. First, on EC5's
+placed database, with the changed nets ripped up, a session that only ran
+``pin_access`` and compared each pin's preferred access point before and
+after found them equal on 349,475 of the 349,477 pins of unchanged nets
+(1,518 of them have no preferred point, before as after); the two that moved are the input and output of one hold buffer of release
+1.0 (``hold5758``). The pin access that the ECO computes is therefore that of
+release 1.0, and the stop does not come from moved access points. Second,
+in the public OpenROAD source of the detailed router (``FlexDRWorker``,
+``initNet_term_helper``; a public version, not matched line for line to the
+installed binary), DRT-1231 is raised when none of a pin's access points
+lies inside the box of the router's current worker. In the repair passes a
+worker finds a net's pins from the ends of its existing wires, so a pin
+whose wire ends inside a box while its access points lie outside it stops
+the route. Both pins that stopped the router (``D`` of
+``u_subpel.g_ref[1].a3_quad[19]`` and ``SE`` of
+``u_subpel.g_ref[0].acc[197]``) are among the 62,420 pins of unchanged nets
+that no M1-to-M2 via meets inside the pin's bounding box, which holds for
+nearly every scan flop's ``D``, ``SI`` and ``SE`` pin, so that count does not
+single them out. Which wire end of those nets the worker found was not
+traced.
+
 Run EC6 routed every net again, from EC5's placed database, in a session of
 its own (``ECO1_ROUTE=all``, the default). It reached no violation in the
 router's seventh pass, as EC3 had:
@@ -501,20 +522,22 @@ to B2's but for its date line, and the same netlist.
 Open
 ----
 
-Release 1.1 is not signed off. ``signoff/pending`` lists the one miss of
-S21, the goal ``nets_rerouted``. What is left:
+Release 1.1 is not signed off. Its release build B3 and release run S24
+(``runs/release_1_1.rst``) repeat EC6's database byte for byte and S21's
+figures. ``signoff/pending`` lists the goal ``nets_rerouted``. What is left:
 
 - Route the changed nets alone. The router's incremental mode stopped on
   DRT-1231 at the unchanged flop ``u_subpel.g_ref[1].a3_quad[19]`` in EC1,
   EC2, EC4, EC5 and EC7, in its third pass, with the other nets free, held
-  as special nets, and held with the database's access points. Another
-  router, or a router version whose incremental repair keeps the access
-  points of held pins, is needed; until then the release route is the full
-  one (``ECO1_ROUTE=all``) and the goal stays open.
-- ``make signoff`` from a clean checkout of release 1.1 has not run, nor
-  ``signoff run signoff/barite_me_eco1.toml --release``. EC5 and EC6 ran in
-  the build folder of B2 with the stages of this record.
-- The hand-off views of 1.1 were not built.
+  as special nets, and held with the database's access points. The pin
+  access that the ECO computes equals release 1.0's (Routing, above), so
+  the next step is to find which wire end makes the router's worker take
+  that pin, for example with the router's debug output on that worker.
+  Until then the release route is the full one (``ECO1_ROUTE=all``) and
+  the goal stays open.
+- ``record``: ``runs/signoff.csv`` holds no row of ``barite_me_eco1``. A
+  recording run on the ECO database (``--record``, which the tool refuses
+  together with ``--release``) is to be run and its rows committed.
 - The swap stage's own summary line read ``worst slack max -1001.55`` with
-  every path group positive in its report; the final stage and sign-off,
-  in fresh sessions, read +0.65 ps. Not traced.
+  every path group positive in its report (again in B3); the final stage
+  and sign-off, in fresh sessions, read +0.65 ps. Not traced.

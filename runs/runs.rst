@@ -411,6 +411,12 @@ again. EC4 started from build
 B2, the release 1.0 flow of commit 321bdde from a clean checkout on a new
 machine, whose global route and routed repair give the figures of B1.
 
+B3 (``release_1_1.rst``) is the release build of 1.1, ``make signoff`` on a
+clean checkout of commit dca6071. It repeats B2's release 1.0 database and
+EC6's ECO database byte for byte; S22 signs off release 1.0 again, and S23
+and the release run S24 of the ECO miss only the goal of nets routed again
+and the missing recorded row.
+
 G8 to G12 (``closure_groute.rst``) close setup and hold at global route at
 three corners: clock gates copied for groups of at most 16 registers and
 driving them without a subtree, test-enable trees, scan chains reordered by
@@ -418,7 +424,7 @@ clock arrival after the tree, hold margins of 15 ps after the tree and 10 ps
 at global route, and the pins from the pin table.
 
 Records: ``placement_timing.rst`` (P1 to P4), ``clock_tree.rst`` (C1 to R2),
-``routing.rst`` (G1 to D6, E1, E2), ``closure_groute.rst`` (G7 to G12, R10, R11), ``closure_routed.rst`` (G13, R13, E3, E4, S13, S14), ``netlist_r13.rst`` (netlist tests on R13), ``release.rst`` (release 1.0: builds B1 and B2, their sign-off runs S15 to S17 and S19, and the further DRC draws), ``eco1.rst`` (ECO 1: EC1 to EC7, its sign-off runs S18, S20 and S21, the carry case and the final stage's constraint order), ``timing_signoff.rst`` (timing record of S14), ``views.rst`` (hand-off views of R13), ``power_workload.rst`` and ``power_units.rst`` (power and static drop of S14), ``signoff_r11.rst`` (S11), ``ir_grid.rst`` (grid runs I1 to I7), ``gds_stream.rst``, ``signoff_routed.rst`` (F1), ``signoff_partial.rst`` (sign-off without a routed
+``routing.rst`` (G1 to D6, E1, E2), ``closure_groute.rst`` (G7 to G12, R10, R11), ``closure_routed.rst`` (G13, R13, E3, E4, S13, S14), ``netlist_r13.rst`` (netlist tests on R13), ``release.rst`` (release 1.0: builds B1 and B2, their sign-off runs S15 to S17 and S19, and the further DRC draws), ``eco1.rst`` (ECO 1: EC1 to EC7, its sign-off runs S18, S20 and S21, the carry case and the final stage's constraint order), ``release_1_1.rst`` (release 1.1: build B3 and its sign-off runs S22 to S24), ``timing_signoff.rst`` (timing record of S14), ``views.rst`` (hand-off views of R13), ``power_workload.rst`` and ``power_units.rst`` (power and static drop of S14), ``signoff_r11.rst`` (S11), ``ir_grid.rst`` (grid runs I1 to I7), ``gds_stream.rst``, ``signoff_routed.rst`` (F1), ``signoff_partial.rst`` (sign-off without a routed
 layout), ``checks.rst`` and ``checks_layout.rst`` (the project's checks),
 ``coverage.rst``, ``synthesis_size.rst`` (cell
 counts per ``COLUMNS``), ``bench_throughput.rst`` (block period) and

@@ -20,24 +20,26 @@ bump pins in orange and the signal pins in red.
 
 ## Status
 
-Release 1.0 is signed off and released. Release 1.1 is to add ECO 1, the
+Release 1.0 is signed off and released. Release 1.1 adds ECO 1, the
 backward-reference bias of the mode hints (`BACKWARD_BIAS`, `doc/interface.rst`),
 made on the release 1.0 database by its own stages, `flow/eco1_place.tcl`,
 `flow/eco1_route.tcl` and `flow/eco1_fix.tcl`, around the routed repair and
 final stage of release 1.0, and judged by its own configuration,
-`signoff/barite_me_eco1.toml`. ECO 1 is not closed. Its database of runs
-EC5 and EC6 routes clean and meets setup (+0.65 ps) and hold (+2.08 ps) in
-its sign-off S21 (`runs/eco1.rst`), but every net was routed again, since
-routing the changed nets alone stops in the router (DRT-1231), so the
-ECO's goal of at most 2,500 nets routed again is missed and release 1.1 is
-not signed off and has no commit yet.
-S21 passes 27 checks; its `slack` check failed only on the pending row that
-EC4's misses had left, and passes 42 of 42 items with that row removed.
+`signoff/barite_me_eco1.toml`. Release 1.1 is not signed off. Its release
+build B3, `make signoff` on a clean checkout of commit dca6071, rebuilt
+release 1.0 byte for byte with `SIGNOFF PASS` (S22, 29 checks, `lock`
+judged), and then the ECO database of runs EC5 and EC6 byte for byte, which
+routes clean and meets setup (+0.65 ps) and hold (+2.13 ps) in its sign-off
+S23 and the release run S24 (`runs/release_1_1.rst`). Two items stay open
+on the ECO: the goal of at most 2,500 nets routed again (71,164), since
+routing the changed nets alone stops in the router (DRT-1231) and every net
+is routed again, and `record`, since `runs/signoff.csv` holds no recorded
+row of the ECO configuration yet.
 
 | release | commit | content | sign-off |
 |---|---|---|---|
 | 1.0 | 4a5260c | the block as designed | `SIGNOFF PASS` in `signoff run signoff/barite_me.toml --release`, 29 checks, run S17 on build B1 from a clean checkout (`runs/release.rst`) |
-| 1.1 | not released | release 1.0 and ECO 1 | not signed off; S21 on runs EC5 and EC6 leaves the goal `nets_rerouted` open (`signoff/pending`) |
+| 1.1 | dca6071 (build B3) | release 1.0 and ECO 1 | not signed off: `signoff run signoff/barite_me_eco1.toml --release` (S24) passes every check but the goal `nets_rerouted` (open, `signoff/pending`) and `record` (no recorded row) (`runs/release_1_1.rst`) |
 
 Release 1.0 is named by its commit alone; the repository holds no tags. A
 clean checkout of 4a5260c, built by `make signoff` with an empty build
@@ -123,15 +125,17 @@ Left open:
   counted, so the whole die is not shown clean. `make drc-full` on the whole
   die had not passed the 28th of 272 rules after 96 minutes and 30 GB and
   was stopped (`runs/closure_routed.rst`, `runs/release.rst`).
-- ECO 1 (`runs/eco1.rst`, Open): sign-off S21 on runs EC5 and EC6 misses
-  the goal `nets_rerouted` (71,164 against 2,500), because the route
-  of the changed nets alone stopped on DRT-1231 at the unchanged flop
-  `u_subpel.g_ref[1].a3_quad[19]` in EC1, EC2, EC4, EC5 and EC7, also with
-  every other net held as a special net and with the router given the
-  database's access points, so EC6 routed every net again. The project's
-  scan-shift, reset, BIST and layout checks pass on the ECO netlist. A
-  clean-checkout `make signoff` of 1.1, its hand-off views and
-  `signoff run --release` for the ECO have not run.
+- ECO 1 (`runs/eco1.rst`, Open; `runs/release_1_1.rst`): the release
+  run S24 misses the goal `nets_rerouted` (71,164 against 2,500), because
+  the route of the changed nets alone stopped on DRT-1231 at the unchanged
+  flop `u_subpel.g_ref[1].a3_quad[19]` in EC1, EC2, EC4, EC5 and EC7, also
+  with every other net held as a special net and with the router given the
+  database's access points, so the ECO routes every net again. Its
+  `record` check fails because no recorded row of `barite_me_eco1` is
+  committed; a recording run of its own (`signoff run ... --record`, which
+  cannot be combined with `--release`) has not run on the release database.
+  The project's scan-shift, reset, BIST and layout checks pass on the ECO
+  netlist of B3, and its hand-off views were built and read back there.
 - The macros have typical-only timing views, so paths through them are
   estimates, and the Liberty models give only the latest clock-to-output, so
   output hold at the top is optimistic (`doc/views.rst`).
@@ -173,7 +177,7 @@ OpenROAD-flow-scripts (`$FLOW_HOME`, asap7 platform), OpenROAD, Yosys with
 | `make ci` | the test command: sign-off function checks of release 1.0 (lock, design, bench, coverage) and of ECO 1 (the same and mutants), the flow through placement and timing repair, `signoff run --early` on the placed database, the floorplan check, and the check that every bad copy of the placed database fails its layout check |
 | `make synth`, `floorplan`, `scan`, `grid`, `place`, `repair` | one flow stage each, restarted from the saved database of the stage before |
 | `make cts`, `cts_repair`, `groute`, `route`, `eco`, `final`, `gds` | clock trees, repair against them, global route with repair, detailed route with antenna repair, extraction and timing of the routed wires, fill with the final netlist, DEF and extraction, and the GDS |
-| `make signoff` | every stage whose inputs changed down to the GDS, then the project's checks, the hand-off views and `signoff run` on the whole configuration, then the same for ECO 1 (`make eco1-signoff`); it runs outside CI, and on 8 threads release 1.0 alone took from 2 h 23 min (B1) to 4 h 16 min (a later clean build of commit c27b0b1), to which the ECO stages add about 75 minutes (runs EC5 and EC6: 5 min to place, 57 min to route every net, 4 min of routed repair, 3 min of the ECO's own swaps and 4 min for the final stage and GDS) and its own sign-off of about 26 minutes (S21); the flow of release 1.0 alone, from a clean checkout of commit 321bdde to the GDS, took 1 h 27 min (build B2) |
+| `make signoff` | every stage whose inputs changed down to the GDS, then the project's checks, the hand-off views and `signoff run` on the whole configuration, then the same for ECO 1 (`make eco1-signoff`); it runs outside CI; on 8 threads, from a clean checkout of commit dca6071 (build B3), it reached the release 1.0 GDS in 1 h 21 min, the ECO's GDS in 3 h 8 min and the end of the ECO's sign-off in 4 h 4 min; release 1.0 alone has taken from 2 h 23 min (B1) to 4 h 16 min (a later clean build of commit c27b0b1) with its checks and sign-off, and 1 h 27 min to its GDS (B2) |
 | `make eco1` | ECO 1: the patched sources, their synthesis, the changed cones, the place and route stages on the release 1.0 final database, the routed repair of release 1.0, the ECO's own swaps for the last misses, the final stage of release 1.0 on the ECO, and its GDS (`build/eco1/`); `make eco1-place`, `eco1-route`, `eco1-eco` and `eco1-fix` stop after a stage; `ECO1_ROUTE=held` routes the changed nets alone, which stops on DRT-1231 (`runs/eco1.rst`, Routing) |
 | `make eco1-frozen` | writes the `[frozen]` table of ECO 1 (`signoff/barite_me_eco1.frozen.toml`) from the ECO stage's cell record |
 | `make early`, `make check` | the early sign-off check and the project's floorplan check on the placed database |
@@ -192,7 +196,7 @@ OpenROAD-flow-scripts (`$FLOW_HOME`, asap7 platform), OpenROAD, Yosys with
 | `python3 build/eco1/src/model/gen_cases.py tests/cases` | after `make eco1-sources`, regenerates them and the ECO 1 case `carry` |
 | `python3 scripts/pin_order.py` | regenerates the pin table `doc/pin_order.rst` and `flow/pins.tcl` |
 
-`.ci/run` calls `make ci`, which runs the function checks of release 1.0 and then those of ECO 1 on 6 cores beside the flow on 8. With mutants drawn on both, a clean-checkout run of commit 7b6b54f took about 21 minutes to reach the floorplan check (where it failed on a moved configuration key, since mended), so the mutants are now drawn on the ECO's RTL alone; the release 1.0 RTL and bench are frozen, and its mutant result stands in `runs/mutants.rst`. The CI run of commit c27b0b1, with the release 1.0 checks alone, passed in 928 s on a clean checkout with an empty HOME (1,598 s for commit 4a5260c). A clean-checkout run of commit 47d46ca with an empty HOME passed in 1,250 s, 50 s over the aim of 20 minutes; the flow through placement and repair, not the function checks, sets that time. `make ci` now runs the early sign-off and the floorplan check beside the repair, and the CI run of commit 2deb394, on a clean checkout with an empty HOME, passed in 1,128 s, inside the aim of 20 minutes. Build results go to `build/`.
+`.ci/run` calls `make ci`, which runs the function checks of release 1.0 and then those of ECO 1 on 6 cores beside the flow on 8. With mutants drawn on both, a clean-checkout run of commit 7b6b54f took about 21 minutes to reach the floorplan check (where it failed on a moved configuration key, since mended), so the mutants are now drawn on the ECO's RTL alone; the release 1.0 RTL and bench are frozen, and its mutant result stands in `runs/mutants.rst`. The CI run of commit c27b0b1, with the release 1.0 checks alone, passed in 928 s on a clean checkout with an empty HOME (1,598 s for commit 4a5260c). A clean-checkout run of commit 47d46ca with an empty HOME passed in 1,250 s, 50 s over the aim of 20 minutes; the flow through placement and repair, not the function checks, sets that time. `make ci` now runs the early sign-off and the floorplan check beside the repair, and the CI runs of commits 2deb394 and dca6071, on a clean checkout with an empty HOME, passed in 1,128 s and 1,069 s, inside the aim of 20 minutes. Build results go to `build/`.
 
 ## Contents
 
