@@ -81,7 +81,8 @@
       "+test=bist",
       "+test=ring",
       "+test=protocol",
-      "+test=headers"
+      "+test=headers",
+      "+test=backward"
     ]
   },
   "spec": "doc/interface.rst",

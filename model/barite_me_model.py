@@ -9,6 +9,7 @@ STRIP_WIDTH = 16
 ROW_START_STRIPS = 6
 HEADER_WORDS = 1 + BLOCK_SIZE
 RESULT_WORDS = 12
+IDENTIFIER = 0x4D450101
 
 RANGE_X = 38
 RANGE_Y = 24
@@ -323,12 +324,13 @@ def intra_costs(block):
 
 # Mode hints
 
-def mode_hint(forward_sad, backward_sad, intra_cost, bias):
+def mode_hint(forward_sad, backward_sad, intra_cost, bias, backward_bias=0):
+    # Sums of two 16-bit values always fit the 17 bits of the comparators
     choices = []
     if forward_sad is not None:
         choices.append((forward_sad, HINT_FORWARD))
     if backward_sad is not None:
-        choices.append((backward_sad, HINT_BACKWARD))
+        choices.append((backward_sad + backward_bias, HINT_BACKWARD))
     choices.append((intra_cost + bias, HINT_INTRA))
     best = choices[0]
     for choice in choices[1:]:
@@ -463,7 +465,7 @@ def unpack_signed(value, width):
 
 # Block evaluation
 
-def evaluate_block(header, block, windows, bias):
+def evaluate_block(header, block, windows, bias, backward_bias=0):
     result = BlockResult(header=header)
     result.intra, result.quadrant_intra = intra_costs(block)
     planes = block_bit_planes(block)
@@ -476,7 +478,7 @@ def evaluate_block(header, block, windows, bias):
         subpel = subpel_refine(block, window, vx, vy)
         result.directions[reference] = DirectionResult(integer, subpel)
 
-    # Compare against the biased intra cost
+    # Compare the SADs, backward biased, against the biased intra cost
     def sad_of(reference, quadrant):
         direction = result.directions[reference]
         if direction is None:
@@ -485,9 +487,10 @@ def evaluate_block(header, block, windows, bias):
             return direction.subpel.block[2]
         return direction.subpel.quadrants[quadrant][2]
 
-    result.hint = mode_hint(sad_of(FORWARD, None), sad_of(BACKWARD, None), result.intra, bias)
+    result.hint = mode_hint(sad_of(FORWARD, None), sad_of(BACKWARD, None), result.intra, bias,
+                            backward_bias)
     result.quadrant_hints = [mode_hint(sad_of(FORWARD, q), sad_of(BACKWARD, q),
-                                       result.quadrant_intra[q], bias)
+                                       result.quadrant_intra[q], bias, backward_bias)
                              for q in range(4)]
     return result
 
@@ -572,6 +575,7 @@ class Engine:
         self.window_valid = False
         self.row_mask = None
         self.bias = 0
+        self.backward_bias = 0
         self.lost_row = [False, False]
         self.last_access = AccessCounts()
 
@@ -580,6 +584,9 @@ class Engine:
 
     def set_bias(self, value):
         self.bias = value & 0xFFFF
+
+    def set_backward_bias(self, value):
+        self.backward_bias = value & 0xFFFF
 
     def header_error(self, header):
         if header.mask == 0 or header.reserved != 0:
@@ -625,7 +632,7 @@ class Engine:
         else:
             self.shift_strip(strips, references)
 
-        self.last_result = evaluate_block(header, block, self.windows, self.bias)
+        self.last_result = evaluate_block(header, block, self.windows, self.bias, self.backward_bias)
         self.search_accesses(self.last_result)
         return self.result_words(self.last_result)
 

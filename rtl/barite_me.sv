@@ -138,6 +138,7 @@ module barite_me #(
   logic                 sent;
   logic                 sent_error;
   logic [15:0]          bias;
+  logic [15:0]          backward_bias;
   logic                 bist_request;
   logic                 bist_pending;
   logic                 bist_done;
@@ -358,6 +359,7 @@ module barite_me #(
     .fmt_intra     (fmt_intra),
     .fmt_q_intra   (fmt_q_intra),
     .bias          (bias),
+    .backward_bias (backward_bias),
     .sp_hp_x       (hp_x),
     .sp_hp_y       (hp_y),
     .sp_sad        (sad),
@@ -445,7 +447,8 @@ module barite_me #(
     .bist_pending     (bist_pending),
     .bist_done        (bist_done),
     .bist_fail        (bist_fail),
-    .bias             (bias)
+    .bias             (bias),
+    .backward_bias    (backward_bias)
   );
 
   me_bist u_bist (

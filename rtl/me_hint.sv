@@ -2,7 +2,7 @@
 module me_hint (
   input  logic [1:0]  mask,
   input  logic [15:0] fwd_sad,
-  input  logic [15:0] bwd_sad,
+  input  logic [16:0] bwd_biased,
   input  logic [16:0] intra_biased,
   output logic [1:0]  hint
 );
@@ -11,9 +11,9 @@ module me_hint (
   logic fwd_le_intra;
   logic bwd_le_intra;
 
-  assign fwd_le_bwd   = (fwd_sad <= bwd_sad);
+  assign fwd_le_bwd   = ({1'b0, fwd_sad} <= bwd_biased);
   assign fwd_le_intra = ({1'b0, fwd_sad} <= intra_biased);
-  assign bwd_le_intra = ({1'b0, bwd_sad} <= intra_biased);
+  assign bwd_le_intra = (bwd_biased <= intra_biased);
 
   // pick forward, then backward, then intra on equal costs
   always_comb begin

@@ -24,7 +24,8 @@ module me_regs (
   input  logic        bist_done,
   input  logic [10:0] bist_fail,
 
-  output logic [15:0] bias
+  output logic [15:0] bias,
+  output logic [15:0] backward_bias
 );
 
   localparam logic [7:0] ADDRESS_ID = 8'h00;
@@ -34,8 +35,9 @@ module me_regs (
   localparam logic [7:0] ADDRESS_INTRA_BIAS = 8'h04;
   localparam logic [7:0] ADDRESS_RESULTS = 8'h05;
   localparam logic [7:0] ADDRESS_ERRORS = 8'h06;
+  localparam logic [7:0] ADDRESS_BACKWARD_BIAS = 8'h07;
 
-  localparam logic [31:0] IDENTIFIER = 32'h4D450100;
+  localparam logic [31:0] IDENTIFIER = 32'h4D450101;
 
   localparam logic [2:0] STATUS_DONE = 3'd0;
   localparam logic [2:0] STATUS_NO_REGISTER = 3'd2;
@@ -44,6 +46,8 @@ module me_regs (
   logic [31:0] value;
   logic        write_bias;
   logic        bias_clk;
+  logic        write_backward_bias;
+  logic        backward_bias_clk;
   logic [31:0] results;
   logic        results_clk;
   logic [31:0] errors;
@@ -64,6 +68,7 @@ module me_regs (
       ADDRESS_INTRA_BIAS: value = {16'd0, bias};
       ADDRESS_RESULTS:    value = results;
       ADDRESS_ERRORS:     value = errors;
+      ADDRESS_BACKWARD_BIAS: value = {16'd0, backward_bias};
       default:            known = 1'b0;
     endcase
   end
@@ -87,6 +92,23 @@ module me_regs (
       bias <= 16'd0;
     else
       bias <= access_data[15:0];
+  end
+
+  // Write BACKWARD_BIAS
+  assign write_backward_bias = access & access_write & (access_address == ADDRESS_BACKWARD_BIAS);
+
+  me_clock_gate u_backward_bias_gate (
+    .clk       (clk),
+    .enable    (write_backward_bias | ~rst_n),
+    .test_mode (test_mode),
+    .gclk      (backward_bias_clk)
+  );
+
+  always_ff @(posedge backward_bias_clk) begin
+    if (!rst_n)
+      backward_bias <= 16'd0;
+    else
+      backward_bias <= access_data[15:0];
   end
 
   // Request a BIST run

@@ -15,6 +15,7 @@ module me_result (
   input  logic [15:0]           fmt_intra,
   input  logic [3:0][15:0]      fmt_q_intra,
   input  logic [15:0]           bias,
+  input  logic [15:0]           backward_bias,
 
   // sub-pel results, read when fmt_valid and fmt_ready are high
   input  logic [1:0][7:0]       sp_hp_x,
@@ -171,6 +172,8 @@ module me_result (
   logic             hint_clk;
   logic [16:0]      intra_biased;
   logic [3:0][16:0] q_intra_biased;
+  logic [16:0]      bwd_biased;
+  logic [3:0][16:0] q_bwd_biased;
   logic [1:0]       hint_any;
   logic [3:0][1:0]  q_hint_any;
   logic [1:0]       hint;
@@ -186,21 +189,25 @@ module me_result (
 
   assign intra_biased = 17'(intra) + 17'(bias_q);
 
+  // The backward bias register is placed beside the adders, so it is used directly.
+  assign bwd_biased = 17'(sad[1]) + 17'(backward_bias);
+
   me_hint u_hint (
     .mask         (dir_mask),
     .fwd_sad      (sad[0]),
-    .bwd_sad      (sad[1]),
+    .bwd_biased   (bwd_biased),
     .intra_biased (intra_biased),
     .hint         (hint_any)
   );
 
   for (genvar q = 0; q < 4; q++) begin : g_q_hint
     assign q_intra_biased[q] = 17'(q_intra[q]) + 17'(bias_q);
+    assign q_bwd_biased[q] = 17'(q_sad[1][q]) + 17'(backward_bias);
 
     me_hint u_hint (
       .mask         (dir_mask),
       .fwd_sad      (q_sad[0][q]),
-      .bwd_sad      (q_sad[1][q]),
+      .bwd_biased   (q_bwd_biased[q]),
       .intra_biased (q_intra_biased[q]),
       .hint         (q_hint_any[q])
     );

@@ -8,7 +8,7 @@ module bist_netlist_tb;
   localparam logic [7:0] REG_CONTROL = 8'h01;
   localparam logic [7:0] REG_STATUS = 8'h02;
   localparam logic [7:0] REG_BIST_FAIL = 8'h03;
-  localparam logic [31:0] ID_VALUE = 32'h4D45_0100;
+  localparam logic [31:0] ID_VALUE = 32'h4D45_0101;
   localparam int RING_TIMEOUT = 16;
   localparam int POLL_LIMIT = 400;
   localparam int MACROS = 11;
