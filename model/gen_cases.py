@@ -681,6 +681,60 @@ def carry_case():
     return case
 
 
+def framing_case():
+    rng = random.Random(0x5EED000C)
+    case = Case("framing", 0x0000)
+    scenarios = iter(range(0x100))
+
+    def new_row(mask, count):
+        return build_row(rng, count, mask, texture_background, patches=False)
+
+    def header_only(tags, row_start, mask):
+        return finish([(model.make_header(tags.next(), row_start, mask), 0)])
+
+    def extended(words):
+        return finish(words[:-1] + [(words[-1][0], 0), (rng.getrandbits(128), 0)])
+
+    # Send a packet one word long, then a one-word packet
+    for mask, long_start, short_start in ((BOTH, 0, 0), (BOTH, 0, 1), (FORWARD_ONLY, 1, 0), (BACKWARD_ONLY, 1, 1)):
+        tags = TagCounter(next(scenarios) << 8)
+        row = new_row(mask, 4)
+        if long_start:
+            add_packet(case, extended(packet_words(row, 0, tags.next())))
+        else:
+            add_packet(case, packet_words(row, 0, tags.next()))
+            add_packet(case, extended(packet_words(row, 1, tags.next())))
+        add_packet(case, header_only(tags, short_start, mask))
+        add_packet(case, row_start_at(row, 2, tags.next()))
+        add_packet(case, packet_words(row, 3, tags.next()))
+
+    # Follow a long packet and a short one with a row start of another row
+    # The first block's vector sets the time of the long packet's last end
+    # beat against the row start's header, and these three meet it.
+    for vector_x, vector_y in ((5, 0), (5, 8), (-30, 16)):
+        tags = TagCounter(next(scenarios) << 8)
+        timed = random.Random(1000 * vector_y + vector_x)
+        targets = [Target(vector_x, vector_y), Target(0, 0), Target(0, 0)]
+        row = build_row(timed, 3, FORWARD_ONLY, texture_background, targets, targets, patches=False)
+        add_packet(case, packet_words(row, 0, tags.next()))
+        words = packet_words(row, 1, tags.next())
+        add_packet(case, finish(words[:-1] + [(words[-1][0], 0), (timed.getrandbits(128), 0)]))
+        add_packet(case, finish(packet_words(row, 2, tags.next())[:7]))
+        row = build_row(timed, 2, FORWARD_ONLY, texture_background, patches=False)
+        add_row(case, row, tags)
+
+    # Cut a bidirectional row start after three strips, then send a short
+    # packet and a one-way row start
+    for step in range(8):
+        tags = TagCounter(next(scenarios) << 8)
+        row = new_row(BOTH, 2)
+        add_packet(case, finish(packet_words(row, 0, tags.next())[:401 + step % 6]))
+        add_packet(case, finish(packet_words(row, 1, tags.next())[:step + 1]))
+        row = new_row(FORWARD_ONLY if step % 2 == 0 else BACKWARD_ONLY, 3)
+        add_row(case, row, tags)
+    return case
+
+
 def short_traffic(seed, name, bias, tag, mask, count):
     rng = random.Random(seed)
     case = Case(name, bias)
@@ -702,6 +756,7 @@ CASES = (
     ("bist_before", lambda: short_traffic(0x5EED0008, "bist_before", 0x0080, 0x8000, BOTH, 5)),
     ("bist_after", lambda: short_traffic(0x5EED0009, "bist_after", 0x0080, 0x9000, BOTH, 5)),
     ("carry", carry_case),
+    ("framing", framing_case),
 )
 
 

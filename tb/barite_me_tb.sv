@@ -757,6 +757,12 @@ module barite_me_tb;
         fail($sformatf("result word %0h_%016h changed while res_valid was high and not taken", hold_word[64], hold_word[63:0]));
       hold_checks++;
     end
+
+    // Fail a result offered before the pix_last word of its packet was taken
+    if (res_valid && rst_n && expect_word == 0 && expect_result < expect_end
+        && (last_cycle[expect_result] < 0 || last_cycle[expect_result] >= cycle))
+      fail($sformatf("result %0d offered before the pix_last word of its packet was taken", expect_result - case_first[case_of(expect_result)]));
+
     hold_pending = res_valid && !res_ready && rst_n;
     hold_word = {res_last, res_data};
     reset_since_edge = 1'b0;
@@ -2285,6 +2291,33 @@ module barite_me_tb;
     if (missing > 0) fail($sformatf("%0d tie kinds were never met in the block or in a quadrant", missing));
   endtask
 
+  // Stream each sequence of framing after its own reset
+  // The packets of one sequence share the high byte of their tags.
+  task automatic run_framing();
+    int index;
+    int first;
+    int last;
+    int next;
+    index = case_count;
+    load_case("framing");
+    set_limits();
+    first = case_first[index];
+    last = first + case_packets[index];
+    while (first < last) begin
+      next = first + 1;
+      while (next < last && header_of(next)[15:8] == header_of(first)[15:8]) next++;
+      reset_both();
+      set_bias(16'(case_bias[index]));
+      @(negedge clk);
+      expect_results(first, next);
+      start_stream(first, next, 0);
+      note($sformatf("streaming framing sequence 0x%02h: %0d packets", header_of(first)[15:8], next - first));
+      wait_results($sformatf("framing sequence 0x%02h", header_of(first)[15:8]));
+      check_registers(next - first, count_errors(first, next), {30'd0, 1'b1, window_after(first, next, 1'b0)});
+      first = next;
+    end
+  endtask
+
   // Select the test
   initial begin
     string test;
@@ -2298,7 +2331,11 @@ module barite_me_tb;
     else if (test == "edges") run_edges();
     else if (test == "strips") run_stream("strips", 0, 100);
     else if (test == "rows") run_stream("rows", 20, 70);
-    else if (test == "errors") run_stream("errors", 0, 100);
+    // The sign-off bench takes at most twelve runs, so errors also streams framing.
+    else if (test == "errors") begin
+      run_stream("errors", 0, 100);
+      run_framing();
+    end
     else if (test == "reset_main") run_reset_main();
     else if (test == "reset_ring") run_reset_ring();
     else if (test == "bist") run_bist();
@@ -2306,6 +2343,7 @@ module barite_me_tb;
     else if (test == "protocol") run_protocol();
     else if (test == "headers") run_stream("headers", 0, 100);
     else if (test == "backward") run_backward();
+    else if (test == "framing") run_framing();
     else fail({"unknown test ", test});
 
     summary();
