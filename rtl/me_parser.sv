@@ -290,6 +290,7 @@ module me_parser (
     end else if (pop) begin
       if (head_last) begin
         mode <= MODE_HEADER;
+        over <= 1'b0;
       end else if (mode == MODE_HEADER) begin
         if (header_bad)
           mode <= MODE_DROP;
@@ -301,7 +302,6 @@ module me_parser (
         index_next <= 10'd2;
         last_index <= header_last_index;
         both <= word_mask == 2'b11;
-        over <= 1'b0;
         ref_now <= !word_mask[0];
         row_now <= 6'd0;
       end else begin
