@@ -146,6 +146,7 @@ module me_sequencer (
   // strip overwrites window columns that the sweep reads behind the fence.
   logic other;
   logic other_clear;
+  logic strip_owned;
   logic [3:0] ends_count;
   logic [3:0] ends_target;
 
@@ -226,6 +227,7 @@ module me_sequencer (
       search_active <= 1'b0;
       sp_active <= 1'b0;
       strip_open <= 1'b0;
+      strip_owned <= 1'b0;
       ends_count <= 4'd0;
       window_valid <= 1'b0;
       row_mask <= 2'b00;
@@ -263,18 +265,26 @@ module me_sequencer (
           buf_busy[hdr_accept ? next_buf : entry_buf[word_entry]] <= 1'b0;
       end
 
+      // Release the strip with its entry
+      // The result of a packet with an error can leave while end beats of its
+      // strip are still in the binarizer. They must not count for the next
+      // packet that takes the entry.
+      if (fmt_take && (head == strip_entry))
+        strip_owned <= 1'b0;
+
       // Close the packet
       if (packet_end) begin
         entry_ended[event_entry] <= 1'b1;
         strip_open <= 1'b0;
       end else if (!strip_open && strip_pending && other_clear && strip_idle && store_idle) begin
         strip_open <= 1'b1;
+        strip_owned <= 1'b1;
         strip_entry <= word_entry;
         ends_count <= 4'd0;
       end
 
       // Count end beats of the strips
-      if (end_taken) begin
+      if (end_taken && strip_owned) begin
         ends_count <= ends_count + 4'd1;
         if (ends_count + 4'd1 == ends_target)
           entry_bits_done[strip_entry] <= 1'b1;
