@@ -144,6 +144,11 @@ module barite_me_tb;
   end
 
   // Start ring_clk off any clk edge, because the two clocks are unrelated.
+  // A test may hold a rising edge until 0.3 ns after clk edge ring_edge_cycle,
+  // so that a ring access meets the clk side at a chosen cycle.
+  int cycle = 0;
+  int ring_edge_cycle = 0;
+
   initial begin
     #3.3;
     forever begin
@@ -151,10 +156,13 @@ module barite_me_tb;
       #5.0;
       ring_clk = 1'b0;
       #5.0;
+      if (ring_edge_cycle > cycle) begin
+        wait (cycle >= ring_edge_cycle);
+        #0.3;
+      end
+      ring_edge_cycle = 0;
     end
   end
-
-  int cycle = 0;
 
   always @(posedge clk) cycle <= cycle + 1;
 
@@ -922,6 +930,17 @@ module barite_me_tb;
       fail($sformatf("%s of 0x%02h gave status %0d, expected %0d", access_name(write), address, status, expected));
   endtask
 
+  // Take an access at the ring edge just after clk edge target
+  task automatic ring_access_at(input int target, input bit write, input logic [7:0] address, input logic [31:0] data,
+                                output logic [2:0] status, output logic [31:0] read_data);
+    @(posedge ring_clk);
+    while (target - cycle > 24) @(posedge ring_clk);
+    if (target - cycle <= 12) fail($sformatf("ring edge for clk cycle %0d asked for too late, at cycle %0d", target, cycle));
+    ring_edge_cycle = target;
+    #1.0;
+    ring_access(write, address, data, status, read_data, 1'b1);
+  endtask
+
   // Send a message that this node does not take
   task automatic ring_send(input logic [47:0] message);
     ring_drive(1'b1, message);
@@ -1387,6 +1406,84 @@ module barite_me_tb;
     bist_with_fault(barite_me_memories::LEVEL2, 31, 45, 11'h300);
     bist_with_fault(barite_me_memories::CURRENT, 63, 32, 11'h400);
     bist_with_fault(barite_me_memories::NONE, 0, 0, 11'h000);
+    bist_status_sweep();
+  endtask
+
+  // Read STATUS at every clk cycle across the end of a run
+  // Each run is requested at the same phase of both clocks, and one STATUS
+  // read is taken one clk cycle later than in the run before, so the reads
+  // sample consecutive cycles. Runs alternate between passing and failing,
+  // so a sample that shows the previous run as the last one is told apart.
+  task automatic bist_status_sweep();
+    localparam int SAMPLES = 16;
+    int request_cycle;
+    int run_length;
+    int first_recorded;
+    bit passed_before;
+    bit passed;
+    logic [2:0] code;
+    logic [31:0] echo;
+    logic [31:0] status;
+    logic [31:0] pending_status;
+    logic [31:0] recorded_status;
+
+    // Measure the run from the request to the rise of pix_ready
+    request_cycle = cycle + 30;
+    ring_access_at(request_cycle, 1'b1, REG_CONTROL, 32'h0000_0001, code, echo);
+    if (code != DONE) fail($sformatf("write of CONTROL gave status %0d", code));
+    while (pix_ready) @(negedge clk);
+    while (!pix_ready) @(negedge clk);
+    run_length = cycle - request_cycle;
+    ring_read(REG_STATUS, status);
+    if (status != 32'h0000_001A) fail($sformatf("STATUS 0x%02h after the run, expected 0x1a", status));
+    note($sformatf("BIST run ends with pix_ready rising %0d clk cycles after the request", run_length));
+
+    passed_before = 1'b1;
+    first_recorded = -1;
+    for (int sample = 0; sample < SAMPLES; sample++) begin
+      int offset;
+      int polls;
+      passed = sample % 2 == 0;
+      offset = run_length - 14 + sample;
+      if (!passed) begin
+        barite_me_memories::fault_kind = barite_me_memories::PIXEL;
+        barite_me_memories::fault_address = 100;
+        barite_me_memories::fault_bit = 7;
+      end
+
+      // Request the run, then read STATUS at the chosen cycle
+      request_cycle = cycle + 30;
+      ring_access_at(request_cycle, 1'b1, REG_CONTROL, 32'h0000_0001, code, echo);
+      if (code != DONE) fail($sformatf("write of CONTROL gave status %0d", code));
+      ring_access_at(request_cycle + offset, 1'b0, REG_STATUS, '0, code, status);
+      if (code != DONE) fail($sformatf("read of STATUS gave status %0d", code));
+
+      // Pending shows the previous run, otherwise the new run must be recorded
+      pending_status = {27'd0, passed_before, 1'b1, 1'b1, 1'b1, 1'b0};
+      recorded_status = {27'd0, passed, 1'b1, 1'b0, 1'b1, 1'b0};
+      if (status[2] && status != pending_status)
+        fail($sformatf("STATUS 0x%02h at request cycle +%0d, expected 0x%02h while the run is pending", status, offset, pending_status));
+      if (!status[2] && status != recorded_status)
+        fail($sformatf("STATUS 0x%02h at request cycle +%0d, expected 0x%02h once the run has ended", status, offset, recorded_status));
+      if (!status[2] && first_recorded < 0) first_recorded = offset;
+      if (status[2] && first_recorded >= 0)
+        fail($sformatf("STATUS 0x%02h shows a run pending at request cycle +%0d, after it showed the end at +%0d", status, offset, first_recorded));
+
+      // Wait for the end of the run
+      polls = 0;
+      while (status[2]) begin
+        ring_read(REG_STATUS, status);
+        polls++;
+        if (polls > POLL_LIMIT) fail("BIST did not finish");
+      end
+      barite_me_memories::fault_kind = barite_me_memories::NONE;
+      if (status != recorded_status) fail($sformatf("STATUS 0x%02h after the run, expected 0x%02h", status, recorded_status));
+      passed_before = passed;
+    end
+    if (first_recorded < 0 || first_recorded == run_length - 14)
+      fail("STATUS reads did not cover both the pending run and its end");
+    note($sformatf("STATUS read at %0d consecutive clk cycles across the end of %0d runs, the end recorded from request cycle +%0d",
+                   SAMPLES, SAMPLES, first_recorded));
   endtask
 
   // Run BIST on an idle engine with one injected fault
