@@ -55,6 +55,10 @@ module me_regs (
   logic        bist_complete;
   logic        bist_passed;
   logic [10:0] fail_map;
+  logic        status_pending;
+
+  // Show a run as pending until its result is recorded
+  assign status_pending = bist_pending | bist_done;
 
   // Decode the read
   always_comb begin
@@ -63,7 +67,7 @@ module me_regs (
     case (access_address)
       ADDRESS_ID:         value = IDENTIFIER;
       ADDRESS_CONTROL:    value = 32'd0;
-      ADDRESS_STATUS:     value = {27'd0, bist_passed, bist_complete, bist_pending, idle, window_valid};
+      ADDRESS_STATUS:     value = {27'd0, bist_passed, bist_complete, status_pending, idle, window_valid};
       ADDRESS_BIST_FAIL:  value = {21'd0, fail_map};
       ADDRESS_INTRA_BIAS: value = {16'd0, bias};
       ADDRESS_RESULTS:    value = results;
