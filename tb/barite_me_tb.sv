@@ -847,6 +847,22 @@ module barite_me_tb;
     pass_message = ring_in_data;
   end
 
+  // Check that ring_out_data holds while ring_out_valid is low
+  logic [47:0] ring_out_held = '0;
+  bit ring_out_seen = 1'b0;
+  int ring_holds = 0;
+
+  always @(posedge ring_clk) begin
+    #0.01;
+    if (ring_out_seen && !ring_out_valid) begin
+      if (ring_out_data !== ring_out_held)
+        fail($sformatf("ring_out_data changed from %012h to %012h while ring_out_valid is low", ring_out_held, ring_out_data));
+      ring_holds++;
+    end
+    ring_out_held = ring_out_data;
+    ring_out_seen = 1'b1;
+  end
+
   // Access registers over the ring
   task automatic ring_drive(input bit valid, input logic [47:0] message);
     @(posedge ring_clk);
@@ -1324,9 +1340,49 @@ module barite_me_tb;
     else note("abandoned write had no effect");
     set_bias(bias);
 
+    ring_reset_sweep(bias);
+
     wait_results("workload prefix");
     ring_expect(REG_INTRA_BIAS, {16'h0000, bias});
     check_registers(last - first, count_errors(first, last), {30'd0, 1'b1, window_after(first, last, 1'b0)});
+  endtask
+
+  // Reset the ring 0 to 3 cycles after a request is taken
+  // Each reset also has a message for another node on ring_in while it is
+  // asserted and at the second edge after its release, neither of which may
+  // reach ring_out_data.
+  task automatic ring_reset_sweep(input logic [15:0] bias);
+    int holds;
+    holds = ring_holds;
+    for (int delay = 0; delay < 4; delay++) begin
+      bit write;
+      write = delay % 2 == 1;
+
+      // Offer the request, then assert the reset just before an edge
+      ring_drive(1'b1, ring_request(write, write ? REG_INTRA_BIAS : REG_ID, {16'h0000, bias}));
+      response_seen = 1'b0;
+      access_open = 1'b1;
+      ring_drive(1'b0, 48'({$urandom, $urandom}));
+      repeat (delay) @(posedge ring_clk);
+      #8.0;
+      if (response_seen) fail($sformatf("response left %0d ring cycles after the request, before the reset", delay));
+      ring_rst_n = 1'b0;
+      access_open = 1'b0;
+
+      // Pass messages during the reset and at the second edge after it
+      ring_in_valid = 1'b1;
+      ring_in_data = {1'b0, 1'b1, 3'd3, 3'd0, 8'h04, 32'h0000_5A5A};
+      ring_drive(1'b1, {1'b1, 1'b0, 3'd5, 3'd1, 8'h02, 32'h0000_0006});
+      ring_drive(1'b0, 48'({$urandom, $urandom}));
+      @(negedge ring_clk);
+      #2.0;
+      ring_rst_n = 1'b1;
+      ring_send({1'b1, 1'b0, 3'd6, 3'd2, 8'h07, 32'h0000_A5A5});
+      @(posedge ring_clk);
+      ring_expect(REG_INTRA_BIAS, {16'h0000, bias});
+      note($sformatf("ring_rst_n asserted %0d ring cycles after a %s was taken, ring_out_data held", delay, access_name(write)));
+    end
+    note($sformatf("ring_out_data held in %0d ring cycles with ring_out_valid low", ring_holds - holds));
   endtask
 
   // Run BIST in mid-traffic
