@@ -56,9 +56,11 @@ module me_ring_node (
     end
   end
 
+  // Load ring_out_data only out of reset, because it must hold while
+  // ring_out_valid is low and it has no reset of its own.
   me_clock_gate u_out_gate (
     .clk       (ring_clk),
-    .enable    (forward | send_response | ~ring_rst_n),
+    .enable    ((forward | send_response) & ring_rst_n),
     .test_mode (test_mode),
     .gclk      (out_clk)
   );
