@@ -44,6 +44,12 @@ module me_ring_cdc (
   logic [2:0]  reply_status;
   logic [31:0] reply_data;
 
+  // Check that both resets fall only at a rising edge of their clocks
+  // A reset that falls between edges can reach the request flop and the
+  // held-bus gate, or the bits of the reply, on different sides of an edge.
+  always @(negedge ring_rst_n) ring_reset_at_edge: assert (ring_clk);
+  always @(negedge rst_n) main_reset_at_edge: assert (clk);
+
   // Raise the request level
   assign hold_request = take & ~busy;
   assign busy = waiting | request;

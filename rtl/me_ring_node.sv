@@ -32,6 +32,9 @@ module me_ring_node (
   logic        out_clk;
   logic [47:0] response_message;
 
+  // Check that the reset of take falls only at a rising ring_clk edge
+  always @(negedge ring_rst_n) take_reset_at_edge: assert (ring_clk);
+
   // Split the incoming message
   assign for_this_node = ring_in_valid & ~ring_in_data[47] & (ring_in_data[45:43] == ring_in_node);
   assign forward = ring_in_valid & ~for_this_node;

@@ -1271,6 +1271,40 @@ module barite_me_tb;
     wait_results("reset_after");
     note($sformatf("results before the reset: %0d of %0d matched as a prefix", taken_before, case_packets[0]));
     check_registers(after_last - after_first, count_errors(after_first, after_last), {30'd0, 1'b1, window_after(after_first, after_last, 1'b0)});
+    reset_at_capture();
+  endtask
+
+  // Assert rst_n just before the clk edge at which a ring read is captured
+  // The crossing samples a request at the third clk edge after the ring edge
+  // that takes it. Either answer is correct, the access from before the reset
+  // or status 1 and data 0.
+  task automatic reset_at_capture();
+    int capture;
+    logic [2:0] status;
+    logic [31:0] data;
+    capture = cycle + 40;
+    fork
+      ring_access_at(capture - 3, 1'b0, REG_ID, '0, status, data);
+      begin
+        wait (cycle == capture - 1);
+        @(negedge clk);
+        #(low_ns - 0.15);
+        rst_n = 1'b0;
+      end
+    join
+    if (status == DONE && data != ID_VALUE) fail($sformatf("read of ID at the reset gave %08h", data));
+    if (status != DONE && status != NOT_READY) fail($sformatf("read of ID at the reset gave status %0d", status));
+    note($sformatf("rst_n asserted 150 ps before the edge that captures a read of ID, answered with status %0d", status));
+
+    // Release and read in the first ring cycle after the reset ends
+    @(negedge clk);
+    #(low_ns / 2.0);
+    rst_n = 1'b1;
+    repeat (2) @(posedge clk);
+    #0.05;
+    ring_expect(REG_INTRA_BIAS, 32'h0000_0000, 1'b1);
+    ring_expect(REG_STATUS, 32'h0000_0002);
+    note("rst_n released, INTRA_BIAS and STATUS read back from reset");
   endtask
 
   // Reset the ring domain in mid-traffic
