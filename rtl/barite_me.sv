@@ -38,19 +38,23 @@ module barite_me #(
   logic main_port_reset_n;
   logic ring_reset_n;
   logic ring_port_reset_n;
+  logic main_sync_reset_n;
+  logic ring_sync_reset_n;
 
   me_reset_sync u_main_reset (
     .clk        (clk),
     .arst_n     (rst_n),
     .rst_n      (main_reset_n),
-    .port_rst_n (main_port_reset_n)
+    .port_rst_n (main_port_reset_n),
+    .sync_rst_n (main_sync_reset_n)
   );
 
   me_reset_sync u_ring_reset (
     .clk        (ring_clk),
     .arst_n     (ring_rst_n),
     .rst_n      (ring_reset_n),
-    .port_rst_n (ring_port_reset_n)
+    .port_rst_n (ring_port_reset_n),
+    .sync_rst_n (ring_sync_reset_n)
   );
 
   // Tie off scan, which is inserted in the layout
@@ -387,7 +391,8 @@ module barite_me #(
   // Register ring
   me_ring_node u_ring_node (
     .ring_clk         (ring_clk),
-    .ring_rst_n       (ring_reset_n),
+    .ring_rst_n       (ring_sync_reset_n),
+    .out_rst_n        (ring_reset_n),
     .port_rst_n       (ring_port_reset_n),
     .test_mode        (test_mode),
     .ring_in_valid    (ring_in_valid),
@@ -409,7 +414,7 @@ module barite_me #(
   me_ring_cdc u_ring_cdc (
     .test_mode        (test_mode),
     .ring_clk         (ring_clk),
-    .ring_rst_n       (ring_reset_n),
+    .ring_rst_n       (ring_sync_reset_n),
     .take             (take),
     .take_write       (take_write),
     .take_address     (take_address),
@@ -420,7 +425,7 @@ module barite_me #(
     .response_status  (response_status),
     .response_data    (response_data),
     .clk              (clk),
-    .rst_n            (main_reset_n),
+    .rst_n            (main_sync_reset_n),
     .access           (access),
     .access_write     (access_write),
     .access_address   (access_address),

@@ -3,7 +3,8 @@ module me_reset_sync (
   input  logic clk,
   input  logic arst_n,
   output logic rst_n,
-  output logic port_rst_n
+  output logic port_rst_n,
+  output logic sync_rst_n
 );
 
   logic stage;
@@ -24,6 +25,15 @@ module me_reset_sync (
       rst_n <= stage;
       port_rst_n <= rst_n;
     end
+  end
+
+  // Assert a copy at a clock edge for the register crossing
+  // It has no asynchronous clear, so the crossing never sees a reset that
+  // falls between edges, and it takes the first stage so that it rises with
+  // rst_n. It samples the first stage as that falls, so it has a whole clock
+  // period to settle before the crossing uses it.
+  always_ff @(posedge clk) begin
+    sync_rst_n <= stage;
   end
 
 endmodule

@@ -2,6 +2,7 @@
 module me_ring_node (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
+  input  logic        out_rst_n,
   input  logic        port_rst_n,
   input  logic        test_mode,
 
@@ -28,6 +29,7 @@ module me_ring_node (
   logic        forward;
   logic        send_response;
   logic        response_pending;
+  logic        load;
   logic        out_valid;
   logic        out_clk;
   logic [47:0] response_message;
@@ -49,21 +51,24 @@ module me_ring_node (
   // Send passing messages first. A response that meets one waits a cycle.
   assign send_response = response | response_pending;
 
+  // Load the output only out of reset
+  // ring_out_data has no reset and must hold from the moment ring_rst_n
+  // falls, so the load takes the asynchronously asserted copy.
+  assign load = (forward | send_response) & out_rst_n;
+
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       out_valid <= 1'b0;
       response_pending <= 1'b0;
     end else begin
-      out_valid <= forward | send_response;
+      out_valid <= load;
       response_pending <= send_response & forward;
     end
   end
 
-  // Load ring_out_data only out of reset, because it must hold while
-  // ring_out_valid is low and it has no reset of its own.
   me_clock_gate u_out_gate (
     .clk       (ring_clk),
-    .enable    ((forward | send_response) & ring_rst_n),
+    .enable    (load),
     .test_mode (test_mode),
     .gclk      (out_clk)
   );
