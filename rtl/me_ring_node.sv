@@ -2,6 +2,7 @@
 module me_ring_node (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
+  input  logic        out_rst_n,
   input  logic        port_rst_n,
   input  logic        test_mode,
 
@@ -28,9 +29,13 @@ module me_ring_node (
   logic        forward;
   logic        send_response;
   logic        response_pending;
+  logic        load;
   logic        out_valid;
   logic        out_clk;
   logic [47:0] response_message;
+
+  // Check that the reset of take falls only at a rising ring_clk edge
+  always @(negedge ring_rst_n) take_reset_at_edge: assert (ring_clk);
 
   // Split the incoming message
   assign for_this_node = ring_in_valid & ~ring_in_data[47] & (ring_in_data[45:43] == ring_in_node);
@@ -46,19 +51,24 @@ module me_ring_node (
   // Send passing messages first. A response that meets one waits a cycle.
   assign send_response = response | response_pending;
 
+  // Load the output only out of reset
+  // ring_out_data has no reset and must hold from the moment ring_rst_n
+  // falls, so the load takes the asynchronously asserted copy.
+  assign load = (forward | send_response) & out_rst_n;
+
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       out_valid <= 1'b0;
       response_pending <= 1'b0;
     end else begin
-      out_valid <= forward | send_response;
+      out_valid <= load;
       response_pending <= send_response & forward;
     end
   end
 
   me_clock_gate u_out_gate (
     .clk       (ring_clk),
-    .enable    (forward | send_response | ~ring_rst_n),
+    .enable    (load),
     .test_mode (test_mode),
     .gclk      (out_clk)
   );
