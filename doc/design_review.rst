@@ -6,8 +6,9 @@ area and pins against the floorplan, budgets across boundaries and corners,
 the clock and power plans, and the design's own hazards. Each row gives the
 failing case, its severity, the fix now in the specification, and the test or
 run that covers it. Rows D1 to D11 came from the first review of the plan,
-rows R1 to R4 from a second one, and rows L1 to L4 from the runs on the 48%
-outline, where they changed the layout plan.
+rows R1 to R4 from a second one, rows L1 to L4 from the runs on the 48%
+outline, where they changed the layout plan, and row P1 from driving release
+1.1 at its ports.
 
 .. list-table::
    :header-rows: 1
@@ -136,26 +137,6 @@ outline, where they changed the layout plan.
      - On ``rst_n`` both sides abandon their packets, and the first packet
        after reset must be a row-start packet.
      - bench run ``reset_main``
-   * - R5
-     - A request for this node is on ``ring_in`` at a ``ring_clk`` edge, and
-       ``ring_rst_n`` falls just before that edge. The request flop and the
-       enable of the held-bus gate resolve the falling reset apart, and with
-       the request at 1 and the gate closed the main side repeats the previous
-       access from held data (a BIST start after a write of 1 to
-       ``CONTROL``). When ``rst_n`` falls just before the edge that loads the
-       reply, its 35 bits can mix old data with status 1 and data 0.
-     - serious
-     - Each reset synchronizer has one more flop without asynchronous clear,
-       fed from its first stage, so it falls only at a clock edge and rises
-       with the synchronizer output. The node's take and the crossing's
-       request, held-bus gate and reply load take their reset from it. The
-       asynchronously asserted copies still gate the port handshakes and the
-       ring output register.
-     - assertions in the crossing and the ring node that these resets fall
-       only at a rising edge of their clocks, with bench runs ``reset_main``
-       (``rst_n`` 150 ps before the edge that captures a read) and
-       ``reset_ring`` (``ring_rst_n`` 1 ns before an edge with a request
-       offered)
    * - L1
      - Each clock gate is balanced against the free registers, so its clock
        pin is clocked earlier by its own subtree (208 ps for the 151 registers
@@ -189,6 +170,26 @@ outline, where they changed the layout plan.
      - Every pin is placed from the pin table of ``scripts/pin_order.py``,
        which the floorplan check holds.
      - floorplan check, bad copies ``pin_order`` and ``pin_shifted``
+   * - P1
+     - A request for this node is on ``ring_in`` at a ``ring_clk`` edge, and
+       ``ring_rst_n`` falls just before that edge. The request flop and the
+       enable of the held-bus gate resolve the falling reset apart, and with
+       the request at 1 and the gate closed the main side repeats the previous
+       access from held data (a BIST start after a write of 1 to
+       ``CONTROL``). When ``rst_n`` falls just before the edge that loads the
+       reply, its 35 bits can mix old data with status 1 and data 0.
+     - serious
+     - Each reset synchronizer has one more flop without asynchronous clear,
+       fed from its first stage, so it falls only at a clock edge and rises
+       with the synchronizer output. The node's take and the crossing's
+       request, held-bus gate and reply load take their reset from it. The
+       asynchronously asserted copies still gate the port handshakes and the
+       ring output register.
+     - assertions in the crossing and the ring node that these resets fall
+       only at a rising edge of their clocks, with bench runs ``reset_main``
+       (``rst_n`` 150 ps before the edge that captures a read) and
+       ``reset_ring`` (``ring_rst_n`` 1 ns before an edge with a request
+       offered)
 
 Review of ECO 1
 ---------------

@@ -251,8 +251,9 @@ pin              use
 ``scan_out[n]``  output of chain n, through a buffer
 ===============  =============================================================
 
-The six flops of the two reset synchronizers are not on a chain, and the 11
-macros are covered by the memory BIST, not by scan. Every flop passes its
+The six flops with an asynchronous clear in the two reset synchronizers are
+not on a chain, and the 11 macros are covered by the memory BIST, not by
+scan. Every flop passes its
 scan input to ``QN``, so a chain inverts its data once per flop. Your test
 pattern tool reads the polarity of each chain from the netlist. Shift is
 signed off as the ``shift`` mode. Capture is not timed as a mode of its own.

@@ -166,12 +166,14 @@ Packet errors
 ~~~~~~~~~~~~~
 
 Every packet is consumed up to and including its ``pix_last`` word, and every
-packet gets exactly one result, in packet order. A packet has:
+packet gets exactly one result, in packet order, offered only after its
+``pix_last`` word has been taken. A packet has:
 
 * a header error when the mask is 0, a reserved bit is 1, or a normal
   packet's mask differs from the row mask. Every row-start packet sets the row
-  mask, even one with an error. After ``rst_n`` there is no row mask, and no
-  normal packet is compared with one until a row-start packet arrives;
+  mask, even one with an error, and only ``rst_n`` removes it. After
+  ``rst_n`` no normal packet is compared with a mask until a row-start packet
+  arrives;
 * a length error when ``pix_last`` comes on any word but the last expected one
   (a short packet), or does not come on it (a long packet, whose remaining
   words are discarded up to ``pix_last``). A packet with a header error is
@@ -381,7 +383,7 @@ bits       field         meaning
 A request whose ``node`` equals ``ring_in_node`` is taken by this node, and
 the node later sends one response with ``response`` set, the request's
 ``write``, ``node`` and ``address``, the status, and the read data (for a
-write, the data written). Every other message is passed to ``ring_out`` one
+write, the request's 32 data bits, whatever the register keeps). Every other message is passed to ``ring_out`` one
 ``ring_clk`` cycle after it arrives, unchanged. The ring carries one access at
 a time: its master sends the next request only after the response to the
 last one has returned. A response therefore never meets a passing message.
@@ -391,24 +393,25 @@ request for this node that arrives while the node still holds an access breaks
 the one-access rule, and is dropped without a response. ``ring_out_data``
 keeps its last value while ``ring_out_valid`` is low. While the
 main clock domain is in reset, a request completes with status 1 and data 0,
-and a write has no effect. A write of a read-write register that completes
-with status 0 has taken effect before its response leaves on ``ring_out``.
+and a write has no effect (see Resets for the edges of ``rst_n``). A write of a read-write or write-only register
+that completes with status 0 has taken effect before its response leaves on
+``ring_out`` (for ``CONTROL``, the BIST request is then pending).
 
 Registers
 ~~~~~~~~~
 
-=======  =================  ====  =============================================
+=======  =================  ====  =======================================================================
 address  name               type  contents
-=======  =================  ====  =============================================
+=======  =================  ====  =======================================================================
 0x00     ``ID``             RO    0x4D450101
 0x01     ``CONTROL``        WO    bit 0: write 1 to request a BIST run
 0x02     ``STATUS``         RO    see below
 0x03     ``BIST_FAIL``      RO    bit n set when macro n failed the last run
 0x04     ``INTRA_BIAS``     RW    bits 15:0, added to intra costs for hints
-0x05     ``RESULTS``        RO    result packets sent since reset
-0x06     ``ERRORS``         RO    result packets with an error flag since reset
+0x05     ``RESULTS``        RO    result packets whose last word was taken since reset
+0x06     ``ERRORS``         RO    result packets with an error flag whose last word was taken since reset
 0x07     ``BACKWARD_BIAS``  RW    bits 15:0, added to backward SADs for hints
-=======  =================  ====  =============================================
+=======  =================  ====  =======================================================================
 
 Unused bits read 0. ``RESULTS`` and ``ERRORS`` wrap at 2^32. A BIST request
 written while a run is pending or running joins that run. Reading
@@ -423,7 +426,8 @@ register.
 ``STATUS`` has the window-valid flag in bit 0, idle in bit 1 (no packet in
 progress, no block in flight and no result pending), BIST pending or running
 in bit 2, BIST done in bit 3 and BIST passed in bit 4. Bits 3 and 4 refer to
-the last completed run since reset.
+the last completed run since reset, and bit 2 stays set until they show the
+run.
 
 Macro numbers for ``BIST_FAIL``: 0 to 2 are the forward pixel memories, 3 to 5
 the backward pixel memories, 6 and 7 the full-resolution bit memories of the
@@ -478,8 +482,11 @@ All blocks in flight and pending results are lost, the window-valid flag and
 the registers are cleared as listed under Registers, and a pending BIST
 request is dropped. The first packet after reset must be a row-start packet,
 otherwise it is answered with a window error. The SRAM contents survive but are not used until a row-start
-packet has rebuilt the window. Ring requests made during the reset complete
-with status 1. ``pix_ready`` rises after the third rising edge of ``clk``
+packet has rebuilt the window. Ring requests that arrive during the reset
+complete with status 1, but one that arrives within two ``clk`` cycles of the
+rise of ``rst_n`` may complete either way. An access that the crossing
+performs at the first ``clk`` edge after ``rst_n`` falls still completes with
+status 0, and a write in it is cleared by the reset. ``pix_ready`` rises after the third rising edge of ``clk``
 that follows the rise of ``rst_n``, so a word offered from the start is taken
 at the fourth edge.
 
@@ -489,8 +496,12 @@ at the fourth edge.
 From the moment ``ring_rst_n`` falls, ``ring_out_valid`` is low. A request
 that the node had taken is abandoned without a response: a write in it takes
 effect once or not at all, never twice. The ring master must drop that access
-and repeat it after the reset if needed. The engine keeps processing packets
-with its last register values.
+and repeat it after the reset if needed. A request for this node that arrives
+at the first ``ring_clk`` edge after ``ring_rst_n`` falls may still be taken,
+and is then abandoned in the same way. Messages on ``ring_in`` are taken and
+passed from the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises,
+and dropped before it. The engine keeps processing packets with its last
+register values.
 
 Crossing between the domains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -498,9 +509,11 @@ Crossing between the domains
 A request crosses from ``ring_clk`` to ``clk`` by a four-phase handshake with
 held address and data. The ring side raises its request level only while it
 sees the acknowledge low, and the main side performs the access once for each
-rising request. While the main side is in reset, its acknowledge follows the
-synchronized request and reports status 1. While the ring side is in reset,
-its request is low. Neither reset therefore repeats a write or starts one from
+rising request. Both sides take their reset from a copy that is asserted at
+the first rising edge of their clock after the reset input falls. From that
+edge until the main side leaves reset, its acknowledge follows the
+synchronized request and reports status 1, and from that edge on, while the
+ring side is in reset, its request is low. Neither reset therefore repeats a write or starts one from
 stale data.
 
 Where requests meet

@@ -34,9 +34,13 @@ SLVT share                     at most 32% of cells
 outline                        1.6:1 rectangle, 48% utilization
 signal layers                  M1 to M7, with a third of M7 kept free
 static IR drop                 3% per rail at 1.25 times peak-workload power
-block period                   at most 256 cycles per bidirectional block
-latency                        at most 780 cycles from a block's last input
-                               word to its last result word
+block period                   at most 256 cycles from one normal
+                               bidirectional packet of a row to the next,
+                               header to header and last word to last word,
+                               at full rate with ``res_ready`` high
+latency                        at most 780 cycles from the last word of every
+                               packet, error packets included, to its last
+                               result word, with ``res_ready`` high
 =============================  ===============================================
 
 Window geometry
@@ -236,7 +240,9 @@ Each domain has its own active-low reset, asserted asynchronously and released
 by a two-flop synchronizer. The synchronizers are the only flops with an
 asynchronous reset, because no ASAP7 scan flop has one. Control registers
 reset synchronously from the synchronizer output, and datapath registers have
-no reset. ``pix_ready``, ``res_valid`` and ``ring_out_valid`` are ANDed with
+no reset. The register crossing resets from a fourth flop of each
+synchronizer, which samples the first stage without an asynchronous clear, so
+its reset falls only at a clock edge and rises with the synchronizer output. ``pix_ready``, ``res_valid`` and ``ring_out_valid`` are ANDed with
 the synchronizer output, so no port moves a transfer from the edge where its
 reset is asserted. Clock-gate enables are forced on during reset, so that
 gated registers reset too.

@@ -163,7 +163,8 @@ flop at the binarizer's output, and ``bits_ready`` leaves a flop in the search
 unit, which holds taken beats in a two-entry register (one beat and one spare)
 and lowers ``bits_ready`` only when the spare is full or a search runs. A held
 beat keeps ``busy`` high, so a search never starts on a half-written strip.
-The sequencer counts end beats at this handshake.
+The sequencer counts end beats at this handshake for the packet whose strip
+it is, until that packet's result is taken.
 
 The search unit shifts each level-2 row by a read-modify-write on the
 single-port memory. It reads the row that it expects next whenever the memory
@@ -315,10 +316,16 @@ match.
 Resets
 ~~~~~~
 
-``me_reset_sync`` gives two outputs. ``rst_n`` is the synchronous reset of the
+``me_reset_sync`` gives three outputs. ``rst_n`` is the synchronous reset of the
 domain's control registers, and ``port_rst_n``, one flop further down the
 same chain, gates ``pix_ready``, ``res_valid`` and ``ring_out_valid``. Both
 fall asynchronously with the reset input. ``port_rst_n`` rises one edge after
 ``rst_n``, which no port sees, because every handshake register leaves reset
 one edge after ``rst_n``. The separate flop keeps the reset tree off the port
-paths.
+paths. ``sync_rst_n`` resets the register crossing and the ring node's
+``take``. Its flop has no asynchronous clear and samples the first stage, so
+it falls at the first clock edge after the reset input and rises with
+``rst_n``. The crossing then never sees a reset fall between two edges, where
+its request flop and held-bus gate, or the bits of its reply, could resolve it
+apart. ``ring_out_data`` loads only while the ring's ``rst_n`` is high, so it
+holds from the moment ``ring_rst_n`` falls.
