@@ -29,11 +29,11 @@ module me_reset_sync (
 
   // Assert a copy at a clock edge for the register crossing
   // It has no asynchronous clear, so the crossing never sees a reset that
-  // falls between edges, and it takes the first stage so that it rises with
-  // rst_n. It samples the first stage as that falls, so it has a whole clock
-  // period to settle before the crossing uses it.
+  // falls between edges. It samples rst_n, not the first stage, which must
+  // feed nothing but rst_n, so it falls one edge after the reset input and
+  // rises one edge after rst_n.
   always_ff @(posedge clk) begin
-    sync_rst_n <= stage;
+    sync_rst_n <= rst_n;
   end
 
 endmodule

@@ -53,11 +53,12 @@ module me_ring_node (
 
   // Load the output only out of reset
   // ring_out_data has no reset and must hold from the moment ring_rst_n
-  // falls, so the load takes the asynchronously asserted copy.
+  // falls, so the load and the valid take the asynchronously asserted copy.
+  // The copy that qualifies take rises one edge later.
   assign load = (forward | send_response) & out_rst_n;
 
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
+    if (!out_rst_n) begin
       out_valid <= 1'b0;
       response_pending <= 1'b0;
     end else begin
