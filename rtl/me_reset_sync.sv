@@ -8,6 +8,7 @@ module me_reset_sync (
 );
 
   logic stage;
+  logic sample;
 
   // These are the only flops of the design with an asynchronous clear,
   // because no ASAP7 scan flop has one. Keep them off the scan chains.
@@ -28,12 +29,12 @@ module me_reset_sync (
   end
 
   // Assert a copy at a clock edge for the register crossing
-  // It has no asynchronous clear, so the crossing never sees a reset that
-  // falls between edges. It samples rst_n, not the first stage, which must
-  // feed nothing but rst_n, so it falls one edge after the reset input and
-  // rises one edge after rst_n.
+  // Two plain flops sample the reset input as data, so the copy falls only at
+  // the second clock edge after the input falls and rises with rst_n. The
+  // first stage of the chain above must feed nothing but rst_n.
   always_ff @(posedge clk) begin
-    sync_rst_n <= rst_n;
+    sample <= arst_n;
+    sync_rst_n <= sample;
   end
 
 endmodule

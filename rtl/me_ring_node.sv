@@ -54,7 +54,6 @@ module me_ring_node (
   // Load the output only out of reset
   // ring_out_data has no reset and must hold from the moment ring_rst_n
   // falls, so the load and the valid take the asynchronously asserted copy.
-  // The copy that qualifies take rises one edge later.
   assign load = (forward | send_response) & out_rst_n;
 
   always_ff @(posedge ring_clk) begin
