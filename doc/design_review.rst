@@ -179,9 +179,9 @@ outline, where they changed the layout plan, and row P1 from driving release
        ``CONTROL``). When ``rst_n`` falls just before the edge that loads the
        reply, its 35 bits can mix old data with status 1 and data 0.
      - serious
-     - Each reset synchronizer has one more flop without asynchronous clear,
-       fed from its first stage, so it falls only at a clock edge and rises
-       with the synchronizer output. The node's take and the crossing's
+     - Each reset synchronizer has two more flops without asynchronous clear,
+       which sample the reset input, so their copy falls only at a clock
+       edge and rises with the synchronizer output. The node's take and the crossing's
        request, held-bus gate and reply load take their reset from it. The
        asynchronously asserted copies still gate the port handshakes and the
        ring output register.

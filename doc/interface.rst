@@ -485,8 +485,8 @@ otherwise it is answered with a window error. The SRAM contents survive but are 
 packet has rebuilt the window. Ring requests that arrive during the reset
 complete with status 1, but one that arrives within two ``clk`` cycles of the
 rise of ``rst_n`` may complete either way. An access that the crossing
-performs at the first ``clk`` edge after ``rst_n`` falls still completes with
-status 0, and a write in it is cleared by the reset. ``pix_ready`` rises after the third rising edge of ``clk``
+performs at the first two ``clk`` edges after ``rst_n`` falls still completes
+with status 0, and a write in it is cleared by the reset. ``pix_ready`` rises after the third rising edge of ``clk``
 that follows the rise of ``rst_n``, so a word offered from the start is taken
 at the fourth edge.
 
@@ -497,10 +497,10 @@ From the moment ``ring_rst_n`` falls, ``ring_out_valid`` is low. A request
 that the node had taken is abandoned without a response: a write in it takes
 effect once or not at all, never twice. The ring master must drop that access
 and repeat it after the reset if needed. A request for this node that arrives
-at the first ``ring_clk`` edge after ``ring_rst_n`` falls may still be taken,
-and is then abandoned in the same way. Messages on ``ring_in`` are taken and
-passed from the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises,
-and dropped before it. The engine keeps processing packets with its last
+at the first two ``ring_clk`` edges after ``ring_rst_n`` falls may still be
+taken, and is then abandoned in the same way. Messages on ``ring_in`` are
+taken and passed from the third rising edge of ``ring_clk`` after
+``ring_rst_n`` rises, and dropped before it. The engine keeps processing packets with its last
 register values.
 
 Crossing between the domains
@@ -510,7 +510,8 @@ A request crosses from ``ring_clk`` to ``clk`` by a four-phase handshake with
 held address and data. The ring side raises its request level only while it
 sees the acknowledge low, and the main side performs the access once for each
 rising request. Both sides take their reset from a copy that is asserted at
-the first rising edge of their clock after the reset input falls. From that
+the second rising edge of their clock after the reset input falls, and
+released with the rest of their domain. From that
 edge until the main side leaves reset, its acknowledge follows the
 synchronized request and reports status 1, and from that edge on, while the
 ring side is in reset, its request is low. Neither reset therefore repeats a write or starts one from

@@ -240,9 +240,9 @@ Each domain has its own active-low reset, asserted asynchronously and released
 by a two-flop synchronizer. The synchronizers are the only flops with an
 asynchronous reset, because no ASAP7 scan flop has one. Control registers
 reset synchronously from the synchronizer output, and datapath registers have
-no reset. The register crossing resets from a fourth flop of each
-synchronizer, which samples the first stage without an asynchronous clear, so
-its reset falls only at a clock edge and rises with the synchronizer output. ``pix_ready``, ``res_valid`` and ``ring_out_valid`` are ANDed with
+no reset. The register crossing resets from a copy of each reset that two
+plain flops sample from the reset input, so it falls only at a clock edge, the
+second after the input falls, and rises with the synchronizer output. ``pix_ready``, ``res_valid`` and ``ring_out_valid`` are ANDed with
 the synchronizer output, so no port moves a transfer from the edge where its
 reset is asserted. Clock-gate enables are forced on during reset, so that
 gated registers reset too.

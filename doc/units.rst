@@ -323,9 +323,9 @@ fall asynchronously with the reset input. ``port_rst_n`` rises one edge after
 ``rst_n``, which no port sees, because every handshake register leaves reset
 one edge after ``rst_n``. The separate flop keeps the reset tree off the port
 paths. ``sync_rst_n`` resets the register crossing and the ring node's
-``take``. Its flop has no asynchronous clear and samples the first stage, so
-it falls at the first clock edge after the reset input and rises with
+``take``. Two flops without asynchronous clear sample the reset input for it,
+so it falls at the second clock edge after the reset input and rises with
 ``rst_n``. The crossing then never sees a reset fall between two edges, where
 its request flop and held-bus gate, or the bits of its reply, could resolve it
-apart. ``ring_out_data`` loads only while the ring's ``rst_n`` is high, so it
-holds from the moment ``ring_rst_n`` falls.
+apart. ``ring_out_data`` and ``ring_out_valid`` load only while the ring's
+``rst_n`` is high, so the data holds from the moment ``ring_rst_n`` falls.
