@@ -245,6 +245,92 @@ foreach pin $slew_before {
   }
 }
 
+# Clock pins: make the driver of each register, gate or macro clock pin over the limit at typical faster
+# Sign-off holds these clock pins to 60 ps at the typical corner, and a clock gate that drives a group of
+# registers without a subtree can miss it by a few ps. The buffers of the tree are not judged there. Such a gate or buffer is swapped one flavour faster at
+# a time, and back if an endpoint falls under a margin that it kept before, since its sinks then see their
+# clock earlier.
+step "clock slew"
+set clock_slew_limit [expr {60 * $slew_fraction}]
+proc slow_clock_pins {limit file} {
+  set pins {}
+  set stream [open $file w]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq ""} {
+        continue
+      }
+      sta::redirect_string_begin
+      report_slews -scenes typical $pin
+      set text [sta::redirect_string_end]
+      set worst 0
+      foreach value [regexp -all -inline {:[0-9.]+} $text] {
+        set worst [expr {max($worst, [string range $value 1 end])}]
+      }
+      if {$worst > $limit} {
+        lappend pins $name
+        puts $stream [format "%s %.1f" $name $worst]
+      }
+    }
+  }
+  close $stream
+  return $pins
+}
+proc endpoints_under_margins {setup_margin hold_margin} {
+  sta::find_timing_cmd 1
+  set endpoints {}
+  foreach name [violating_endpoints max $setup_margin] {
+    lappend endpoints "max $name"
+  }
+  foreach name [violating_endpoints min $hold_margin] {
+    lappend endpoints "min $name"
+  }
+  return $endpoints
+}
+proc drives_slow_pin {driver pins} {
+  foreach pin $pins {
+    if {[net_driver $pin] eq $driver} {
+      return 1
+    }
+  }
+  return 0
+}
+set clock_pins [slow_clock_pins $clock_slew_limit $eco_dir/clock_slew.rpt]
+puts [format "clock pins over %.1f ps at typical: %d" $clock_slew_limit [llength $clock_pins]]
+if {[llength $clock_pins]} {
+  set under [endpoints_under_margins $setup_margin $hold_margin]
+  foreach driver [lsort -unique [lmap pin $clock_pins {net_driver $pin}]] {
+    if {$driver eq "NULL" || [vt_of [[$driver getMaster] getName]] eq ""} {
+      continue
+    }
+    while {[drives_slow_pin $driver $clock_pins] && [swap_vt $driver 1]} {
+      set new_misses {}
+      foreach endpoint [endpoints_under_margins $setup_margin $hold_margin] {
+        if {[lsearch -exact $under $endpoint] < 0} {
+          lappend new_misses $endpoint
+        }
+      }
+      if {[llength $new_misses]} {
+        undo_swap $driver 1
+        sta::find_timing_cmd 1
+        puts "clock driver [$driver getName]: kept, a faster twin misses [lindex $new_misses 0]"
+        break
+      }
+      puts "clock driver [$driver getName]: [[$driver getMaster] getName]"
+      set clock_pins [slow_clock_pins $clock_slew_limit $eco_dir/clock_slew.rpt]
+    }
+  }
+  puts [format "clock pins over %.1f ps at typical after the swaps: %d" $clock_slew_limit [llength [slow_clock_pins $clock_slew_limit $eco_dir/clock_slew.rpt]]]
+}
+
 # Apply the swaps to the copy and write it
 step "write"
 set stream [open $eco_dir/swaps.tsv w]
