@@ -18,6 +18,8 @@ commit ac732c5                    25           10           fail
 commit ac732c5, cycle bounds      25           12           fail
 commit 1e309cf                    25           12           fail
 commit 1e309cf, macro accesses    27           15           pass
+commit 59222e5                    27           15           pass
+commit 2ab26f2                    27           15           pass
 ================================  ===========  ===========  =========
 
 The two rows for commit b7c8eac come from
@@ -193,6 +195,32 @@ On the design, all 11 runs pass with ``+verilator+rand+reset`` at 0, 1 and 2
 and seeds 1 to 3. The counts match the model in every stream, including the
 cut and faulty packets of ``errors`` and ``headers``. Each run takes under
 0.4 s. Gate-level simulation of the new testbench was not run.
+
+Release 1.2
+-----------
+
+The row "commit 59222e5" is ``signoff run signoff/barite_me.toml --only
+lock,design,bench,coverage,mutants -j 4`` on the RTL with ECO 1 merged and
+the five repairs of ``runs/release_1_2.rst``. The new RTL gives a new draw.
+The row "commit 2ab26f2" is the same command at ``-j 6`` on the RTL of
+release 1.2, whose reset copy for the crossing changed after 59222e5. Both
+draws leave the same survivors, as the tool names them:
+
+.. code-block:: text
+
+   survivor 1 (all): rtl/me_pixel_store.sv:53: bit 1 of 'column - 5'd12' stuck at 0, in the logic of u_front.u_pixel_store.write_slot
+   survivor 8 (all): rtl/me_parser.sv:147: the value after 'if (load_spare) begin' stuck at 1, in the logic of u_front.u_parser.spare_header
+   survivor 18 (all): rtl/me_subpel.sv:694: '~rst_n' stuck at 0, in the logic of u_subpel.g_ref[0].g_hy[2].g_half[0].u_cg_acc.enable
+   survivor 95 (control): rtl/me_bin_history.sv:40: u_main_reset.rst_n stuck at 1 in 'active_ref <= 1'b0;'
+   survivor 97 (control): rtl/me_argmin.sv:71: '~rst_n' stuck at 0 in 'enable | ~rst_n'
+   survivor 98 (control): rtl/me_column.sv:134: u_main_reset.rst_n stuck at 1 in '~rst_n'
+   survivor 106 (control): rtl/me_pixel_store.sv:255: '~rst_n' stuck at 0 in 'sp_rd_req[r] | ~rst_n'
+   survivor 109 (control): rtl/me_column.sv:134: u_main_reset.rst_n stuck at 1 in '~rst_n'
+
+None of them lies in a line that the repairs changed. Six of the eight keep
+a clock gate closed in reset or skip one register's reset, where the bench
+sees no result change. They were not examined further in this release and
+stay open as weaknesses of the bench.
 
 Earlier draws
 -------------

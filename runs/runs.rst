@@ -361,6 +361,36 @@ global router's.
      - 0 from the router (2,348 nets routed again); S25 fails ``routing`` (41) and ``lvs`` (14 shorts) at the new flops, ``nets_rerouted`` 3,340 (``eco1.rst``)
      - 16270
      - 1706 added, 995 removed, 3 resized
+   * - R14
+     - 8568563 (ECO 1 merged), 25 columns
+     - the release 1.0 flow to the routed repair; final stage stopped
+     - +10.06 before the routed repair's swaps; 0 endpoints under 0 after them
+     - 0
+     - -1.34 before the swaps; 0 endpoints under 0 after them
+     - 0
+     - 0
+     - 21668 (48%)
+     - not counted
+   * - B4
+     - 59222e5 (ECO 1 merged and five repairs), 25 columns
+     - release build of 1.2: ``make signoff`` from a clean checkout
+     - +7.7 (sign-off)
+     - 0
+     - +0.0 at FF, +3.8 at SS (sign-off)
+     - 0
+     - 0 (22,812 in the first pass)
+     - 21693 (48%)
+     - 97816 (hand-off netlist)
+   * - B5
+     - 2ab26f2 (release 1.2), 25 columns
+     - release build of 1.2: ``make signoff`` from a clean checkout, flow of 8179e72
+     - +2.7 (sign-off)
+     - 0
+     - +2.0 at FF, +2.6 at SS (sign-off)
+     - 0
+     - 0 (21,772 in the first pass)
+     - 21648 (48%)
+     - 97331 placed
 
 P1 and P2 are the flow's development runs on the RTL of the commit named, P3
 and P4 runs of ``make place`` and ``make repair`` at commit 321abc9 with the
@@ -437,6 +467,13 @@ saw the hold). The router routes EC9 clean, but sign-off S25 finds shorts
 between held wires and the new flops, so EC6's route of every net stays the
 release route. S26 is the recording run on the release ECO database.
 
+R14, B4 and B5 (``release_1_2.rst``) run the whole flow of release 1.0 on
+the RTL with ECO 1 merged, R14 before the five repairs of release 1.2, B4
+after them and B5 on the RTL of release 1.2, whose reset copy for the
+crossing changed after B4's sign-off. All three route clean and close timing
+with the routed repair's swaps alone; B4's sign-off S28 failed ``crossings``
+and ``clocks``, which B5 answers.
+
 B3 (``release_1_1.rst``) is the release build of 1.1, ``make signoff`` on a
 clean checkout of commit dca6071. It repeats B2's release 1.0 database and
 EC6's ECO database byte for byte; S22 signs off release 1.0 again, and S23
@@ -450,7 +487,7 @@ clock arrival after the tree, hold margins of 15 ps after the tree and 10 ps
 at global route, and the pins from the pin table.
 
 Records: ``placement_timing.rst`` (P1 to P4), ``clock_tree.rst`` (C1 to R2),
-``routing.rst`` (G1 to D6, E1, E2), ``closure_groute.rst`` (G7 to G12, R10, R11), ``closure_routed.rst`` (G13, R13, E3, E4, S13, S14), ``netlist_r13.rst`` (netlist tests on R13), ``release.rst`` (release 1.0: builds B1 and B2, their sign-off runs S15 to S17 and S19, and the further DRC draws), ``eco1.rst`` (ECO 1: EC1 to EC9, its sign-off runs S18, S20, S21 and S25, the carry case and the final stage's constraint order), ``release_1_1.rst`` (release 1.1: build B3, its sign-off runs S22 to S24, and the recording run S26), ``timing_signoff.rst`` (timing record of S14), ``views.rst`` (hand-off views of R13), ``power_workload.rst`` and ``power_units.rst`` (power and static drop of S14), ``signoff_r11.rst`` (S11), ``ir_grid.rst`` (grid runs I1 to I7), ``gds_stream.rst``, ``signoff_routed.rst`` (F1), ``signoff_partial.rst`` (sign-off without a routed
+``routing.rst`` (G1 to D6, E1, E2), ``closure_groute.rst`` (G7 to G12, R10, R11), ``closure_routed.rst`` (G13, R13, E3, E4, S13, S14), ``netlist_r13.rst`` (netlist tests on R13), ``release.rst`` (release 1.0: builds B1 and B2, their sign-off runs S15 to S17 and S19, and the further DRC draws), ``eco1.rst`` (ECO 1: EC1 to EC9, its sign-off runs S18, S20, S21 and S25, the carry case and the final stage's constraint order), ``release_1_1.rst`` (release 1.1: build B3, its sign-off runs S22 to S24, and the recording run S26), ``release_1_2.rst`` (release 1.2: the RTL repairs, the trial run R14, builds B4 and B5 and their sign-off runs S27 to S29), ``timing_signoff.rst`` (timing record of S14), ``views.rst`` (hand-off views of R13), ``power_workload.rst`` and ``power_units.rst`` (power and static drop of S14), ``signoff_r11.rst`` (S11), ``ir_grid.rst`` (grid runs I1 to I7), ``gds_stream.rst``, ``signoff_routed.rst`` (F1), ``signoff_partial.rst`` (sign-off without a routed
 layout), ``checks.rst`` and ``checks_layout.rst`` (the project's checks),
 ``coverage.rst``, ``synthesis_size.rst`` (cell
 counts per ``COLUMNS``), ``bench_throughput.rst`` (block period) and

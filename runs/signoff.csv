@@ -3,19 +3,19 @@ barite_me,bench_cycles_per_block,247
 barite_me,bench_latency_max_cycles,189
 barite_me,bench_steady_end_ns,9384.7
 barite_me,bench_steady_start_ns,1103.7
-barite_me,cell_area_um2,16183.1
+barite_me,cell_area_um2,16176.2
 barite_me,core_area_um2,45416.8
 barite_me,die_area_um2,47327.8
-barite_me,excepted_endpoints,388
+barite_me,excepted_endpoints,464
 barite_me,exceptions,19
-barite_me,hold_slack_ns,0.00233
+barite_me,hold_slack_ns,0.002017
 barite_me,max_delays_ns,5.8889
 barite_me,period_ns,0.8889
-barite_me,power_mw,93.9916
-barite_me,setup_slack_ns,0.006307
-barite_me,synth_cells,90582
-barite_me,timed_endpoints,89905
-barite_me,wire_length_um,668943
+barite_me,power_mw,93.905
+barite_me,setup_slack_ns,0.00271
+barite_me,synth_cells,90636
+barite_me,timed_endpoints,89881
+barite_me,wire_length_um,672440
 barite_me_eco1,bench_cycles_per_block,247
 barite_me_eco1,bench_latency_max_cycles,189
 barite_me_eco1,bench_steady_end_ns,9384.7

@@ -10,71 +10,63 @@ quadrants on a 64-bit stream. It is one flat ASAP7 block (top module
 100 MHz clock, memory BIST and full scan. The algorithm follows "A Low Power
 Motion Estimation Design for Bi-directional Search" (Chapter 3).
 
-![Routed layout of R13](runs/r13.png)
+![Routed layout of B5](runs/b5.png)
 
-The picture is the routed and filled block of run R13, whose final DEF the
-release build B1 repeats byte for byte, drawn by
-`scripts/layout_image.py` from its final DEF: macros in blue, standard cells
-and fill in grey, the M7 corridors kept for the top's buses in green, the M9
-bump pins in orange and the signal pins in red.
-
-![ECO 1 on the release 1.0 layout](runs/eco1.png)
-
-`runs/eco1.png` is the ECO 1 database of EC6 drawn by the same script with
-the ECO's cells in their own colours: new logic magenta, the 16 new flops
-red, the new clock gate green, and the result formatter (`u_result`), whose
-hint flops the change feeds, cyan (`runs/eco1_detail.png` enlarges it).
+The picture is the routed and filled block of build B5, release 1.2, drawn
+by `scripts/layout_image.py` from its final DEF: macros in blue, standard
+cells and fill in grey, the M7 corridors kept for the top's buses in green,
+the M9 bump pins in orange and the signal pins in red.
 
 ## Status
 
-Release 1.0 is signed off and released. Release 1.1 adds ECO 1, the
-backward-reference bias of the mode hints (`BACKWARD_BIAS`, `doc/interface.rst`),
-made on the release 1.0 database by its own stages, `flow/eco1_place.tcl`,
-`flow/eco1_route.tcl` and `flow/eco1_fix.tcl`, around the routed repair and
-final stage of release 1.0, and judged by its own configuration,
-`signoff/barite_me_eco1.toml`. Release 1.1 is not signed off. Its release
-build B3, `make signoff` on a clean checkout of commit dca6071, rebuilt
-release 1.0 byte for byte with `SIGNOFF PASS` (S22, 29 checks, `lock`
-judged), and then the ECO database of runs EC5 and EC6 byte for byte, which
-routes clean and meets setup (+0.65 ps) and hold (+2.13 ps) in its sign-off
-S23 and the release run S24 (`runs/release_1_1.rst`). The goal of at most
-2,500 nets routed again stays open (71,164 on the release route). The stop
-of the route of the changed nets alone (DRT-1231) is traced: the router
-never saw the other nets held. With them held before its first command,
-runs EC8 and EC9 routed the changed nets, and EC9 routed clean with 2,348
-nets routed again and met timing, but its sign-off S25 finds shorts between
-held wires and the new flops, which the router does not judge, and counts
-3,340 nets routed again; so the release route stays the route of every net
-(`runs/eco1.rst`, Routing). The recording run S26 on the release ECO
-database wrote the rows of `barite_me_eco1` to `runs/signoff.csv`; the
-release run under them is still to be made, in the next clean release
-build. Figures here come from commit ed04e86 and earlier (B3, S22 to S24)
-and from runs EC8, EC9, S25 and S26 of this commit.
+Release 1.2 is the RTL of release 1.0 with the backward-reference bias of
+ECO 1 (`BACKWARD_BIAS`, `doc/interface.rst`) merged in and five repairs found
+by driving release 1.1 at its ports: the length check of a one-word packet
+after a long packet, the end beats of an error packet's strip counted for a
+later packet, the `STATUS` edge at the end of a BIST run, `ring_out_data`
+during a ring reset, and the register crossing's reset at an asynchronous
+edge (`runs/release_1_2.rst`, design review row P1). The block is laid out
+by a new run of the whole flow, build B5, `make signoff` on a clean checkout
+of commit 2ab26f2 that was brought to commit 8179e72 before its routed
+repair, so every stage ran on the inputs of 8179e72. Its sign-off run S29,
+`signoff run signoff/barite_me.toml -j 8 --record` on B5's database, ends
+`SIGNOFF PASS` with 28 checks passed and none open, and its figures are the
+rows of `barite_me` in `runs/signoff.csv`. The release run (`--release`,
+which also judges those rows) from a clean checkout of the commit that holds
+them has not been made yet. The figures below come from commit 8179e72 and
+build B5; later commits change documents and records only.
+
+Release 1.1 placed ECO 1 on the release 1.0 database by stages of its own
+and was never signed off. Its route of every net missed the goal of at most
+2,500 nets routed again (71,164), and its route of the changed nets alone
+left shorts between held wires and the new flops (`runs/eco1.rst`,
+`runs/release_1_1.rst`). Its stages (`flow/eco1_place.tcl`,
+`eco1_route.tcl`, `eco1_hold.tcl`, `eco1_fix.tcl`), patches (`eco/`),
+configuration (`signoff/barite_me_eco1.toml` and its frozen table) and
+scripts (`scripts/eco_cones.py`, `eco_frozen.py`, `net_signatures.tcl`,
+`net_compare.py`) stay in the tree, outside the build and CI. They run at
+commit 3d69d6c, where `make eco1` builds the ECO and `make signoff` signs
+off both.
 
 | release | commit | content | sign-off |
 |---|---|---|---|
 | 1.0 | 4a5260c | the block as designed | `SIGNOFF PASS` in `signoff run signoff/barite_me.toml --release`, 29 checks, run S17 on build B1 from a clean checkout (`runs/release.rst`) |
-| 1.1 | dca6071 (build B3) | release 1.0 and ECO 1 | not signed off: `signoff run signoff/barite_me_eco1.toml --release` (S24) passes every check but the goal `nets_rerouted` (open, `signoff/pending`) and `record` (no recorded row then; the rows of S26 are committed since) (`runs/release_1_1.rst`) |
+| 1.1 | dca6071 (build B3) | release 1.0 and ECO 1 on its database | not signed off: the release run S24 of `signoff/barite_me_eco1.toml` misses the goal `nets_rerouted` (`runs/release_1_1.rst`); replaced by release 1.2 |
+| 1.2 | 8179e72 (build B5) | ECO 1 merged into the RTL, five RTL repairs, a new layout | `SIGNOFF PASS` in `signoff run signoff/barite_me.toml --record`, 28 checks, run S29 on build B5; the `--release` run is still to be made (`runs/release_1_2.rst`) |
 
-Release 1.0 is named by its commit alone; the repository holds no tags. A
-clean checkout of 4a5260c, built by `make signoff` with an empty build
-folder (run B1), gave `SIGNOFF PASS` with none open and none left out, and
-the project's own layout and netlist checks pass on the same database. B1
-repeats run R13 exactly: its final DEF and netlist are byte for byte those
-of R13, which run S14 signed off first, and all of S17's figures but the
-bench's simulation time equal S14's. At that release `signoff/pending` was empty. Since then
-the final stage reads its constraints after the extracted wires, which
-leaves the final database, DEF and netlist byte for byte the same
-(`runs/eco1.rst`, Final stage). Build B2 ran the release 1.0 flow again from a clean checkout of
-321bdde on a new machine in 1 h 27 min to the GDS, with B1's figures at
-global route, routing and repair (`runs/release.rst`, Build B2).
+Releases are named by their commit alone; the repository holds no tags.
+Release 1.0's build B1 repeated run R13 byte for byte, and builds B2 and B3
+repeated B1 on other machines and days (`runs/release.rst`,
+`runs/release_1_1.rst`).
 
 The outline is a 269.568 x 168.480 um core in a 273.888 x 172.800 um die
-(47,328 um2) with six bump columns and grid K of `runs/ir_grid.rst`. Run R13
-routed it with no violation in 44 minutes on 8 threads. The routed ECO stage
-(`flow/eco.tcl`) then mended the last two setup endpoints, 22 pixel-input hold
-endpoints and ten slew pins by swapping 32 cells between their LVT, RVT and
-SLVT twins, which share outline and pins, so no net was routed again.
+(47,328 um2) with six bump columns and grid K of `runs/ir_grid.rst`. Build
+B5 routed it with no violation in 46 minutes on 8 threads. The routed ECO
+stage (`flow/eco.tcl`) then mended the last hold endpoints by swapping 17
+cells between their LVT, RVT and SLVT twins, which share outline and pins,
+so no net was routed again. The same stage swaps the clock gate of any
+register clock pin over 58.2 ps at typical to a faster twin; B5 had none,
+and build B4 had one (`runs/release_1_2.rst`).
 
 What closed the misses of the earlier runs is recorded in
 `runs/closure_groute.rst` and `runs/closure_routed.rst`: clock gates copied
@@ -86,36 +78,29 @@ from a drop budget (`doc/plan.rst`, Power grid), the GDS stream written one
 wire segment at a time (`runs/gds_stream.rst`), and every pin placed from the
 generated pin table `doc/pin_order.rst`.
 
-Two changes after the RTL freeze have reasons from failing measurements: the
-sub-pel read change for the block period in `edges` (RTL of commit ac732c5),
-and synthesis with `-nordff`, which makes the netlist-to-RTL comparison pass
-(`runs/rtl_compare.rst`).
-
-The figures below come from the release run S17 on build B1 of commit
-4a5260c, which holds the RTL of commit ac732c5, the testbench of commit
-f7576ba and the flow of commit c701e02, unless the row names another run.
-S14, on R13, gave the same figures (`runs/signoff.csv`).
+The figures below come from build B5 and its sign-off run S29, unless the
+row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| block period, bidirectional | at most 256 cycles | 247 cycles in `workload`, 249 in `edges`; the bench also fails above these recorded figures | sign-off bench, S17 |
-| latency, last input word to last result word | at most 780 cycles | 189 cycles | sign-off bench, S17 |
-| setup at SS, 888.9 ps | not negative | +6.3 ps at SS, +100.5 ps at TT, +146.9 ps at FF (func); shift at least +349 ps | sign-off `slack`, S17 |
-| hold | not negative | +2.3 ps at SS, +6.0 ps at TT, +2.7 ps at FF, both modes | sign-off `slack`, S17 |
-| clock tree | sign-off clock checks | 16 of 16; port register skew 23.1 ps at SS against 44.4 ps; slowest clock pin 41.8 ps at TT against 60 ps | sign-off `clocks`, S17 |
-| slew | at most 320 ps | 0 pins over, worst 295 ps at SS | sign-off `electrical`, S17 |
-| SLVT share | at most 32% of cells | 4.98% | layout check on B1 |
-| outline | 1.6:1, 48% utilization within one point, die area 46,380 to 48,270 um2 | 1.6:1, 47.68%, 47,328 um2 | layout check on B1; sign-off `goals`, S17 |
-| signal layers | M1 to M7, a third of M7 free | 80.1% of the M7 tracks free of block wiring, every corridor free | routed-wiring check on B1 |
-| cells | 100,000 in the limits | 90,582 synthesized, 97,535 placed | sign-off `size`, S17 |
-| netlist against RTL | registers and macro inputs proved | `equiv` and `rtl` pass | sign-off, S17 |
-| coverage | 90% of lines and branches | 100% of lines, 100% of branches (2 unreachable arms excluded) | sign-off, S17 |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | sign-off `mutants`, S17 |
-| scan chains | every chain returns a flushed pattern | 16 of 16 pass, 6 reset-synchronizer flops off the chains | `make scan-shift` on the B1 netlist |
-| reset | no control output unknown after reset | pass on the RTL and on the B1 netlist | `make reset-x` on B1 |
-| memory BIST | all 11 macros pass, an injected fault is reported | pass, and each of 11 injected faults reported by its own bit; the bench also injects one per macro type | `make bist-netlist` on the B1 netlist; sign-off bench |
-| static IR drop | 3% per rail at 1.25 x peak power (2.4% at the workload) | 1.80% VDD, 1.53% VSS at 94.0 mW (2.25% and 1.91% scaled to 1.25 times) | sign-off `ir`, S17 |
-| DRC, LVS, routing | clean | pass (the sign-off's DRC on a fifth of the 10 um windows) | sign-off, S17 |
+| block period, bidirectional | at most 256 cycles from one normal packet of a row to the next | 247 cycles in `workload`, 249 in `edges`; the bench also fails above these recorded figures | sign-off bench, S29 |
+| latency, last word of a packet to its last result word | at most 780 cycles | 189 cycles | sign-off bench, S29 |
+| setup at SS, 888.9 ps | not negative | +2.7 ps at SS, +126.0 ps at TT, +172.9 ps at FF (func); shift at least +373 ps | sign-off `slack`, S29 |
+| hold | not negative | +2.6 ps at SS, +4.9 ps at TT, +2.0 ps at FF, both modes | sign-off `slack`, S29 |
+| clock tree | sign-off clock checks | 16 of 16; port register skew 26.1 ps at SS against 44.4 ps; slowest clock pin 49.2 ps at TT against 60 ps | sign-off `clocks`, S29 |
+| slew | at most 320 ps | 0 pins over, worst 310 ps | sign-off `electrical`, S29 |
+| SLVT share | at most 32% of cells | 5.03% (4,894 of 97,331 cells) | layout check on B5 |
+| outline | 1.6:1, 48% utilization within one point, die area 46,380 to 48,270 um2 | 1.6:1, 47.67%, 47,328 um2 | layout check on B5; sign-off `goals`, S29 |
+| signal layers | M1 to M7, a third of M7 free | 79.9% of the M7 tracks free of block wiring, every corridor free | routed-wiring check on B5 |
+| cells | 100,000 in the limits | 90,636 synthesized, 97,331 placed | sign-off `size`, S29 |
+| netlist against RTL | registers and macro inputs proved | `equiv` and `rtl` pass | sign-off, S29 |
+| coverage | 90% of lines and branches | 100% of lines, 100% of branches (2 unreachable arms excluded) | sign-off, S29 |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | sign-off `mutants`, S29 |
+| scan chains | every chain returns a flushed pattern | 16 of 16 pass, the 6 reset-synchronizer flops with an asynchronous clear off the chains | `make scan-shift` on the B5 netlist |
+| reset | no control output unknown after reset | pass on the RTL and on the B5 netlist | `make reset-x` on B5 |
+| memory BIST | all 11 macros pass, an injected fault is reported | pass, and each of 11 injected faults reported by its own bit; the bench also injects one per macro type | `make bist-netlist` on the B5 netlist; sign-off bench |
+| static IR drop | 3% per rail at 1.25 x peak power (2.4% at the workload) | 1.80% VDD, 1.52% VSS at 93.9 mW | sign-off `ir`, S29 |
+| DRC, LVS, routing | clean | pass (the sign-off's DRC on a fifth of the 10 um windows) | sign-off, S29 |
 
 The design is flat, so no flat-timing script across a hierarchy applies.
 
@@ -123,36 +108,33 @@ The design is flat, so no flat-timing script across a hierarchy applies.
 
 `make views` builds the hand-off views from the final database and reads each
 back in a fresh session (`doc/views.rst`, record `runs/views.rst` on R13).
-B1 built them again from its own database and read each back, and
-`make views-compare` gave the same largest differences as on R13.
-The chip team's guide is `doc/integration.rst`. The timing record of S14 is
-`runs/timing_signoff.rst`, the power and static drop at the workload are in
-`runs/power_workload.rst` (with the power of all eleven bench runs on R13:
-the workload's steady window, 94.96 mW, is the peak), and the netlist tests
-on the final netlist are in `runs/netlist_r13.rst` and, for B1,
-`runs/release.rst`.
+B5 built them from its own database and read each back (netlist linked,
+97,342 instances, 337 ports), and `make views-compare` against S29 gave its
+largest difference at slow of +107.0 ps, on the output hold of `pix_ready`.
+The chip team's guide is `doc/integration.rst`. The timing record
+`runs/timing_signoff.rst` and the power records `runs/power_workload.rst`
+and `runs/power_units.rst` were made on release 1.0 (S14 and R13) and were
+not made again for release 1.2. The netlist tests of B5 are in
+`runs/release_1_2.rst`.
 
 Left open:
 
-- The DRC deck ran on a fifth of the die's 10 um windows in the sign-off,
-  and 20 further draws of the sign-off's `drc` check (`--seed 1` to `20`)
-  all pass, but the draws overlap and their distinct windows are not
-  counted, so the whole die is not shown clean. `make drc-full` on the whole
+- The DRC deck ran on a fifth of the die's 10 um windows in the sign-off.
+  On release 1.0, 20 further draws of the sign-off's `drc` check
+  (`--seed 1` to `20`) all passed, but the draws overlap and their distinct
+  windows were not counted, and no further draw was run on release 1.2, so
+  the whole die is not shown clean. `make drc-full` on the whole
   die had not passed the 28th of 272 rules after 96 minutes and 30 GB and
   was stopped (`runs/closure_routed.rst`, `runs/release.rst`).
-- ECO 1 (`runs/eco1.rst`, Open; `runs/release_1_1.rst`): the release
-  run S24 misses the goal `nets_rerouted` (71,164 against 2,500), because
-  the release route routes every net again. The held route
-  (`ECO1_ROUTE=held`) routes the changed nets and the 90 held nets found in
-  their way (EC9, 2,348 nets), but leaves 14 shorts and 41 routing misses
-  between held wires and the new flops that the router does not see (S25),
-  and the tool counts 3,340 nets there; the ECO's 995 removed and 1,707
-  added nets alone appear to pass 2,500 in the tool's count. The probe pass
-  of the held route was not run (EC9 took its list from EC8's reports).
-  S24's `record` failure is answered by the rows of S26, not yet judged by
-  a release run. The project's scan-shift, reset, BIST and layout checks
-  pass on the ECO netlist of B3, and its hand-off views were built and read
-  back there.
+- Eight mutants of the release 1.2 draw survive, six of them a clock gate
+  kept closed or a register's reset skipped in reset, where no result
+  changes; they were not examined in this release (`runs/mutants.rst`).
+- The `framing` case runs inside the `errors` run, since the sign-off's
+  design check allows twelve bench runs, and it covers 8 of the 48 pairs of
+  cut point and short packet of a cut row start.
+- The assertions that the crossing's resets fall only at clock edges catch
+  a reset that falls while the clock is low, and zero-delay simulation
+  cannot show metastability itself (`doc/design_review.rst`, row P1).
 - The macros have typical-only timing views, so paths through them are
   estimates, and the Liberty models give only the latest clock-to-output, so
   output hold at the top is optimistic (`doc/views.rst`).
@@ -160,11 +142,15 @@ Left open:
 ### RTL freeze
 
 The RTL was frozen at commit 321abc9. Later RTL changes need a reason from a
-report, a review or a failing test. One has been made since: the bench run
+report, a review or a failing test. Three have been made since. The bench run
 `edges` measured block periods of up to 264 cycles against 256, so the
 backward reference of the sub-pel unit now makes its second read of a split
-row one cycle earlier (`runs/coverage.rst`, Block period on edge vectors).
-`edges` now gives 249 cycles and fails on any period over 256.
+row one cycle earlier (`runs/coverage.rst`, Block period on edge vectors), and
+`edges` gives 249 cycles. ECO 1 added the backward-reference bias
+(`runs/eco1.rst`), and release 1.2 merged it into the RTL with the five
+repairs of `runs/release_1_2.rst`, each with a test that failed before it.
+Synthesis runs with `-nordff`, which makes the netlist-to-RTL comparison
+pass (`runs/rtl_compare.rst`).
 
 After scan, the clock tree and repair of the current netlist (run R4) the
 block holds 21,905 um2 of cells and macros: 16,474 um2 of standard cells,
@@ -191,13 +177,10 @@ OpenROAD-flow-scripts (`$FLOW_HOME`, asap7 platform), OpenROAD, Yosys with
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off function checks of release 1.0 (lock, design, bench, coverage) and of ECO 1 (the same and mutants), the flow through placement and timing repair, `signoff run --early` on the placed database, the floorplan check, and the check that every bad copy of the placed database fails its layout check |
+| `make ci` | the test command: the sign-off function checks (lock, design, bench, coverage, mutants), the flow through placement and timing repair, `signoff run --early` on the placed database, the floorplan check, and the check that every bad copy of the placed database fails its layout check |
 | `make synth`, `floorplan`, `scan`, `grid`, `place`, `repair` | one flow stage each, restarted from the saved database of the stage before |
 | `make cts`, `cts_repair`, `groute`, `route`, `eco`, `final`, `gds` | clock trees, repair against them, global route with repair, detailed route with antenna repair, extraction and timing of the routed wires, fill with the final netlist, DEF and extraction, and the GDS |
-| `make signoff` | every stage whose inputs changed down to the GDS, then the project's checks, the hand-off views and `signoff run` on the whole configuration, then the same for ECO 1 with `make eco1-nets-check`; every step runs even after another has failed (`scripts/keep_going.sh`), but those of a configuration whose build failed, and the target ends with the list of what failed; it runs outside CI; on 8 threads, from a clean checkout of commit dca6071 (build B3), it reached the release 1.0 GDS in 1 h 21 min, the ECO's GDS in 3 h 8 min and the end of the ECO's sign-off in 4 h 4 min; release 1.0 alone has taken from 2 h 23 min (B1) to 4 h 16 min (a later clean build of commit c27b0b1) with its checks and sign-off, and 1 h 27 min to its GDS (B2) |
-| `make eco1` | ECO 1: the patched sources, their synthesis, the changed cones, the place and route stages on the release 1.0 final database, the routed repair of release 1.0, the ECO's own swaps for the last misses, the final stage of release 1.0 on the ECO, and its GDS (`build/eco1/`); `make eco1-place`, `eco1-route`, `eco1-eco` and `eco1-fix` stop after a stage; `ECO1_ROUTE=held` routes the changed nets alone, with every other net held, after a probe pass that finds the held nets in their way; it leaves shorts at the new flops (`runs/eco1.rst`, Routing) |
-| `make eco1-nets-check` | signatures of every net's wires, vias and pins in release 1.0 and in the ECO database (`scripts/net_signatures.tcl`), and the check that every net that the ECO's route did not list as routed again equals release 1.0's (`scripts/net_compare.py`) |
-| `make eco1-frozen` | writes the `[frozen]` table of ECO 1 (`signoff/barite_me_eco1.frozen.toml`) from the ECO stage's cell record |
+| `make signoff` | every stage whose inputs changed down to the GDS, then the project's checks, the hand-off views and `signoff run` on the whole configuration; every step runs even after another has failed (`scripts/keep_going.sh`), but those after a failed build, and the target ends with the list of what failed; it runs outside CI; on 8 threads, from a clean checkout of commit 2ab26f2 (build B5), it reached the GDS in 1 h 32 min, and release 1.0 alone has taken from 2 h 23 min (B1) to 4 h 16 min with its checks and sign-off |
 | `make early`, `make check` | the early sign-off check and the project's floorplan check on the placed database |
 | `make check-layout`, `make check-negative` | the floorplan and routed-wiring checks of the final database, and the bad copies that must fail them |
 | `make scan-shift`, `reset-x`, `bist-netlist`, `netlist-checks` | the project's netlist simulations (`CHECK_NETLIST`, default the final netlist) |
@@ -210,11 +193,10 @@ OpenROAD-flow-scripts (`$FLOW_HOME`, asap7 platform), OpenROAD, Yosys with
 | `make bench` | the sign-off function checks alone |
 | `make columns` | synthesis at each `COLUMNS` value of `COLUMN_COUNTS` |
 | `scripts/run_bench.sh all` | the testbench in Verilator outside the sign-off tool |
-| `python3 model/gen_cases.py` | regenerates the release 1.0 test cases in `tests/cases/` |
-| `python3 build/eco1/src/model/gen_cases.py tests/cases` | after `make eco1-sources`, regenerates them and the ECO 1 case `carry` |
+| `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` |
 | `python3 scripts/pin_order.py` | regenerates the pin table `doc/pin_order.rst` and `flow/pins.tcl` |
 
-`.ci/run` calls `make ci`, which runs the function checks of release 1.0 and then those of ECO 1 on 6 cores beside the flow on 8. With mutants drawn on both, a clean-checkout run of commit 7b6b54f took about 21 minutes to reach the floorplan check (where it failed on a moved configuration key, since mended), so the mutants are now drawn on the ECO's RTL alone; the release 1.0 RTL and bench are frozen, and its mutant result stands in `runs/mutants.rst`. The CI run of commit c27b0b1, with the release 1.0 checks alone, passed in 928 s on a clean checkout with an empty HOME (1,598 s for commit 4a5260c). A clean-checkout run of commit 47d46ca with an empty HOME passed in 1,250 s, 50 s over the aim of 20 minutes; the flow through placement and repair, not the function checks, sets that time. `make ci` now runs the early sign-off and the floorplan check beside the repair, and the CI runs of commits 2deb394 and dca6071, on a clean checkout with an empty HOME, passed in 1,128 s and 1,069 s, inside the aim of 20 minutes. Build results go to `build/`.
+`.ci/run` calls `make ci`, which runs the sign-off function checks on 6 cores beside the flow on 8. A clean-checkout run of commit 8179e72 with an empty HOME passed, `make ci` taking 1,229 s, with the mutants drawn on the release 1.2 RTL; the flow through placement and repair, not the function checks, sets most of that time. Build results go to `build/`.
 
 ## Contents
 
@@ -225,8 +207,8 @@ OpenROAD-flow-scripts (`$FLOW_HOME`, asap7 platform), OpenROAD, Yosys with
 | `tb/` | the self-checking testbench, the testbenches of the netlist checks, the counting macro models of the bench (`tb/models/`) and the clock-gate cell models for own simulations |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/` | generated test cases |
-| `flow/` | synthesis script, Tcl stages and constraints by mode (`flow/sdc/`), and the ECO 1 stages `flow/eco1_place.tcl`, `flow/eco1_route.tcl` and `flow/eco1_fix.tcl` |
-| `eco/` | the RTL, bench and model patches of ECO 1 and its design file |
-| `signoff/` | the sign-off configurations of release 1.0 and ECO 1, their shared settings, the generated frozen table of ECO 1, the locked limits and the pending list |
-| `scripts/` | the layout and netlist checks, the hand-off views, the bench runner and the layout picture |
+| `flow/` | synthesis script, Tcl stages and constraints by mode (`flow/sdc/`), and the stages of ECO 1 on the release 1.0 database (`flow/eco1_place.tcl`, `eco1_route.tcl`, `eco1_hold.tcl`, `eco1_fix.tcl`), which are outside the build and run at commit 3d69d6c |
+| `eco/` | the RTL, bench and model patches of ECO 1 against release 1.0 and its design file, outside the build and run at commit 3d69d6c |
+| `signoff/` | the block's sign-off configuration, its shared settings, the locked limits and the pending list, and the configuration and generated frozen table of ECO 1 on the release 1.0 database (run at commit 3d69d6c) |
+| `scripts/` | the layout and netlist checks, the hand-off views, the bench runner, the layout picture, and the cone, frozen-table and net-signature scripts of ECO 1 (run at commit 3d69d6c) |
 | `runs/` | the run table and the records of runs that decided something |
