@@ -225,6 +225,7 @@ release  ``ID``          ``BACKWARD_BIAS``
 =======  ==============  ======================================================
 1.0      0x4D450100      absent. An access to 0x07 completes with status 2.
 1.1      0x4D450101      read-write, bits 15:0, 0 after ``rst_n``
+1.2      0x4D450101      as 1.1
 =======  ==============  ======================================================
 
 With ``BACKWARD_BIAS`` at 0, release 1.1 returns exactly the results of

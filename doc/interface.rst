@@ -4,7 +4,7 @@ Barite-ME interface
 Barite-ME takes one 16x16 current block and its reference strips as a packet
 on the 128-bit pixel stream, and returns one fixed-length result packet on the
 64-bit result stream. This guide describes everything that you see at the
-ports and through the register ring in release 1.1. The algorithm follows "A
+ports and through the register ring in release 1.2. The algorithm follows "A
 Low Power Motion Estimation Design for Bi-directional Search" (Chapter 3,
 Sections 3.1 to 3.3).
 Where this guide and that document differ, this guide is the reference for the
@@ -446,6 +446,7 @@ release  ``ID``          differences
 1.0      0x4D450100      no ``BACKWARD_BIAS``. Every access to address 0x07
                          completes with status 2 and has no effect.
 1.1      0x4D450101      ``BACKWARD_BIAS`` at address 0x07
+1.2      0x4D450101      same registers as 1.1; ``ID`` does not tell them apart
 =======  ==============  ======================================================
 
 Release 1.1 differs from release 1.0 only in ``ID``, ``BACKWARD_BIAS`` and the
@@ -469,7 +470,8 @@ Resets
 
 Each clock domain has its own reset, asserted asynchronously and released
 through a two-flop synchronizer, so its logic leaves reset on the second
-rising edge of its clock after the reset input rises.
+rising edge of its clock after the reset input rises. Hold each reset low for
+at least four cycles of its own clock.
 
 ``rst_n`` alone
 ~~~~~~~~~~~~~~~
