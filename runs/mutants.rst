@@ -217,10 +217,23 @@ draws leave the same survivors, as the tool names them:
    survivor 106 (control): rtl/me_pixel_store.sv:255: '~rst_n' stuck at 0 in 'sp_rd_req[r] | ~rst_n'
    survivor 109 (control): rtl/me_column.sv:134: u_main_reset.rst_n stuck at 1 in '~rst_n'
 
-None of them lies in a line that the repairs changed. Six of the eight keep
-a clock gate closed in reset or skip one register's reset, where the bench
-sees no result change. They were not examined further in this release and
-stay open as weaknesses of the bench.
+None of them lies in a line that the repairs changed. They are the
+survivors of the row "commit 1e309cf, macro accesses" at the same places,
+renumbered, and ``git diff 1e309cf 2ab26f2`` shows no change in
+``me_subpel``, ``me_argmin``, ``me_column``, ``me_pixel_store`` or
+``me_bin_history``, and in ``me_parser`` only the clear of ``over``, which
+the logic of ``spare_header`` does not read. The reasons under Survivors
+below therefore hold for this draw, read with these numbers:
+
+=============  =============
+draw of 1.2    draw of 1e309cf
+=============  =============
+1, 8, 18       1, 8, 18
+95             96
+97             98
+98, 109        99, 108
+106            105
+=============  =============
 
 Earlier draws
 -------------

@@ -1,4 +1,4 @@
-Release 1.2: RTL repairs, builds B4 and B5, and sign-off runs S27 to S29
+Release 1.2: RTL repairs, builds B4 and B5, and sign-off runs S27 to S30
 ========================================================================
 
 Release 1.2 is the RTL of release 1.0 with the backward-reference bias of
@@ -273,7 +273,27 @@ power at the workload (mW)      94.0        93.9
 static drop, VDD                1.80%       1.80%
 ==============================  ==========  ==========
 
-The release run, ``signoff run signoff/barite_me.toml --release`` from a clean
-checkout of the commit that holds S29's rows, was not made in this session.
 The CI check of commit 8179e72, ``.ci/run`` on a clean checkout with an empty
 HOME, passed with ``make ci`` taking 1,229 s.
+
+Release run S30
+---------------
+
+S30 is ``signoff run signoff/barite_me.toml --release -j 8 --out
+build/signoff/s30`` in a clean clone of commit 2d83a39, which holds S29's
+rows and differs from 8179e72 in documents and records alone. The clone lay
+beside the locked limits, so ``lock`` was judged, and its build folder was
+linked to that of B5, so the run judged B5's files. It ran from 12:05 to
+12:32 on 8 threads, alone on the machine apart from two bench builds.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: bench_cycles_per_block=247 bench_latency_max_cycles=189 bench_steady_start_ns=1103.7 bench_steady_end_ns=9384.7 synth_cells=90636 die_area_um2=47328 core_area_um2=45417 cell_area_um2=16176 wire_length_um=6.7244e+05 power_mw=93.905 period_ns=0.8889 setup_slack_ns=0.00271 hold_slack_ns=0.002017 timed_endpoints=89881 exceptions=19 excepted_endpoints=464 max_delays_ns=5.8889
+   SIGNOFF PASS barite_me: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its ``report.json`` says ``"release": true`` and lists no check as not run.
+Of its 100 figures, all but one equal those of S29; the one that differs is
+the bench's simulation time (4.2 against 4.7 s). ``record`` compared the 17
+rows of ``runs/signoff.csv`` and found every figure within its 2%.

@@ -31,10 +31,12 @@ of commit 2ab26f2 that was brought to commit 8179e72 before its routed
 repair, so every stage ran on the inputs of 8179e72. Its sign-off run S29,
 `signoff run signoff/barite_me.toml -j 8 --record` on B5's database, ends
 `SIGNOFF PASS` with 28 checks passed and none open, and its figures are the
-rows of `barite_me` in `runs/signoff.csv`. The release run (`--release`,
-which also judges those rows) from a clean checkout of the commit that holds
-them has not been made yet. The figures below come from commit 8179e72 and
-build B5; later commits change documents and records only.
+rows of `barite_me` in `runs/signoff.csv`. The release run S30,
+`signoff run signoff/barite_me.toml --release` from a clean checkout of
+commit 2d83a39 with B5's build, ends `SIGNOFF PASS` with 29 checks passed,
+`lock` and `record` among them, and the same figures. The figures below come
+from commit 8179e72 and build B5; later commits change documents, records
+and tests only.
 
 Release 1.1 placed ECO 1 on the release 1.0 database by stages of its own
 and was never signed off. Its route of every net missed the goal of at most
@@ -52,7 +54,7 @@ off both.
 |---|---|---|---|
 | 1.0 | 4a5260c | the block as designed | `SIGNOFF PASS` in `signoff run signoff/barite_me.toml --release`, 29 checks, run S17 on build B1 from a clean checkout (`runs/release.rst`) |
 | 1.1 | dca6071 (build B3) | release 1.0 and ECO 1 on its database | not signed off: the release run S24 of `signoff/barite_me_eco1.toml` misses the goal `nets_rerouted` (`runs/release_1_1.rst`); replaced by release 1.2 |
-| 1.2 | 8179e72 (build B5) | ECO 1 merged into the RTL, five RTL repairs, a new layout | `SIGNOFF PASS` in `signoff run signoff/barite_me.toml --record`, 28 checks, run S29 on build B5; the `--release` run is still to be made (`runs/release_1_2.rst`) |
+| 1.2 | 2d83a39 (build B5 of 8179e72) | ECO 1 merged into the RTL, five RTL repairs, a new layout | `SIGNOFF PASS` in `signoff run signoff/barite_me.toml --release`, 29 checks, run S30 on build B5 from a clean checkout (`runs/release_1_2.rst`) |
 
 Releases are named by their commit alone; the repository holds no tags.
 Release 1.0's build B1 repeated run R13 byte for byte, and builds B2 and B3
@@ -79,7 +81,7 @@ wire segment at a time (`runs/gds_stream.rst`), and every pin placed from the
 generated pin table `doc/pin_order.rst`.
 
 The figures below come from build B5 and its sign-off run S29, unless the
-row names another run.
+row names another run. The release run S30 gave the same figures.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -126,9 +128,11 @@ Left open:
   the whole die is not shown clean. `make drc-full` on the whole
   die had not passed the 28th of 272 rules after 96 minutes and 30 GB and
   was stopped (`runs/closure_routed.rst`, `runs/release.rst`).
-- Eight mutants of the release 1.2 draw survive, six of them a clock gate
-  kept closed or a register's reset skipped in reset, where no result
-  changes; they were not examined in this release (`runs/mutants.rst`).
+- Eight mutants of the release 1.2 draw survive. They sit at the places of
+  the eight survivors of an earlier draw, in lines unchanged since. Seven
+  are argued equivalent at the ports by reading the RTL, without a proof,
+  and one only closes `pix_ready` for a cycle where the bench sees no
+  change (`runs/mutants.rst`, Survivors).
 - The `framing` case runs inside the `errors` run, since the sign-off's
   design check allows twelve bench runs, and it covers 8 of the 48 pairs of
   cut point and short packet of a cut row start.
