@@ -1,7 +1,7 @@
-Sign-off timing of run S14
+Sign-off timing of run S30
 ==========================
 
-Run S14 is the sign-off of database R13 at commit c701e02. It timed the routed
+Run S30 is the sign-off of database B5 at commit 8179e72. It timed the routed
 block on its own extraction in the ``func`` and ``shift`` modes at the SS, TT
 and FF corners, with propagated clocks, 5% derates on cells and nets and 10%
 on the macros. This record is written by ``make timing-report`` from the run
@@ -61,12 +61,12 @@ sign-off's own figure and the worst path of its report.
 =====  ======  ======  ====
 mode   corner  setup   hold
 =====  ======  ======  ====
-func   SS      +6.3    +2.3
-func   TT      +100.5  +6.0
-func   FF      +146.9  +2.7
-shift  SS      +349.5  +2.3
-shift  TT      +519.6  +6.0
-shift  FF      +613.8  +2.7
+func   SS      +2.7    +2.6
+func   TT      +126.0  +4.9
+func   FF      +172.9  +2.0
+shift  SS      +372.6  +2.6
+shift  TT      +537.4  +4.9
+shift  FF      +627.6  +2.0
 =====  ======  ======  ====
 
 The excerpts below keep the header, the clock pin that launches the path or
@@ -78,9 +78,9 @@ func, SS, setup
 
 .. code-block:: text
 
-   Startpoint: u_subpel.g_ref[0].rank_select[0]$_SDFFE_PN0P_
+   Startpoint: u_front.u_binarizer.u_pipeline.row_pixels[32]$_DFF_P_
                (rising edge-triggered flip-flop clocked by clk)
-   Endpoint: u_subpel.g_ref[0].a2_upper[13]$_DFF_P_
+   Endpoint: u_front.u_binarizer.u_pipeline.half_pixels[23]$_DFF_P_
              (rising edge-triggered flip-flop clocked by clk)
    Path Group: clk
    Path Type: max
@@ -89,29 +89,29 @@ func, SS, setup
    -------------------------------------------------------------------------------------
                                  0.0000    0.0000   clock clk (rise edge)
        ...
-       20   17.0634    0.0367    0.0576    0.3185 ^ clkbuf_leaf_45_clk_regs/Y (BUFx8_ASAP7_75t_L)
-                       0.0371    0.0022    0.3207 ^ u_subpel.g_ref[0].rank_select[0]$_SDFFE_PN0P_/CLK (SDFHx1_ASAP7_75t_L)
-        2    2.0815    0.0378    0.0742    0.3950 v u_subpel.g_ref[0].rank_select[0]$_SDFFE_PN0P_/QN (SDFHx1_ASAP7_75t_L)
-       ... 20 more lines
-                       0.0126    0.0001    1.1174 v u_subpel.g_ref[0].a2_upper[13]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
-                                           1.1174   data arrival time
+       12    8.4198    0.0385    0.0468    0.3208 ^ u_front.u_binarizer.u_pipeline.u_gate_row.u_icg_copy_147/GCLK (ICGx4_ASAP7_75t_R)
+                       0.0386    0.0009    0.3217 ^ u_front.u_binarizer.u_pipeline.row_pixels[32]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+        7    6.0035    0.0698    0.0974    0.4191 v u_front.u_binarizer.u_pipeline.row_pixels[32]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+       ... 14 more lines
+                       0.2888    0.0359    1.1032 ^ u_front.u_binarizer.u_pipeline.half_pixels[23]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                                           1.1032   data arrival time
 
                                  0.8889    0.8889   clock clk (rise edge)
        ...
-                       0.0296    0.0002    1.1640 ^ u_subpel.g_ref[0].a2_upper[13]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-                                -0.0250    1.1390   clock uncertainty
-                                 0.0000    1.1390   clock reconvergence pessimism
-                                -0.0153    1.1237   library setup time
-                                           1.1237   data required time
-                                           0.0063   slack (MET)
+                       0.0407    0.0006    1.1675 ^ u_front.u_binarizer.u_pipeline.half_pixels[23]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                -0.0250    1.1425   clock uncertainty
+                                 0.0102    1.1527   clock reconvergence pessimism
+                                -0.0468    1.1059   library setup time
+                                           1.1059   data required time
+                                           0.0027   slack (MET)
 
 func, SS, hold
 ~~~~~~~~~~~~~~
 
 .. code-block:: text
 
-   Startpoint: pix_data[120] (input port clocked by clk)
-   Endpoint: u_front.u_parser.spare_data[120]$_DFF_P_
+   Startpoint: pix_data[4] (input port clocked by clk)
+   Endpoint: u_front.u_parser.spare_data[4]$_DFF_P_
              (rising edge-triggered flip-flop clocked by clk)
    Path Group: clk
    Path Type: min
@@ -120,21 +120,21 @@ func, SS, hold
    -------------------------------------------------------------------------------------
                                  0.0000    0.0000   clock clk (rise edge)
        ...
-                       0.0414    0.0010    0.2779 ^ u_front.u_binarizer.g_queue[5].stored[15]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-                                 0.0000    0.2779 v input external delay
-        1    0.5404    0.0105    0.0017    0.2796 v pix_data[120] (in)
-        3   18.5296    0.0943    0.0395    0.3190 v input127/Y (BUFx2_ASAP7_75t_L)
-                       0.1334    0.0313    0.3503 v u_front.u_parser.spare_data[120]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
-                                           0.3503   data arrival time
+                       0.0347    0.0016    0.2781 ^ u_subpel.g_ref[0].row_last[132]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                 0.0000    0.2781 v input external delay
+        1    0.5529    0.0106    0.0017    0.2799 v pix_data[4] (in)
+        2   19.7138    0.1000    0.0445    0.3244 v input176/Y (BUFx2_ASAP7_75t_L)
+                       0.1227    0.0239    0.3483 v u_front.u_parser.spare_data[4]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                                           0.3483   data arrival time
 
                                  0.0000    0.0000   clock clk (rise edge)
        ...
-                       0.0532    0.0024    0.3336 ^ u_front.u_parser.spare_data[120]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-                                 0.0080    0.3416   clock uncertainty
-                                 0.0000    0.3416   clock reconvergence pessimism
-                                 0.0064    0.3480   library hold time
-                                           0.3480   data required time
-                                           0.0023   slack (MET)
+                       0.0475    0.0019    0.3323 ^ u_front.u_parser.spare_data[4]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                 0.0080    0.3403   clock uncertainty
+                                 0.0000    0.3403   clock reconvergence pessimism
+                                 0.0054    0.3457   library hold time
+                                           0.3457   data required time
+                                           0.0026   slack (MET)
 
 func, TT, setup
 ~~~~~~~~~~~~~~~
@@ -142,7 +142,7 @@ func, TT, setup
 .. code-block:: text
 
    Startpoint: res_ready (input port clocked by clk)
-   Endpoint: u_result.u_cg_out.u_icg_copy_459
+   Endpoint: u_result.u_cg_out.u_icg_copy_462
              (rising clock gating-check end-point clocked by clk)
    Path Group: clk
    Path Type: max
@@ -151,29 +151,29 @@ func, TT, setup
    -------------------------------------------------------------------------------------
                                  0.0000    0.0000   clock clk (rise edge)
        ...
-                       0.0326    0.0016    0.2399 ^ u_search.quadrant_cost[818]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-                                 0.4450    0.6849 v input external delay
-        1    2.8498    0.0131    0.0040    0.6889 v res_ready (in)
+                       0.0218    0.0002    0.2402 ^ u_search.u_lv1_window.lane[1].store_row[8].bits[5]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                 0.4450    0.6852 v input external delay
+        1    1.5846    0.0109    0.0023    0.6874 v res_ready (in)
        ... 5 more lines
-                       0.0419    0.0128    0.9000 v u_result.u_cg_out.u_icg_copy_459/ENA (ICGx2_ASAP7_75t_R)
-                                           0.9000   data arrival time
+                       0.1439    0.0479    0.8588 v u_result.u_cg_out.u_icg_copy_462/ENA (ICGx4_ASAP7_75t_R)
+                                           0.8588   data arrival time
 
                                  0.8889    0.8889   clock clk (rise edge)
        ...
-                       0.0131    0.0004    1.0671 ^ u_result.u_cg_out.u_icg_copy_459/CLK (ICGx2_ASAP7_75t_R)
-                                -0.0250    1.0421   clock uncertainty
-                                 0.0000    1.0421   clock reconvergence pessimism
-                                -0.0416    1.0004   library setup time
-                                           1.0004   data required time
-                                           0.1005   slack (MET)
+                       0.0152    0.0008    1.0682 ^ u_result.u_cg_out.u_icg_copy_462/CLK (ICGx4_ASAP7_75t_R)
+                                -0.0250    1.0432   clock uncertainty
+                                 0.0000    1.0432   clock reconvergence pessimism
+                                -0.0584    0.9848   library setup time
+                                           0.9848   data required time
+                                           0.1260   slack (MET)
 
 func, TT, hold
 ~~~~~~~~~~~~~~
 
 .. code-block:: text
 
-   Startpoint: pix_data[63] (input port clocked by clk)
-   Endpoint: u_front.u_parser.spare_data[63]$_DFF_P_
+   Startpoint: pix_data[126] (input port clocked by clk)
+   Endpoint: u_front.u_parser.spare_data[126]$_DFF_P_
              (rising edge-triggered flip-flop clocked by clk)
    Path Group: clk
    Path Type: min
@@ -182,21 +182,21 @@ func, TT, hold
    -------------------------------------------------------------------------------------
                                  0.0000    0.0000   clock clk (rise edge)
        ...
-                       0.0294    0.0012    0.2058 ^ u_search.quadrant_cost[818]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-                                 0.0000    0.2058 v input external delay
-        1    0.5945    0.0068    0.0012    0.2070 v pix_data[63] (in)
-        3   18.5721    0.0672    0.0267    0.2337 v input191/Y (BUFx2_ASAP7_75t_L)
-                       0.0948    0.0223    0.2560 v u_front.u_parser.spare_data[63]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
-                                           0.2560   data arrival time
+                       0.0190    0.0001    0.2064 ^ u_search.u_lv1_window.lane[1].store_row[8].bits[5]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                 0.0000    0.2064 v input external delay
+        1    0.5915    0.0068    0.0012    0.2076 v pix_data[126] (in)
+        3   18.6739    0.0676    0.0284    0.2360 v input133/Y (BUFx2_ASAP7_75t_L)
+                       0.0915    0.0206    0.2566 v u_front.u_parser.spare_data[126]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                                           0.2566   data arrival time
 
                                  0.0000    0.0000   clock clk (rise edge)
        ...
-                       0.0306    0.0011    0.2414 ^ u_front.u_parser.spare_data[63]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-                                 0.0080    0.2494   clock uncertainty
-                                 0.0000    0.2494   clock reconvergence pessimism
-                                 0.0006    0.2500   library hold time
-                                           0.2500   data required time
-                                           0.0060   slack (MET)
+                       0.0310    0.0008    0.2430 ^ u_front.u_parser.spare_data[126]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                 0.0080    0.2510   clock uncertainty
+                                 0.0000    0.2510   clock reconvergence pessimism
+                                 0.0007    0.2517   library hold time
+                                           0.2517   data required time
+                                           0.0049   slack (MET)
 
 func, FF, setup
 ~~~~~~~~~~~~~~~
@@ -204,7 +204,7 @@ func, FF, setup
 .. code-block:: text
 
    Startpoint: res_ready (input port clocked by clk)
-   Endpoint: u_result.u_cg_out.u_icg_copy_459
+   Endpoint: u_result.u_cg_out.u_icg_copy_462
              (rising clock gating-check end-point clocked by clk)
    Path Group: clk
    Path Type: max
@@ -213,29 +213,29 @@ func, FF, setup
    -------------------------------------------------------------------------------------
                                  0.0000    0.0000   clock clk (rise edge)
        ...
-                       0.0215    0.0045    0.1915 ^ u_pixel_1_0.stage_en$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-                                 0.4450    0.6365 v input external delay
-        1    3.1501    0.0098    0.0032    0.6397 v res_ready (in)
+                       0.0213    0.0020    0.1931 ^ u_subpel.g_ref[0].sum_upper[8]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                 0.4450    0.6381 v input external delay
+        1    1.7340    0.0078    0.0018    0.6398 v res_ready (in)
        ... 5 more lines
-                       0.0417    0.0129    0.8308 v u_result.u_cg_out.u_icg_copy_459/ENA (ICGx2_ASAP7_75t_R)
-                                           0.8308   data arrival time
+                       0.1441    0.0479    0.7920 v u_result.u_cg_out.u_icg_copy_462/ENA (ICGx4_ASAP7_75t_R)
+                                           0.7920   data arrival time
 
                                  0.8889    0.8889   clock clk (rise edge)
        ...
-                       0.0106    0.0005    1.0345 ^ u_result.u_cg_out.u_icg_copy_459/CLK (ICGx2_ASAP7_75t_R)
-                                -0.0250    1.0095   clock uncertainty
-                                 0.0000    1.0095   clock reconvergence pessimism
-                                -0.0318    0.9777   library setup time
-                                           0.9777   data required time
-                                           0.1469   slack (MET)
+                       0.0124    0.0008    1.0358 ^ u_result.u_cg_out.u_icg_copy_462/CLK (ICGx4_ASAP7_75t_R)
+                                -0.0250    1.0108   clock uncertainty
+                                 0.0000    1.0108   clock reconvergence pessimism
+                                -0.0459    0.9649   library setup time
+                                           0.9649   data required time
+                                           0.1729   slack (MET)
 
 func, FF, hold
 ~~~~~~~~~~~~~~
 
 .. code-block:: text
 
-   Startpoint: pix_data[45] (input port clocked by clk)
-   Endpoint: u_front.u_parser.spare_data[45]$_DFF_P_
+   Startpoint: pix_data[4] (input port clocked by clk)
+   Endpoint: u_front.u_parser.spare_data[4]$_DFF_P_
              (rising edge-triggered flip-flop clocked by clk)
    Path Group: clk
    Path Type: min
@@ -244,21 +244,21 @@ func, FF, hold
    -------------------------------------------------------------------------------------
                                  0.0000    0.0000   clock clk (rise edge)
        ...
-                       0.0192    0.0035    0.1668 ^ u_pixel_1_0.stage_en$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-                                 0.0000    0.1668 v input external delay
-        1    0.6125    0.0049    0.0009    0.1677 v pix_data[45] (in)
-        3   16.6633    0.0515    0.0220    0.1897 v input171/Y (BUFx2_ASAP7_75t_R)
-                       0.0718    0.0168    0.2065 v u_front.u_parser.spare_data[45]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
-                                           0.2065   data arrival time
+                       0.0187    0.0015    0.1664 ^ u_subpel.g_ref[0].sum_upper[8]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                 0.0000    0.1664 v input external delay
+        1    0.6437    0.0050    0.0010    0.1674 v pix_data[4] (in)
+        2   19.8916    0.0545    0.0183    0.1856 v input176/Y (BUFx2_ASAP7_75t_L)
+                       0.0900    0.0240    0.2097 v u_front.u_parser.spare_data[4]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                                           0.2097   data arrival time
 
                                  0.0000    0.0000   clock clk (rise edge)
        ...
-                       0.0225    0.0013    0.1934 ^ u_front.u_parser.spare_data[45]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-                                 0.0080    0.2014   clock uncertainty
-                                 0.0000    0.2014   clock reconvergence pessimism
-                                 0.0024    0.2038   library hold time
-                                           0.2038   data required time
-                                           0.0027   slack (MET)
+                       0.0233    0.0021    0.1975 ^ u_front.u_parser.spare_data[4]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                 0.0080    0.2055   clock uncertainty
+                                 0.0000    0.2055   clock reconvergence pessimism
+                                 0.0022    0.2076   library hold time
+                                           0.2076   data required time
+                                           0.0020   slack (MET)
 
 shift, SS, setup
 ~~~~~~~~~~~~~~~~
@@ -266,31 +266,31 @@ shift, SS, setup
 .. code-block:: text
 
    Startpoint: test_mode (input port clocked by clk)
-   Endpoint: u_ring_node.u_out_gate.u_icg_copy_472
+   Endpoint: u_ring_cdc.u_held_gate.u_icg
              (rising edge-triggered flip-flop clocked by ring_clk)
    Path Group: path delay
    Path Type: max
 
    Fanout       Cap      Slew     Delay      Time   Description
    -------------------------------------------------------------------------------------
-        2   12.9653    0.0611    0.0332    0.0332 ^ clk (in)
+        2   12.9674    0.0611    0.0333    0.0333 ^ clk (in)
        ...
-                       0.0470    0.0013    0.3248 ^ u_front.u_binarizer.g_queue[5].stored[15]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-                                 4.0000    4.3248 ^ input external delay
-        1    3.0091    0.0214    0.0070    4.3318 ^ test_mode (in)
+                       0.0413    0.0021    0.3256 ^ u_subpel.g_ref[0].row_last[132]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                 4.0000    4.3256 ^ input external delay
+        1    2.3898    0.0191    0.0054    4.3310 ^ test_mode (in)
        ... 4 more lines
-                       0.0838    0.0071    4.5699 ^ u_ring_node.u_out_gate.u_icg_copy_472/SE (ICGx4_ASAP7_75t_R)
-                                           4.5699   data arrival time
+                       0.0749    0.0093    4.5481 ^ u_ring_cdc.u_held_gate.u_icg/SE (ICGx4_ASAP7_75t_R)
+                                           4.5481   data arrival time
 
                                  5.0000    5.0000   max_delay
-                                -0.0806    4.9194   library setup time
-                                           4.9194   data required time
-                                           0.3495   slack (MET)
+                                -0.0793    4.9207   library setup time
+                                           4.9207   data required time
+                                           0.3726   slack (MET)
 
 shift, SS, hold
 ~~~~~~~~~~~~~~~
 
-The same path as in ``func`` at SS, at +2.3 ps.
+The same path as in ``func`` at SS, at +2.6 ps.
 
 shift, TT, setup
 ~~~~~~~~~~~~~~~~
@@ -298,31 +298,31 @@ shift, TT, setup
 .. code-block:: text
 
    Startpoint: test_mode (input port clocked by clk)
-   Endpoint: u_ring_node.u_out_gate.u_icg_copy_472
+   Endpoint: u_ring_cdc.u_held_gate.u_icg
              (rising edge-triggered flip-flop clocked by ring_clk)
    Path Group: path delay
    Path Type: max
 
    Fanout       Cap      Slew     Delay      Time   Description
    -------------------------------------------------------------------------------------
-        2   13.3320    0.0401    0.0235    0.0235 ^ clk (in)
+        2   13.3342    0.0401    0.0236    0.0236 ^ clk (in)
        ...
-                       0.0326    0.0016    0.2399 ^ u_search.quadrant_cost[818]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-                                 4.0000    4.2399 ^ input external delay
-        1    3.1744    0.0144    0.0047    4.2446 ^ test_mode (in)
+                       0.0218    0.0002    0.2402 ^ u_search.u_lv1_window.lane[1].store_row[8].bits[5]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                 4.0000    4.2402 ^ input external delay
+        1    2.5551    0.0129    0.0037    4.2438 ^ test_mode (in)
        ... 4 more lines
-                       0.0589    0.0072    4.4276 ^ u_ring_node.u_out_gate.u_icg_copy_472/SE (ICGx4_ASAP7_75t_R)
-                                           4.4276   data arrival time
+                       0.0546    0.0092    4.4100 ^ u_ring_cdc.u_held_gate.u_icg/SE (ICGx4_ASAP7_75t_R)
+                                           4.4100   data arrival time
 
                                  5.0000    5.0000   max_delay
-                                -0.0528    4.9472   library setup time
-                                           4.9472   data required time
-                                           0.5196   slack (MET)
+                                -0.0525    4.9475   library setup time
+                                           4.9475   data required time
+                                           0.5374   slack (MET)
 
 shift, TT, hold
 ~~~~~~~~~~~~~~~
 
-The same path as in ``func`` at TT, at +6.0 ps.
+The same path as in ``func`` at TT, at +4.9 ps.
 
 shift, FF, setup
 ~~~~~~~~~~~~~~~~
@@ -330,31 +330,31 @@ shift, FF, setup
 .. code-block:: text
 
    Startpoint: test_mode (input port clocked by clk)
-   Endpoint: u_ring_cdc.u_held_gate.u_icg_copy_468
+   Endpoint: u_ring_cdc.u_held_gate.u_icg
              (rising edge-triggered flip-flop clocked by ring_clk)
    Path Group: path delay
    Path Type: max
 
    Fanout       Cap      Slew     Delay      Time   Description
    -------------------------------------------------------------------------------------
-        2   13.8774    0.0289    0.0133    0.0133 ^ clk (in)
+        2   13.8795    0.0289    0.0193    0.0193 ^ clk (in)
        ...
-                       0.0215    0.0045    0.1915 ^ u_pixel_1_0.stage_en$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-                                 4.0000    4.1915 v input external delay
-        1    3.4304    0.0103    0.0037    4.1952 v test_mode (in)
+                       0.0213    0.0020    0.1931 ^ u_subpel.g_ref[0].sum_upper[8]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                 4.0000    4.1931 v input external delay
+        1    2.8111    0.0093    0.0029    4.1959 v test_mode (in)
        ... 4 more lines
-                       0.0417    0.0067    4.3534 v u_ring_cdc.u_held_gate.u_icg_copy_468/SE (ICGx4_ASAP7_75t_R)
-                                           4.3534   data arrival time
+                       0.0422    0.0093    4.3395 v u_ring_cdc.u_held_gate.u_icg/SE (ICGx4_ASAP7_75t_R)
+                                           4.3395   data arrival time
 
                                  5.0000    5.0000   max_delay
-                                -0.0328    4.9672   library setup time
-                                           4.9672   data required time
-                                           0.6138   slack (MET)
+                                -0.0329    4.9671   library setup time
+                                           4.9671   data required time
+                                           0.6276   slack (MET)
 
 shift, FF, hold
 ~~~~~~~~~~~~~~~
 
-The same path as in ``func`` at FF, at +2.7 ps.
+The same path as in ``func`` at FF, at +2.0 ps.
 
 Port budgets
 ------------
@@ -371,14 +371,14 @@ In ``func``, with the outside delays and bounds as maximum / minimum:
 ==========================  =======================  ==========  =========  =========  =========  =========  =========  =========
 ports                       outside (ps)             bound (ps)  setup SS   setup TT   setup FF   hold SS    hold TT    hold FF
 ==========================  =======================  ==========  =========  =========  =========  =========  =========  =========
-``pix_`` inputs             355 / 0 (clk)            355 / 0     +34.9      +174.6     +246.4     +2.3       +6.0       +2.7
-``pix_ready``               355 / 0 (clk)            355 / 0     +140.3     +247.0     +308.0     +228.5     +158.3     +115.1
-``res_`` outputs            445 / 0 (clk)            445 / 0     +44.5      +152.2     +213.6     +97.1      +66.0      +46.5
-``res_ready``               445 / 0 (clk)            445 / 0     +16.2      +100.5     +146.9     +108.6     +86.3      +75.0
-``ring_in_``                4500 / 0 (ring_clk)      4500 / 0    +4943.6    +5112.7    +5207.5    +41.8      +24.8      +14.7
-``ring_out_``               4500 / 0 (ring_clk)      4500 / 0    +5293.6    +5353.8    +5388.3    +96.1      +66.1      +48.2
-``scan_in``                 355 / 0 (clk, ring_clk)  355 / 0     +268.5     +337.5     +369.4     +7.1       +8.3       +8.0
-``scan_out``                355 / 0 (clk, ring_clk)  355 / 0     +155.8     +249.1     +302.5     +168.5     +114.2     +82.4
+``pix_`` inputs             355 / 0 (clk)            355 / 0     +36.0      +173.9     +245.1     +2.6       +4.9       +2.0
+``pix_ready``               355 / 0 (clk)            355 / 0     +137.2     +243.1     +306.6     +211.8     +143.1     +103.2
+``res_`` outputs            445 / 0 (clk)            445 / 0     +47.6      +155.3     +218.8     +116.1     +78.5      +56.8
+``res_ready``               445 / 0 (clk)            445 / 0     +39.7      +126.0     +172.9     +48.3      +37.0      +31.3
+``ring_in_``                4500 / 0 (ring_clk)      4500 / 0    +4958.5    +5116.8    +5203.9    +49.7      +27.4      +16.1
+``ring_out_``               4500 / 0 (ring_clk)      4500 / 0    +5273.8    +5341.0    +5379.3    +102.1     +68.3      +48.2
+``scan_in``                 355 / 0 (clk, ring_clk)  355 / 0     +253.0     +335.9     +365.2     +11.5      +13.1      +12.7
+``scan_out``                355 / 0 (clk, ring_clk)  355 / 0     +122.3     +223.4     +283.8     +161.3     +108.2     +77.5
 ``test_mode``, ``scan_en``  held at 0                none        not timed  not timed  not timed  not timed  not timed  not timed
 ==========================  =======================  ==========  =========  =========  =========  =========  =========  =========
 
@@ -387,15 +387,15 @@ In ``shift``, with the outside delays and bounds as maximum / minimum:
 ==========================  ===================================================  ========================================  ========  ========  ========  =======  =======  =======
 ports                       outside (ps)                                         bound (ps)                                setup SS  setup TT  setup FF  hold SS  hold TT  hold FF
 ==========================  ===================================================  ========================================  ========  ========  ========  =======  =======  =======
-``pix_`` inputs             4000 / 0 (clk)                                       4000 / 0                                  +5501.0   +5640.7   +5712.5   +2.3     +6.0     +2.7
-``pix_ready``               4000 / 0 (clk)                                       4000 / 0                                  +5606.4   +5713.1   +5774.1   +228.5   +158.3   +115.1
-``res_`` outputs            4000 / 0 (clk)                                       4000 / 0                                  +5600.6   +5708.3   +5769.7   +97.1    +66.0    +46.5
-``res_ready``               4000 / 0 (clk)                                       4000 / 0                                  +5572.3   +5656.6   +5703.0   +108.6   +86.3    +75.0
-``ring_in_``                4500 / 0 (ring_clk)                                  4500 / 0                                  +4943.6   +5112.7   +5207.5   +41.8    +24.8    +14.7
-``ring_out_``               4500 / 0 (ring_clk)                                  4500 / 0                                  +5293.6   +5353.8   +5388.3   +96.1    +66.1    +48.2
-``scan_in``                 4000 / 0 (clk, ring_clk)                             4000 / 0                                  +5734.6   +5803.7   +5835.5   +7.1     +8.3     +8.0
-``scan_out``                4000 / 0 (clk, ring_clk)                             4000 / 0                                  +5621.9   +5715.2   +5768.6   +168.5   +114.2   +82.4
-``test_mode``, ``scan_en``  ``test_mode`` 4000 / 0, ``scan_en`` held at 1 (clk)  ``test_mode`` 4000 / 0, ``scan_en`` none  +349.5    +519.6    +613.8    +157.9   +112.8   +88.3
+``pix_`` inputs             4000 / 0 (clk)                                       4000 / 0                                  +5502.1   +5640.0   +5711.2   +2.6     +4.9     +2.0
+``pix_ready``               4000 / 0 (clk)                                       4000 / 0                                  +5603.3   +5709.2   +5772.7   +211.8   +143.1   +103.2
+``res_`` outputs            4000 / 0 (clk)                                       4000 / 0                                  +5603.7   +5711.4   +5774.9   +116.1   +78.5    +56.8
+``res_ready``               4000 / 0 (clk)                                       4000 / 0                                  +5595.8   +5682.1   +5729.0   +48.3    +37.0    +31.3
+``ring_in_``                4500 / 0 (ring_clk)                                  4500 / 0                                  +4958.5   +5116.8   +5203.9   +49.7    +27.4    +16.1
+``ring_out_``               4500 / 0 (ring_clk)                                  4500 / 0                                  +5273.8   +5341.0   +5379.3   +102.1   +68.3    +48.2
+``scan_in``                 4000 / 0 (clk, ring_clk)                             4000 / 0                                  +5719.1   +5802.0   +5831.3   +11.5    +13.1    +12.7
+``scan_out``                4000 / 0 (clk, ring_clk)                             4000 / 0                                  +5588.4   +5689.5   +5749.9   +161.3   +108.2   +77.5
+``test_mode``, ``scan_en``  ``test_mode`` 4000 / 0, ``scan_en`` held at 1 (clk)  ``test_mode`` 4000 / 0, ``scan_en`` none  +372.6    +537.4    +627.6    +158.1   +112.9   +86.7
 ==========================  ===================================================  ========================================  ========  ========  ========  =======  =======  =======
 
 Clocks at the port registers
@@ -412,12 +412,12 @@ to within 0.5 ps. Both modes give the same registers and arrivals, so only
 ============  ======  =========  ===============  ==============  ==============  =====  =====  =====  ============  =====  ====
 clock         corner  registers  insertion delay  range           port registers  min    mean   max    worst offset  bound  over
 ============  ======  =========  ===============  ==============  ==============  =====  =====  =====  ============  =====  ====
-``clk``       SS      20462      301.4            269.7 to 395.0  381             278.2  303.1  320.4  23.2          44.4   0
-``ring_clk``  SS      98         96.1             90.8 to 98.2    94              90.8   96.4   98.2   5.3           500.0  0
-``clk``       TT      20462      222.8            198.4 to 283.6  381             207.2  224.1  242.0  19.2          44.4   0
-``ring_clk``  TT      98         69.0             66.8 to 70.6    94              66.8   69.1   70.6   2.2           500.0  0
-``clk``       FF      20462      179.2            158.4 to 221.7  381             167.7  180.1  198.1  18.9          44.4   0
-``ring_clk``  FF      98         54.3             53.0 to 55.8    94              53.0   54.3   55.8   1.5           500.0  0
+``clk``       SS      20481      301.9            272.0 to 376.5  381             275.7  303.9  311.4  26.2          44.4   0
+``ring_clk``  SS      100        100.9            96.1 to 102.2   94              96.1   101.2  102.2  4.8           500.0  0
+``clk``       TT      20481      223.3            201.7 to 273.1  381             204.6  224.9  230.3  18.7          44.4   0
+``ring_clk``  TT      100        71.9             70.1 to 72.9    94              70.1   72.0   72.9   1.8           500.0  0
+``clk``       FF      20481      179.7            162.3 to 215.7  381             165.1  180.9  185.2  14.6          44.4   0
+``ring_clk``  FF      100        56.5             55.7 to 57.4    94              55.7   56.5   57.4   0.9           500.0  0
 ============  ======  =========  ===============  ==============  ==============  =====  =====  =====  ============  =====  ====
 
 Open items

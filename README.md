@@ -114,9 +114,10 @@ B5 built them from its own database and read each back (netlist linked,
 97,342 instances, 337 ports), and `make views-compare` against S29 gave its
 largest difference at slow of +107.0 ps, on the output hold of `pix_ready`.
 The chip team's guide is `doc/integration.rst`. The timing record
-`runs/timing_signoff.rst` and the power records `runs/power_workload.rst`
-and `runs/power_units.rst` were made on release 1.0 (S14 and R13) and were
-not made again for release 1.2. The netlist tests of B5 are in
+`runs/timing_signoff.rst` is that of the release run S30, and the power by
+unit of S30 is in `runs/release_1_2.rst`. The power record
+`runs/power_workload.rst`, with its drop maps and steady-window figures,
+was made on release 1.0 (S14 and R13) and was not made again. The netlist tests of B5 are in
 `runs/release_1_2.rst`.
 
 Left open:
