@@ -304,13 +304,14 @@ Timing and power records
 The timing record ``runs/timing_signoff.rst`` was written again from S30
 with ``make timing-report TIMING_SIGNOFF=build/signoff/s30 TIMING_RUN=S30
 TIMING_COMMIT=8179e72 TIMING_DATABASE=B5`` in the clone of S30. Its port
-sessions found every port register within the sign-off's skew bound (worst
-14.6 ps from the mean on ``clk`` at FF).
+sessions found every port register of ``clk`` within the sign-off's skew
+bound of 44.4 ps (worst 26.2 ps from the mean at SS, 18.7 at TT and 14.6 at
+FF).
 
 The power by unit below is ``python3 scripts/unit_power.py
 build/signoff/s30 --name S30 --rst runs/power_units_s30.rst``. Against S14
 (``runs/power_units.rst``), the standard cells draw 27.27 mW for 27.36 and
-the macros the same 66.63 mW. The result and mode hint unit, which adds
+the macros 66.63 mW for 66.64. The result and mode hint unit, which adds
 ``BACKWARD_BIAS``, grew by 299 cells, and the binarizer shrank by 201.
 ``runs/power_workload.rst`` keeps the drop maps and the steady-window
 figures of S14, which were not made again.
