@@ -681,6 +681,23 @@ def carry_case():
     return case
 
 
+# Cut points and short lengths after a cut bidirectional row start
+# Word 401 ends the third whole strip of both references.
+CUT_WORDS = range(401, 407)
+SHORT_WORDS = range(1, 9)
+FRAMING_PAIRS = [(401 + step % 6, step + 1) for step in range(8)]
+
+
+def cut_start_sequence(case, rng, sequence, cut, short, mask):
+    # Cut a bidirectional row start, send a short packet, then start a one-way row
+    tags = TagCounter(sequence << 8)
+    row = build_row(rng, 2, BOTH, texture_background, patches=False)
+    add_packet(case, finish(packet_words(row, 0, tags.next())[:cut]))
+    add_packet(case, finish(packet_words(row, 1, tags.next())[:short]))
+    row = build_row(rng, 3, mask, texture_background, patches=False)
+    add_row(case, row, tags)
+
+
 def framing_case():
     rng = random.Random(0x5EED000C)
     case = Case("framing", 0x0000)
@@ -725,13 +742,28 @@ def framing_case():
 
     # Cut a bidirectional row start after three strips, then send a short
     # packet and a one-way row start
-    for step in range(8):
-        tags = TagCounter(next(scenarios) << 8)
-        row = new_row(BOTH, 2)
-        add_packet(case, finish(packet_words(row, 0, tags.next())[:401 + step % 6]))
-        add_packet(case, finish(packet_words(row, 1, tags.next())[:step + 1]))
-        row = new_row(FORWARD_ONLY if step % 2 == 0 else BACKWARD_ONLY, 3)
-        add_row(case, row, tags)
+    for step, (cut, short) in enumerate(FRAMING_PAIRS):
+        cut_start_sequence(case, rng, next(scenarios), cut, short,
+                           FORWARD_ONLY if step % 2 == 0 else BACKWARD_ONLY)
+    return case
+
+
+def cut_starts_case(part):
+    # Send the pairs of two cut points that framing leaves out
+    # Sequences are numbered on from the last of framing (0x0E), so that the
+    # tags of a packet name its sequence in any of these cases.
+    rng = random.Random(0x5EED000D + part - 1)
+    case = Case(f"cut_starts_{part}", 0x0000)
+    pairs = [(cut, short) for cut in CUT_WORDS for short in SHORT_WORDS if (cut, short) not in FRAMING_PAIRS]
+    cuts = CUT_WORDS[2 * part - 2:2 * part]
+    for sequence, (cut, short) in enumerate(pairs, 0x0F):
+        if cut not in cuts:
+            continue
+
+        # Alternate the next row's direction with the sum, so that every cut
+        # point and every short length meets both
+        mask = FORWARD_ONLY if (cut + short) % 2 else BACKWARD_ONLY
+        cut_start_sequence(case, rng, sequence, cut, short, mask)
     return case
 
 
@@ -757,6 +789,9 @@ CASES = (
     ("bist_after", lambda: short_traffic(0x5EED0009, "bist_after", 0x0080, 0x9000, BOTH, 5)),
     ("carry", carry_case),
     ("framing", framing_case),
+    ("cut_starts_1", lambda: cut_starts_case(1)),
+    ("cut_starts_2", lambda: cut_starts_case(2)),
+    ("cut_starts_3", lambda: cut_starts_case(3)),
 )
 
 

@@ -2478,15 +2478,15 @@ module barite_me_tb;
     if (missing > 0) fail($sformatf("%0d tie kinds were never met in the block or in a quadrant", missing));
   endtask
 
-  // Stream each sequence of framing after its own reset
+  // Stream each sequence of a framing case after its own reset
   // The packets of one sequence share the high byte of their tags.
-  task automatic run_framing();
+  task automatic run_framing(input string name);
     int index;
     int first;
     int last;
     int next;
     index = case_count;
-    load_case("framing");
+    load_case(name);
     set_limits();
     first = case_first[index];
     last = first + case_packets[index];
@@ -2498,11 +2498,19 @@ module barite_me_tb;
       @(negedge clk);
       expect_results(first, next);
       start_stream(first, next, 0);
-      note($sformatf("streaming framing sequence 0x%02h: %0d packets", header_of(first)[15:8], next - first));
-      wait_results($sformatf("framing sequence 0x%02h", header_of(first)[15:8]));
+      note($sformatf("streaming %s sequence 0x%02h: %0d packets", name, header_of(first)[15:8], next - first));
+      wait_results($sformatf("%s sequence 0x%02h", name, header_of(first)[15:8]));
       check_registers(next - first, count_errors(first, next), {30'd0, 1'b1, window_after(first, next, 1'b0)});
       first = next;
     end
+  endtask
+
+  // Stream framing, then the cases that hold the rest of its cut row starts
+  task automatic run_framing_cases();
+    run_framing("framing");
+    run_framing("cut_starts_1");
+    run_framing("cut_starts_2");
+    run_framing("cut_starts_3");
   endtask
 
   // Select the test
@@ -2518,10 +2526,10 @@ module barite_me_tb;
     else if (test == "edges") run_edges();
     else if (test == "strips") run_stream("strips", 0, 100);
     else if (test == "rows") run_stream("rows", 20, 70);
-    // The sign-off bench takes at most twelve runs, so errors also streams framing.
+    // The sign-off bench takes at most twelve runs, so errors also streams the framing cases.
     else if (test == "errors") begin
       run_stream("errors", 0, 100);
-      run_framing();
+      run_framing_cases();
     end
     else if (test == "reset_main") run_reset_main();
     else if (test == "reset_ring") run_reset_ring();
@@ -2530,7 +2538,7 @@ module barite_me_tb;
     else if (test == "protocol") run_protocol();
     else if (test == "headers") run_stream("headers", 0, 100);
     else if (test == "backward") run_backward();
-    else if (test == "framing") run_framing();
+    else if (test == "framing") run_framing_cases();
     else fail({"unknown test ", test});
 
     summary();

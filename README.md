@@ -129,9 +129,10 @@ Left open:
 - Eight mutants of the release 1.2 draw survive, six of them a clock gate
   kept closed or a register's reset skipped in reset, where no result
   changes; they were not examined in this release (`runs/mutants.rst`).
-- The `framing` case runs inside the `errors` run, since the sign-off's
-  design check allows twelve bench runs, and it covers 8 of the 48 pairs of
-  cut point and short packet of a cut row start.
+- The `framing` case and the three `cut_starts` cases run inside the
+  `errors` run, since the sign-off's design check allows twelve bench runs.
+  Together they cover all 48 pairs of cut point and short packet of a cut
+  row start, but each pair once, with the row after it in one direction.
 - The assertions that the crossing's resets fall only at clock edges catch
   a reset that falls while the clock is low, and zero-delay simulation
   cannot show metastability itself (`doc/design_review.rst`, row P1).
