@@ -20,6 +20,7 @@ commit 1e309cf                    25           12           fail
 commit 1e309cf, macro accesses    27           15           pass
 commit 59222e5                    27           15           pass
 commit 2ab26f2                    27           15           pass
+commit e1d6723, cut row starts    27           15           pass
 ================================  ===========  ===========  =========
 
 The two rows for commit b7c8eac come from
@@ -221,6 +222,13 @@ None of them lies in a line that the repairs changed. Six of the eight keep
 a clock gate closed in reset or skip one register's reset, where the bench
 sees no result change. They were not examined further in this release and
 stay open as weaknesses of the bench.
+
+The row "commit e1d6723" is ``signoff run signoff/barite_me.toml --only
+design,bench,coverage,mutants -j 4`` with the ``cut_starts`` cases streamed by
+``errors`` (``runs/release_1_2.rst``, Cut row starts), lock left out. The RTL
+and the draw are those of commit 2ab26f2, and the same eight survive. The
+bench passes all 12 runs, and coverage reaches 100% of 1,502 lines and 100%
+of 607 branches.
 
 Earlier draws
 -------------

@@ -70,6 +70,53 @@ mutants pass 27 of 30 and 15 of 20, as before. The ``framing`` case runs
 inside ``errors``, because the sign-off's design check allows twelve bench
 runs and twelve are taken.
 
+Cut row starts
+~~~~~~~~~~~~~~
+
+The last eight sequences of ``framing`` cover 8 of the 48 pairs of cut word
+(401 to 406) and short packet (1 to 8 words) after a cut bidirectional row
+start. The cases ``cut_starts_1`` to ``cut_starts_3`` hold the other 40 as
+sequences 0x0F to 0x36 (``tests/cases/README.rst``), and ``errors`` streams
+them after ``framing``. They pass on the release 1.2 RTL, also with
+``+verilator+rand+reset`` at 0, 1 and 2 and seeds 1 to 3.
+
+To see them fail, the testbench was built against a scratch copy of the RTL
+in which ``me_sequencer`` counts every end beat (``if (end_taken)`` in place
+of ``if (end_taken && strip_owned)``). ``errors`` then stops in ``framing``
+sequence 0x02, so each sequence was also streamed alone, from a case folder
+of its own. 29 of the 40 new sequences fail at the row start after the short
+packet:
+
+.. code-block:: text
+
+   BENCH FAIL: result 2 offered before the pix_last word of its packet was taken (test framing, 693.0 ns, cycle 779)
+
+==============  ============  ========================================  ========
+case            sequences     fail without ``strip_owned``              failed
+==============  ============  ========================================  ========
+framing         0x00 to 0x0E  0x02 to 0x0A, 0x0D, 0x0E                  11 of 15
+cut_starts_1    0x0F to 0x1A  all                                       12 of 12
+cut_starts_2    0x1B to 0x28  0x1B to 0x20, 0x22 to 0x25                10 of 14
+cut_starts_3    0x29 to 0x36  0x29 to 0x2C, 0x30 to 0x32                7 of 14
+==============  ============  ========================================  ========
+
+Every new sequence that passes there pairs a cut on word 403 or later with a
+short packet of 4 words or more, but not every such pair passes. The table of
+repairs gives ``framing`` sequences 0x04 to 0x0E as failing on the release
+1.1 RTL, which also lacked the repair of ``over``. Without ``strip_owned``
+alone, sequences 0x02 and 0x03 fail as well, and 0x0B and 0x0C pass.
+
+The new sequences triple the simulated time of ``errors``:
+
+==========================  ===========  =========  =============
+``errors``                  clk cycles   time (us)  run time
+==========================  ===========  =========  =============
+before (S29)                37,777       33.6       0.63 s
+with ``cut_starts``         117,957      104.9      1.94 s
+==========================  ===========  =========  =============
+
+All 12 bench runs then take 6.1 s in the sign-off instead of 4.7 s.
+
 Trial run R14
 -------------
 
