@@ -735,6 +735,23 @@ def framing_case():
     return case
 
 
+def boundaries_case():
+    rng = random.Random(0x5EED000D)
+    case = Case("boundaries", 0x0000)
+    tags = TagCounter(0xD000)
+    row = build_row(rng, 4, BOTH, texture_background, patches=False)
+    forward = build_row(rng, 1, FORWARD_ONLY, texture_background, patches=False)
+    backward = build_row(rng, 1, BACKWARD_ONLY, texture_background, patches=False)
+
+    # Cut row starts where their last words wait in the parser on an idle engine
+    for source, length in ((row, 9), (forward, 17), (backward, 12), (row, 18), (row, 404), (forward, 85)):
+        add_packet(case, finish(packet_words(source, 0, tags.next())[:length]))
+
+    # Recover with a row start and normal packets
+    add_row(case, row, tags)
+    return case
+
+
 def short_traffic(seed, name, bias, tag, mask, count):
     rng = random.Random(seed)
     case = Case(name, bias)
@@ -757,6 +774,7 @@ CASES = (
     ("bist_after", lambda: short_traffic(0x5EED0009, "bist_after", 0x0080, 0x9000, BOTH, 5)),
     ("carry", carry_case),
     ("framing", framing_case),
+    ("boundaries", boundaries_case),
 )
 
 

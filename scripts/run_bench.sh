@@ -4,7 +4,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-tests_all="workload edges strips rows errors reset_main reset_ring bist ring protocol headers backward framing"
+tests_all="workload edges strips rows errors reset_main reset_ring bist ring protocol headers backward framing boundaries"
 build=${BENCH_BUILD:-build/bench}
 period=${BENCH_PERIOD:-0.8889}
 extra=${BENCH_ARGS:-}

@@ -50,10 +50,14 @@ module barite_me_tb;
 
   // Recorded performance of the present RTL
   // A slower schedule is a regression even inside the limits above, so workload
-  // fails on a period or latency over its figures and edges on a period over its own.
+  // fails on a period or latency over its figures, edges on a period over its
+  // own, and boundaries on header waits over its own.
   localparam int WORKLOAD_PERIOD_RECORD = 247;
   localparam int WORKLOAD_LATENCY_RECORD = 189;
   localparam int EDGES_PERIOD_RECORD = 249;
+
+  // Cycles from each pix_last word of boundaries to the next header, summed over the case
+  localparam int BOUNDARIES_WAIT_RECORD = 15;
 
   localparam int RING_RESET_PACKETS = 16;
   localparam logic [2:0] NODE = 3'd5;
@@ -1169,6 +1173,50 @@ module barite_me_tb;
     if (period_max > BLOCK_PERIOD_LIMIT) fail($sformatf("block period %0d cycles exceeds %0d", period_max, BLOCK_PERIOD_LIMIT));
     if (latency_max > LATENCY_LIMIT) fail($sformatf("latency %0d cycles exceeds %0d", latency_max, LATENCY_LIMIT));
     check_period_record(EDGES_PERIOD_RECORD);
+  endtask
+
+  // Hold the header waits after cut packets to the recorded figure
+  // The cut row starts of boundaries end while their last words still wait in
+  // the parser, with no other block in flight. pix_valid never drops, so a
+  // wait is the time that pix_ready stays low at a packet boundary.
+  task automatic run_boundaries();
+    int index;
+    int first;
+    int last;
+    int waits;
+    int record;
+    string waits_text;
+    index = case_count;
+    load_case("boundaries");
+    set_limits();
+    reset_both();
+    first = case_first[index];
+    last = first + case_packets[index];
+    set_bias(16'(case_bias[index]));
+    ready_percent = 100;
+    @(negedge clk);
+    expect_results(first, last);
+    start_stream(first, last, 0);
+    note($sformatf("streaming boundaries: %0d packets", last - first));
+    wait_results("boundaries");
+    check_registers(last - first, count_errors(first, last), {30'd0, 1'b1, window_after(first, last, 1'b0)});
+
+    // Add up the cycles from each last word to the next header
+    waits = 0;
+    waits_text = "";
+    for (int p = first + 1; p < last; p++) begin
+      if (header_cycle[p] < 0 || last_cycle[p - 1] < 0) fail($sformatf("boundary before packet %0d was not seen", p - first));
+      waits += header_cycle[p] - last_cycle[p - 1];
+      waits_text = {waits_text, $sformatf(" %0d", header_cycle[p] - last_cycle[p - 1])};
+    end
+    note($sformatf("header waits in cycles:%s", waits_text));
+
+    // Compare with the recorded sum, which +wait_record=N replaces for one run
+    record = BOUNDARIES_WAIT_RECORD;
+    void'($value$plusargs("wait_record=%d", record));
+    note($sformatf("header waits %0d cycles in total, recorded %0d", waits, record));
+    if (waits > record) fail($sformatf("header waits %0d cycles in total are over the recorded %0d, a slower schedule", waits, record));
+    if (waits < record) note("header waits below the recorded figure, which should be lowered");
   endtask
 
   // Reset the main domain in mid-traffic
@@ -2528,9 +2576,14 @@ module barite_me_tb;
     else if (test == "bist") run_bist();
     else if (test == "ring") run_ring();
     else if (test == "protocol") run_protocol();
-    else if (test == "headers") run_stream("headers", 0, 100);
+    // The same limit has headers also stream boundaries.
+    else if (test == "headers") begin
+      run_stream("headers", 0, 100);
+      run_boundaries();
+    end
     else if (test == "backward") run_backward();
     else if (test == "framing") run_framing();
+    else if (test == "boundaries") run_boundaries();
     else fail({"unknown test ", test});
 
     summary();
