@@ -20,6 +20,7 @@ commit 1e309cf                    25           12           fail
 commit 1e309cf, macro accesses    27           15           pass
 commit 59222e5                    27           15           pass
 commit 2ab26f2                    27           15           pass
+commit 64eb143                    28           15           pass
 ================================  ===========  ===========  =========
 
 The two rows for commit b7c8eac come from
@@ -222,6 +223,83 @@ a clock gate closed in reset or skip one register's reset, where the bench
 sees no result change. They were not examined further in this release and
 stay open as weaknesses of the bench.
 
+Header waits after cut packets
+------------------------------
+
+Mutant 8 marks every word that enters the parser's spare entry as a header.
+At a packet boundary ``header_held`` then keeps ``pix_ready`` low for as long
+as a data word of the finished packet is still queued, either in the spare
+entry or in the head entry that it reached through the spare. This matters
+only while ``header_ok`` would let the next header in, that is while the
+sequencer holds no block but the finished packet.
+
+A packet that is cut short can end in exactly that state. Its last words are
+still queued when ``pix_last`` is taken, because a current row takes two
+cycles, the first strip word waits for the strip to open, and the first rows
+of a strip wait for the flush of the strip before. A cut packet is not
+searched, so after a cut row start nothing else is in flight and
+``header_ok`` is high. The ``framing`` stream already holds one such boundary,
+after the row start of sequence 0x0a that is cut on word 404. There the
+mutant takes the next header at cycle 28359 instead of 28356, and every later
+pixel and result word of the sequence moves, but the bench checked no cycle
+there.
+
+The ``boundaries`` case (``tests/cases/README.rst``) sends six cut row starts
+of this kind, then a row start and three normal packets, and the ``headers``
+run streams it after ``headers`` with ``pix_valid`` and ``res_ready`` high
+throughout. The testbench adds up the cycles from each ``pix_last`` word to
+the next header and fails above the recorded sum ``BOUNDARIES_WAIT_RECORD``
+(15). The interface guide gives no figure for these cycles, so, as with the
+period and latency records, the figure is that of the present RTL and a
+larger sum is a slower schedule. ``+wait_record=N`` replaces it for one run.
+
+The row "commit 64eb143" is ``signoff run signoff/barite_me.toml --only
+design,bench,coverage,mutants -j 4`` on that commit, with lock left out as
+before. The draw is that of release 1.2, and mutant 8 is the only verdict
+that changed. Mutant 10 is now first caught by ``rows`` instead of
+``reset_ring``. The command of mutant 8 (``mutants/runs/8.log.cmd``) ends
+with:
+
+.. code-block:: text
+
+   [    7213.4 ns] header waits in cycles: 5 5 5 11 5 4 1 1 1
+   [    7213.4 ns] header waits 38 cycles in total, recorded 15
+   BENCH FAIL: header waits 38 cycles in total are over the recorded 15, a slower schedule (test headers, 7213.4 ns, cycle 8114)
+
+The same run passes the bench with all 12 runs, the longest taking 1.5 s and
+``headers`` 0.18 s, and coverage with 100% of 1,502 lines and of 607
+branches. It gives 28 of 30 and 15 of 20.
+
+======================================  ======  ========
+boundary after                          design  mutant 8
+======================================  ======  ========
+bidirectional row start, 9 words        2       5
+forward-only row start, 17 words        2       5
+backward-only row start, 12 words       2       5
+bidirectional row start, 18 words       2       11
+bidirectional row start, 404 words      2       5
+forward-only row start, 85 words        2       4
+each of three full packets              1       1
+sum                                     15      38
+======================================  ======  ========
+
+The check also fails on the design with ``+wait_record=14``. On the design the
+waits are the same with ``+verilator+rand+reset`` at 0, 1 and 2 and seeds 1
+to 3, and mutant 8 fails each of those runs. The other 11 runs pass with
+mutant 8.
+
+Every boundary where the mutant was seen to act follows a packet with a length
+error. Of the streams that the bench had before this case, only ``framing``
+moved. The ``workload``, ``edges``, ``split_reads``, ``strips``, ``rows``,
+reset, BIST and ``carry`` cases, streamed again with 0 to 50% gaps in
+``pix_valid`` and ``res_ready`` high 30 to 100% of the time (240 runs), gave
+the same port cycles with and without the mutant. In the same 240 runs a
+monitor of the parser in an RTL bench found no boundary cycle at which the
+mutant's extra term would close the port, nor one at which only
+``header_ok`` hid it. That is evidence and not a proof that error-free
+streams are unaffected. The ``framing`` boundary has no cycle check of its
+own.
+
 Earlier draws
 -------------
 
@@ -278,20 +356,20 @@ has bit 1 set after the subtraction. An exhaustive check of all 16 values of
 ``decode_base`` shows no value for which the slot of memory 2 changes, so the
 mutant is equivalent even outside the even values that ``base`` takes.
 
-Cycle timing only. Mutant 8 (``me_parser`` ``spare_header`` stuck at 1)
-closes ``pix_ready`` for a cycle or two when the last word of a
-packet waits in the spare entry while the next header could already be
-taken. In every stream the last word leaves at once, or the next header is
-held back anyway by the block two packets earlier, so even the timing does
-not change. Catching it would need a check of the exact cycle at which
-``pix_ready`` rises between packets, which the interface guide does not
-give.
+Not equivalent. Mutant 8 (``me_parser`` ``spare_header`` stuck at 1) closes
+``pix_ready`` at a packet boundary while a data word of the finished packet
+that passed the spare entry is still queued. Error-free packets were not seen
+to leave such a word, but a packet cut short does, and the next header after
+a cut row start is then taken up to 9 cycles later. The ``framing`` stream
+already moved by 3 cycles, unchecked. The ``boundaries`` case now catches it
+(Header waits after cut packets).
 
 Bars
 ----
 
 With the access counts and the BIST faults the bench catches 27 of 30
-against the bar of 26, and 15 of 20 control mutants against 14. All five
+against the bar of 26, and 15 of 20 control mutants against 14. The header
+waits of ``boundaries`` raise the first count to 28 of 30. All five
 control survivors are equivalent at the ports. The row ``barite_me:mutants``
 of ``signoff/pending`` must be removed, because sign-off fails on a pending
 row under which nothing fails.
