@@ -129,11 +129,12 @@ Left open:
   the whole die is not shown clean. `make drc-full` on the whole
   die had not passed the 28th of 272 rules after 96 minutes and 30 GB and
   was stopped (`runs/closure_routed.rst`, `runs/release.rst`).
-- Eight mutants of the release 1.2 draw survive. They sit at the places of
-  the eight survivors of an earlier draw, in lines unchanged since. Seven
-  are argued equivalent at the ports by reading the RTL, without a proof,
-  and one only closes `pix_ready` for a cycle where the bench sees no
-  change (`runs/mutants.rst`, Survivors).
+- Seven mutants of the release 1.2 draw survive the present bench, at the
+  places of survivors of an earlier draw and in lines unchanged since. They
+  are argued equivalent at the ports by reading the RTL, without a proof
+  (`runs/mutants.rst`, Survivors). The eighth of S29, which delays the next
+  header after a cut packet, is caught by the `boundaries` case against a
+  recorded figure of the present RTL, not a limit of the interface guide.
 - The `framing` case and the three `cut_starts` cases run inside the
   `errors` run, since the sign-off's design check allows twelve bench runs.
   Together they cover all 48 pairs of cut point and short packet of a cut
