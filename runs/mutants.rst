@@ -22,6 +22,7 @@ commit 59222e5                    27           15           pass
 commit 2ab26f2                    27           15           pass
 commit e1d6723, cut row starts    27           15           pass
 commit 64eb143                    28           15           pass
+commit 722f091 (run S31)          28           15           pass
 ================================  ===========  ===========  =========
 
 The two rows for commit b7c8eac come from
@@ -320,6 +321,12 @@ mutant's extra term would close the port, nor one at which only
 ``header_ok`` hid it. That is evidence and not a proof that error-free
 streams are unaffected. The ``framing`` boundary has no cycle check of its
 own.
+
+The row "commit 722f091" is run S31, the function sign-off of ``make ci``
+(``signoff run signoff/barite_me.toml --only
+lock,design,bench,coverage,mutants -j 6``) in a clean checkout of the commit
+that holds both the ``cut_starts`` and the ``boundaries`` cases. It passes
+all five checks, and the survivors are 1, 18, 95, 97, 98, 106 and 109.
 
 Earlier draws
 -------------

@@ -491,5 +491,5 @@ Records: ``placement_timing.rst`` (P1 to P4), ``clock_tree.rst`` (C1 to R2),
 layout), ``checks.rst`` and ``checks_layout.rst`` (the project's checks),
 ``coverage.rst``, ``synthesis_size.rst`` (cell
 counts per ``COLUMNS``), ``bench_throughput.rst`` (block period) and
-``mutants.rst``. ``place.png`` is the layout of P3 and P4 and ``g5.png`` that
+``mutants.rst`` (mutant draws, with run S31). ``place.png`` is the layout of P3 and P4 and ``g5.png`` that
 of G5, both drawn by ``scripts/layout_image.py``.

@@ -97,7 +97,7 @@ row names another run. The release run S30 gave the same figures.
 | cells | 100,000 in the limits | 90,636 synthesized, 97,331 placed | sign-off `size`, S29 |
 | netlist against RTL | registers and macro inputs proved | `equiv` and `rtl` pass | sign-off, S29 |
 | coverage | 90% of lines and branches | 100% of lines, 100% of branches (2 unreachable arms excluded) | sign-off, S29 |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | sign-off `mutants`, S29 |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20; 28 of 30 and 15 of 20 with the later `boundaries` case | sign-off `mutants`, S29; S31 on commit 722f091 |
 | scan chains | every chain returns a flushed pattern | 16 of 16 pass, the 6 reset-synchronizer flops with an asynchronous clear off the chains | `make scan-shift` on the B5 netlist |
 | reset | no control output unknown after reset | pass on the RTL and on the B5 netlist | `make reset-x` on B5 |
 | memory BIST | all 11 macros pass, an injected fault is reported | pass, and each of 11 injected faults reported by its own bit; the bench also injects one per macro type | `make bist-netlist` on the B5 netlist; sign-off bench |
