@@ -345,6 +345,53 @@ Of its 100 figures, all but one equal those of S29; the one that differs is
 the bench's simulation time (4.2 against 4.7 s). ``record`` compared the 17
 rows of ``runs/signoff.csv`` and found every figure within its 2%.
 
+Further DRC draws on B5
+-----------------------
+
+The sign-off's ``drc`` check runs the deck on 101 of the die's 504 windows of
+10 um and does not name them. In the clone of S30, 18 further draws, ``signoff
+run signoff/barite_me.toml --only drc --seed N --out build/signoff/drc_seedN``
+for N = 1 to 11, 31, 32, 34 to 36, 61 and 62, on 4 or 6 threads and two or
+three side by side, all ended ``PASS  drc  3 of 3 items passed`` in 11 to 17
+minutes each. Three more draws (12, 37 and 63) were stopped unfinished and
+are not counted.
+
+``scripts/drc_windows.py`` places each window that a run streamed on the
+28 x 18 grid of the die and counts the distinct ones, and
+``scripts/window_cells.tcl`` counts the cells of each window on B5's final
+database:
+
+.. code-block:: text
+
+   $PYTHON_EXE scripts/drc_windows.py build/signoff/s30 build/signoff/drc_seed{1..11} ... --cells cells.tsv
+   drawn windows hold 95639 of 97331 placed cells (98.3%) and 141523 of 165091 fill and tap cells (85.7%)
+   371 of 504 windows drawn; # drawn, . not drawn
+   .......#..........#.#....#..
+   ......###..########.#.#.....
+   .....##############.........
+   ....###############..##..#..
+   ..#.####################.##.
+   .#.#########################
+   ############################
+   ############################
+   #######################.####
+   ##.#########################
+   ############################
+   #.##########################
+   ############################
+   ##########################.#
+   ###################..#......
+   .###.##########...#......#..
+   .......###...###.........#..
+   ..#.#.##.#...#####......#...
+
+The draws favour windows with placed cells. Of the 133 windows never drawn,
+76 hold no placed cell (macros and the fill beside them, mostly in the
+corners), and the other 57 hold 1,692 placed cells between them. The last
+ten draws added one to nine new windows each, so further seeds would
+not reach the rest in reasonable time. The whole-die DRC therefore stays
+open for those 133 windows.
+
 Timing and power records
 ------------------------
 
