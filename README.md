@@ -117,8 +117,8 @@ The chip team's guide is `doc/integration.rst`. The timing record
 `runs/timing_signoff.rst` is that of the release run S30, and the power by
 unit of S30 is in `runs/release_1_2.rst`. The power record
 `runs/power_workload.rst`, with its drop maps and steady-window figures,
-was made on release 1.0 (S14 and R13) and was not made again. The netlist tests of B5 are in
-`runs/release_1_2.rst`.
+was made on release 1.0 (S14 and R13) and was not made again. The netlist
+tests of B5 are in `runs/release_1_2.rst`.
 
 Left open:
 
@@ -131,8 +131,9 @@ Left open:
   whole die had not passed the 28th of 272 rules after 96 minutes and 30 GB
   and was stopped (`runs/closure_routed.rst`).
 - Seven mutants of the release 1.2 draw survive the present bench, at the
-  places of survivors of an earlier draw and in lines unchanged since. They
-  are argued equivalent at the ports by reading the RTL, without a proof
+  places of survivors of an earlier draw and in lines unchanged since. One
+  is equivalent by an exhaustive check of its 16 input values, and six are
+  argued equivalent at the ports by reading the RTL, without a proof
   (`runs/mutants.rst`, Survivors). The eighth of S29, which delays the next
   header after a cut packet, is caught by the `boundaries` case against a
   recorded figure of the present RTL, not a limit of the interface guide.
