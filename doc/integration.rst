@@ -9,18 +9,15 @@ configured and tested through the register ring and the test pins on its
 south edge. You place one block per encoder core and tie its
 ``ring_in_node`` to the number of that core.
 
-The block is signed off and released as 1.0 (commit 4a5260c). Sign-off run
-S14 on the final database of routed run R13 (flow of commit c701e02) ended
-``SIGNOFF PASS``, and the release run S17 on a clean rebuild of the release
-commit, whose final DEF and netlist are those of R13, ended ``SIGNOFF PASS``
-with the same figures. The figures in this guide come from S14 and R13
-unless a row names another run. The core
-holds 97,535 placed cells at 47.68% utilization. What the sign-off and the
-views leave to you is listed under Open items at the end.
-
-Release 1.1 adds the ring register ``BACKWARD_BIAS`` and changes no other
-function (see Register ring). The figures in this guide are those of release
-1.0.
+The block is signed off and released as 1.2 (commit 2d83a39). Sign-off run
+S29 on the final database of build B5 (flow of commit 8179e72) ended
+``SIGNOFF PASS``, and the release run S30 on the same database, from a clean
+checkout of the release commit, ended ``SIGNOFF PASS`` with the same
+figures. The figures in this guide come from S29, S30 and B5 unless a row
+names another run. The core holds 97,331 placed cells at 47.67%
+utilization. What the sign-off and the views leave to you is listed under
+Open items at the end. The ``ID`` register tells the releases apart (see
+Register ring).
 
 Clocks and resets
 -----------------
@@ -41,19 +38,19 @@ while its reset is low.
 
 The block has its own clock trees. The clock reaches the registers later
 than the port by the insertion delay below, and the port budgets of the next
-section count from that mean arrival (run S14, from the run record "Sign-off
-timing of run S14").
+section count from that mean arrival (run S30, from the run record "Sign-off
+timing of run S30").
 
 =============  ===========  ===========  ===========
 clock          SS (ps)      TT (ps)      FF (ps)
 =============  ===========  ===========  ===========
-``clk``        301.4        222.8        179.2
-``ring_clk``   96.1         69.0         54.3
+``clk``        301.9        223.3        179.7
+``ring_clk``   100.9        71.9         56.5
 =============  ===========  ===========  ===========
 
-Every ``clk`` port register is clocked within 23.1 ps of that mean at SS,
+Every ``clk`` port register is clocked within 26.1 ps of that mean at SS,
 against the sign-off's limit of 44.4 ps, and the slowest clock pin slew is
-41.8 ps at TT (run S14).
+49.2 ps at TT (run S29).
 
 Power-up
 ~~~~~~~~
@@ -165,14 +162,14 @@ scan and stream port then has 4 ns of the period outside the block, the ring
 ports keep their 4.5 ns, and ``test_mode`` has 4 ns. The drivers and loads
 are those of the functional mode.
 
-In run S14 every port group meets its budget at SS, TT and FF in both modes.
-The pixel inputs have the least hold, +2.3 ps at SS, +6.0 ps at TT and +2.7 ps
+In run S30 every port group meets its budget at SS, TT and FF in both modes.
+The pixel inputs have the least hold, +2.6 ps at SS, +4.9 ps at TT and +2.0 ps
 at FF, above the minimum outside delay of 0. The tightest setup at a port is
-``res_ready`` into the clock gate of the result buffer, +16.2 ps at SS, and
-that path is the block's worst setup at TT (+100.5 ps) and FF (+146.9 ps). The
-block's worst setup at SS is +6.3 ps, inside the sub-pel unit. The slack of
+``res_ready`` into the clock gate of the result buffer, +39.7 ps at SS, and
+that path is the block's worst setup at TT (+126.0 ps) and FF (+172.9 ps). The
+block's worst setup at SS is +2.7 ps, inside the binarizer. The slack of
 each port group in both modes and at each corner is in the run record
-"Sign-off timing of run S14".
+"Sign-off timing of run S30".
 
 Pins
 ----
@@ -237,9 +234,9 @@ Test access
 Scan
 ~~~~
 
-The block has full scan in 16 chains. Chain 0 holds the 95 ``ring_clk``
-flops, and chains 1 to 15 hold the ``clk`` flops, about 1,364 each in the
-R13 netlist. No chain mixes the two clocks, so you shift chain 0 on
+The block has full scan in 16 chains. Chain 0 holds the 97 ``ring_clk``
+flops, and chains 1 to 15 hold the ``clk`` flops, about 1,366 each in the
+B5 netlist. No chain mixes the two clocks, so you shift chain 0 on
 ``ring_clk`` and the others on ``clk``, both at up to 100 MHz.
 
 ===============  =============================================================
@@ -288,7 +285,7 @@ bit    macro
 =====  ================================================
 
 An ``rst_n`` during a run ends it and drops its result. The netlist BIST
-check (``make bist-netlist``) passes on the R13 netlist and reports each of
+check (``make bist-netlist``) passes on the B5 netlist and reports each of
 11 injected faults by its own bit.
 
 Power and bumps
@@ -299,20 +296,20 @@ chip's bumps. The bumps alternate VDD and VSS column by column on a 50 um
 pitch and land directly on the block's grid. M8 and M9 over the block carry
 that grid and nothing else.
 
-In run S14 the block draws 94.0 mW on the sustained bidirectional workload
+In run S29 the block draws 93.9 mW on the sustained bidirectional workload
 at TT and 1.125 GHz, of which 66.6 mW is in the macros and 1.6 mW is
 leakage. The macro figures rest on the project's estimates of 3 mW per
 256x64 and 128x64 memory and 1.5 mW per other memory, so the total is an
-estimate. Plan the chip's supply for 1.25 times that power, 117.5 mW. The
-static drop at the workload is 1.80% on VDD and 1.53% on VSS (2.25% and
-1.91% at 1.25 times the power), against the block's share of 2.4% (3% at
+estimate. Plan the chip's supply for 1.25 times that power, 117.4 mW. The
+static drop at the workload is 1.80% on VDD and 1.52% on VSS (2.25% and
+1.90% at 1.25 times the power), against the block's share of 2.4% (3% at
 1.25 times).
 
 The bump positions, with the number of bumps on each net, are given in the
 Barite-ME plan (Bumps). The grid as built, with its strap widths, pitches
-and via arrays, is in the Barite-ME plan (Grid as built), and the IR maps of
-S14 at the workload are in the run record "Power and static drop at the
-workload".
+and via arrays, is in the Barite-ME plan (Grid as built), and the IR maps at
+the workload, of run S14 on the same grid in release 1.0, are in the run
+record "Power and static drop at the workload".
 
 Routing over the block
 ----------------------
@@ -337,8 +334,8 @@ the corridors as M7 routing blockages, and the LEF abstract leaves them open,
 so your router sees them as free M7 tracks and everything else on M1 to M7 as
 obstructed. You may route north-south on M7 inside the corridors and nowhere
 else over the block. Neither the block's signals nor its power straps use the
-corridors, and 80.1% of the M7 tracks are free of block wiring (routed-wiring
-check on R13). M8 and M9 are the block's power grid, so no chip signal may
+corridors, and 79.9% of the M7 tracks are free of block wiring (routed-wiring
+check on B5). M8 and M9 are the block's power grid, so no chip signal may
 cross the block on them.
 
 Views
@@ -346,8 +343,9 @@ Views
 
 ``make views`` writes the hand-off views of the final database into
 ``build/views/handoff/``, one Liberty corner per OpenROAD session, and reads
-each of them back. The views of R13 were built, read back and compared with
-S14, and every check passed (run record "Hand-off views of R13").
+each of them back. The views of B5 were built, read back and compared with
+S29 (the run record of release 1.2), and the run record "Hand-off views of
+R13" describes the same checks on release 1.0.
 
 ============  ===============================================================
 folder        contents
@@ -380,8 +378,8 @@ in the Barite-ME hand-off views (Timing models).
 Open items
 ----------
 
-Run S14 ended ``SIGNOFF PASS`` with 28 checks passing, and
-``signoff/pending`` is empty. What is left are limits of the views and of
+Run S29 ended ``SIGNOFF PASS`` with 28 checks passing, the release run S30
+with 29, and ``signoff/pending`` is empty. What is left are limits of the views and of
 the checks, which you cover at the top.
 
 .. list-table::
@@ -393,27 +391,28 @@ the checks, which you cover at the top.
      - what you do
    * - The models give only the latest clock-to-output of each output, so
        output hold against them is optimistic.
-     - up to 87.4 ps on ``pix_ready`` and 29.7 ps on ``res_valid`` at SS
-       (R13 views against S14)
+     - up to 107.0 ps on ``pix_ready`` and 53.2 ps on the ``res_`` outputs at
+       SS (B5 views against S29)
      - Time hold on the stream ports with the netlist, the SPEF and the mode
        constraints.
    * - The models carry no on-chip variation and no clock uncertainty.
-     - input setup 22 to 31 ps and input hold up to 19 ps optimistic at SS,
-       so the slow model shows 16.0 ps of hold on the pixel inputs where the
-       block has 2.3 ps
+     - input setup 22 to 29 ps and input hold up to 18 ps optimistic at SS,
+       so the slow model shows 15.8 ps of hold on the pixel inputs where the
+       block has 2.6 ps
      - Add both at the top, and time the pixel inputs on the netlist.
    * - The SRAM macros have typical timing views only, and their power is
        the project's estimate.
-     - every path through a macro, 66.6 mW of the 94.0 mW, and
+     - every path through a macro, 66.6 mW of the 93.9 mW, and
        so the IR drop
      - Treat these figures as estimates, and time the macro paths again
        with corner views of the memories when you have them.
    * - The sign-off's DRC samples a fifth of the die.
-     - 101 of the 504 windows of 10 um, clean apart from the 15 rules that
-       stock blocks break too; 20 further draws (``--seed``) on the release
-       build also pass, but overlap, so part of the die stays unchecked
-     - Run the DRC deck on the whole stream (``make drc-full``), which has no
-       recorded count for R13 yet, or your own deck on the chip.
+     - 101 of the 504 windows of 10 um, clean apart from the 16 rules that
+       stock blocks break too; 18 further draws (``--seed``) on B5 also pass
+       and reach 371 windows, which hold 98.3% of the placed cells, so 133
+       windows, 76 of them without a placed cell, stay unchecked
+     - Run the DRC deck on the whole stream (``make drc-full``), which has
+       not finished on this block, or your own deck on the chip.
    * - ASAP7 has no LVS deck.
      - The sign-off traced the stream's metal and vias to the cell pins and
        extracted no device. The macros are black boxes taken as their LEF
