@@ -407,7 +407,17 @@ build/signoff/s30 --name S30 --rst runs/power_units_s30.rst``. Against S14
 (``runs/power_units.rst``), the standard cells draw 27.27 mW for 27.36 and
 the macros 66.63 mW for 66.64. The result and mode hint unit, which adds
 ``BACKWARD_BIAS``, grew by 299 cells, and the binarizer shrank by 201.
-``runs/power_workload.rst`` keeps the drop maps and the steady-window
-figures of S14, which were not made again.
+The static drop of S30 is 12.58 mV on VDD (1.80%) at ``u_lv2_1``, as in
+S14, and 10.66 mV on VSS (1.52%) at the clock buffer of the macros on the
+north edge. The maps below are ``python3 scripts/ir_map.py build/signoff/s30
+runs/ir_s30_vdd.png --net VDD --full-scale 16.8`` and the same for VSS, on
+the scale of those of S14. ``runs/power_workload.rst`` keeps the steady-window
+figures and the comparison of bench runs of S14, which were not made again.
+
+.. image:: ir_s30_vdd.png
+   :alt: Static drop on VDD in S30
+
+.. image:: ir_s30_vss.png
+   :alt: Static drop on VSS in S30
 
 .. include:: power_units_s30.rst

@@ -115,9 +115,9 @@ B5 built them from its own database and read each back (netlist linked,
 largest difference at slow of +107.0 ps, on the output hold of `pix_ready`.
 The chip team's guide is `doc/integration.rst`. The timing record
 `runs/timing_signoff.rst` is that of the release run S30, and the power by
-unit of S30 is in `runs/release_1_2.rst`. The power record
-`runs/power_workload.rst`, with its drop maps and steady-window figures,
-was made on release 1.0 (S14 and R13) and was not made again. The netlist
+unit and the drop maps of S30 are in `runs/release_1_2.rst`. The
+steady-window figures of the power record `runs/power_workload.rst` were
+made on release 1.0 (S14 and R13) and were not made again. The netlist
 tests of B5 are in `runs/release_1_2.rst`.
 
 Left open:
