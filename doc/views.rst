@@ -4,9 +4,10 @@ Barite-ME hand-off views
 Barite-ME is handed to chip integration as one hard block, ``barite_me``,
 with the views below. They are written from the final database by
 ``make views`` into ``build/views/handoff/``, and each is read back before
-the target ends. The views on hand are those of routed run R13, the database
-that sign-off run S14 passed, and the figures in this guide come from them
-(run record "Hand-off views of R13").
+the target ends. The views on hand are those of build B5, the database of
+release 1.2 that sign-off runs S29 and S30 passed, and the figures in this
+guide come from them (the run record of release 1.2). The run record
+"Hand-off views of R13" gives the same checks on release 1.0.
 
 Views
 -----
@@ -51,7 +52,7 @@ else. M8 and M9 carry the block's power grid, and the top must not route on
 them over the block. The abstract obstructs M8 as one rectangle from 2.36 to
 170.36 um in y, and M9 over each bump column and each gap between them.
 
-In the abstract of R13, M1 to M6 are covered completely and M7 is 67.10%
+In the abstract of B5, M1 to M6 are covered completely and M7 is 67.10%
 covered, with the 337 signal pins placed as in the Barite-ME pin order and
 60 M9 rectangles on each supply pin.
 
@@ -71,18 +72,18 @@ at that corner, so a hold check at the top against them is optimistic by
 the spread between the earliest and the latest path to the pin. This
 spread is largest on ``pix_ready`` and ``res_valid``, which are also gated
 by the reset. You should time hold on the stream ports with the netlist and
-the SPEF, because the pixel inputs keep only 2.3 ps of hold at SS in S14.
+the SPEF, because the pixel inputs keep only 2.6 ps of hold at SS in S29.
 
 ``make views-compare``, described below, measured these differences for the
-R13 models against S14. Model slack less sign-off slack, in ps:
+B5 models against S29. Model slack less sign-off slack, in ps:
 
 ========  ===================  ===================  ===========  ===========  ============
 corner    output hold,         output hold,         input setup  input hold   output setup
-          ``pix_ready``        ``res_valid``        (worst)      (worst)      (worst)
+          ``pix_ready``        ``res_`` (worst)     (worst)      (worst)      (worst)
 ========  ===================  ===================  ===========  ===========  ============
-slow      +87.4                +29.7                +30.8        +18.7        -25.6
-typical   +66.8                +29.2                +24.7        +9.5         -23.3
-fast      +58.0                +30.2                +22.2        +5.7         -19.5
+slow      +107.0               +53.2                +29.2        +17.8        -25.1
+typical   +85.6                +45.7                +24.2        +9.0         -22.4
+fast      +71.0                +39.7                +21.7        +5.5         -21.0
 ========  ===================  ===================  ===========  ===========  ============
 
 A positive difference means the model is optimistic.
@@ -139,7 +140,7 @@ worst read-back slack and the largest difference on one port.
 Variables ``VIEWS_DB``, ``VIEWS_GDS``, ``VIEWS_DIR`` and ``VIEWS_CHECK``
 name another database, stream and output folders.
 
-Both targets ran and passed on R13 against S14. Every read-back session
-gave the slack of S14 for its mode and corner (``func`` setup +6.3 ps and
-hold +2.3 ps at SS), and the 264 output checks of each mode and corner read
-back within 0.01 ps of S14.
+Both targets ran and passed on B5 against S29. The netlist linked with
+97,342 instances and 337 ports, and the 264 output checks of each mode and
+corner read back within 0.01 ps of S29, with no input check above its
+sign-off path.
