@@ -9,12 +9,12 @@ configured and tested through the register ring and the test pins on its
 south edge. You place one block per encoder core and tie its
 ``ring_in_node`` to the number of that core.
 
-The block is signed off and released as 1.2 (commit 2d83a39). Sign-off run
+The block is signed off and released as 1.2 (commit 405318a). Sign-off run
 S29 on the final database of build B5 (flow of commit 8179e72) ended
-``SIGNOFF PASS``, and the release run S30 on the same database, from a clean
+``SIGNOFF PASS``, and the release run S32 on the same database, from a clean
 checkout of the release commit, ended ``SIGNOFF PASS`` with the same
-figures. The figures in this guide come from S29, S30 and B5 unless a row
-names another run. The core holds 97,331 placed cells at 47.67%
+figures. The figures in this guide come from S29, S30 (an earlier release
+run) and B5 unless a row names another run. The core holds 97,331 placed cells at 47.67%
 utilization. What the sign-off and the views leave to you is listed under
 Open items at the end. The ``ID`` register tells the releases apart (see
 Register ring).
@@ -378,8 +378,8 @@ in the Barite-ME hand-off views (Timing models).
 Open items
 ----------
 
-Run S29 ended ``SIGNOFF PASS`` with 28 checks passing, the release run S30
-with 29, and ``signoff/pending`` is empty. What is left are limits of the views and of
+Run S29 ended ``SIGNOFF PASS`` with 28 checks passing, the release runs S30
+and S32 with 29, and ``signoff/pending`` is empty. What is left are limits of the views and of
 the checks, which you cover at the top.
 
 .. list-table::

@@ -1,4 +1,4 @@
-Release 1.2: RTL repairs, builds B4 and B5, and sign-off runs S27 to S30
+Release 1.2: RTL repairs, builds B4 and B5, and sign-off runs S27 to S32
 ========================================================================
 
 Release 1.2 is the RTL of release 1.0 with the backward-reference bias of
@@ -344,6 +344,28 @@ Its ``report.json`` says ``"release": true`` and lists no check as not run.
 Of its 100 figures, all but one equal those of S29; the one that differs is
 the bench's simulation time (4.2 against 4.7 s). ``record`` compared the 17
 rows of ``runs/signoff.csv`` and found every figure within its 2%.
+
+Release run S32
+---------------
+
+The checkout of S30 had the guides of release 1.0 and the bench before the
+``cut_starts`` and ``boundaries`` cases. S32 repeats the release run in a
+clean clone of commit 405318a, which adds those cases, the guides of release
+1.2 and the records above, and changes no RTL, constraint or flow file. Its
+build folder was again linked to that of B5. It ran from 15:08 to 15:39 on 8
+threads, beside the CI check of commit b916dca until 15:25.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 1829 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS barite_me: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its ``report.json`` says ``"release": true`` and lists no check as not run.
+Its figures equal those of S30 but two: the share of mutants caught (28 of
+30 against 27, with the ``boundaries`` case) and the bench's simulation time
+(6.5 against 4.2 s, with the new cases).
 
 Further DRC draws on B5
 -----------------------

@@ -31,12 +31,13 @@ of commit 2ab26f2 that was brought to commit 8179e72 before its routed
 repair, so every stage ran on the inputs of 8179e72. Its sign-off run S29,
 `signoff run signoff/barite_me.toml -j 8 --record` on B5's database, ends
 `SIGNOFF PASS` with 28 checks passed and none open, and its figures are the
-rows of `barite_me` in `runs/signoff.csv`. The release run S30,
+rows of `barite_me` in `runs/signoff.csv`. The release run S32,
 `signoff run signoff/barite_me.toml --release` from a clean checkout of
-commit 2d83a39 with B5's build, ends `SIGNOFF PASS` with 29 checks passed,
-`lock` and `record` among them, and the same figures. The figures below come
-from commit 8179e72 and build B5; later commits change documents, records
-and tests only.
+commit 405318a with B5's build, ends `SIGNOFF PASS` with 29 checks passed,
+`lock` and `record` among them, and the same figures but the share of
+mutants caught. An earlier release run, S30 at commit 2d83a39, also passed.
+The figures below come from commit 8179e72 and build B5; later commits
+change documents, records and tests only.
 
 Release 1.1 placed ECO 1 on the release 1.0 database by stages of its own
 and was never signed off. Its route of every net missed the goal of at most
@@ -54,7 +55,7 @@ off both.
 |---|---|---|---|
 | 1.0 | 4a5260c | the block as designed | `SIGNOFF PASS` in `signoff run signoff/barite_me.toml --release`, 29 checks, run S17 on build B1 from a clean checkout (`runs/release.rst`) |
 | 1.1 | dca6071 (build B3) | release 1.0 and ECO 1 on its database | not signed off: the release run S24 of `signoff/barite_me_eco1.toml` misses the goal `nets_rerouted` (`runs/release_1_1.rst`); replaced by release 1.2 |
-| 1.2 | 2d83a39 (build B5 of 8179e72) | ECO 1 merged into the RTL, five RTL repairs, a new layout | `SIGNOFF PASS` in `signoff run signoff/barite_me.toml --release`, 29 checks, run S30 on build B5 from a clean checkout (`runs/release_1_2.rst`) |
+| 1.2 | 405318a (build B5 of 8179e72) | ECO 1 merged into the RTL, five RTL repairs, a new layout | `SIGNOFF PASS` in `signoff run signoff/barite_me.toml --release`, 29 checks, run S32 on build B5 from a clean checkout (`runs/release_1_2.rst`) |
 
 Releases are named by their commit alone; the repository holds no tags.
 Release 1.0's build B1 repeated run R13 byte for byte, and builds B2 and B3
@@ -81,7 +82,8 @@ wire segment at a time (`runs/gds_stream.rst`), and every pin placed from the
 generated pin table `doc/pin_order.rst`.
 
 The figures below come from build B5 and its sign-off run S29, unless the
-row names another run. The release run S30 gave the same figures.
+row names another run. The release runs S30 and S32 gave the same figures,
+but S32's share of mutants.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -97,7 +99,7 @@ row names another run. The release run S30 gave the same figures.
 | cells | 100,000 in the limits | 90,636 synthesized, 97,331 placed | sign-off `size`, S29 |
 | netlist against RTL | registers and macro inputs proved | `equiv` and `rtl` pass | sign-off, S29 |
 | coverage | 90% of lines and branches | 100% of lines, 100% of branches (2 unreachable arms excluded) | sign-off, S29 |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20; 28 of 30 and 15 of 20 with the later `boundaries` case | sign-off `mutants`, S29; S31 on commit 722f091 |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20; 28 of 30 and 15 of 20 with the later `boundaries` case | sign-off `mutants`, S29; S31 on commit 722f091 and S32 |
 | scan chains | every chain returns a flushed pattern | 16 of 16 pass, the 6 reset-synchronizer flops with an asynchronous clear off the chains | `make scan-shift` on the B5 netlist |
 | reset | no control output unknown after reset | pass on the RTL and on the B5 netlist | `make reset-x` on B5 |
 | memory BIST | all 11 macros pass, an injected fault is reported | pass, and each of 11 injected faults reported by its own bit; the bench also injects one per macro type | `make bist-netlist` on the B5 netlist; sign-off bench |
