@@ -16,8 +16,8 @@ checkout of the release commit, ended ``SIGNOFF PASS`` with the same
 figures. The figures in this guide come from S29, S30 (an earlier release
 run) and B5 unless a row names another run. The core holds 97,331 placed cells at 47.67%
 utilization. What the sign-off and the views leave to you is listed under
-Open items at the end. The ``ID`` register tells the releases apart (see
-Register ring).
+Open items at the end. The ``ID`` register tells release 1.0 from the later
+releases (see Register ring).
 
 Clocks and resets
 -----------------
@@ -214,8 +214,8 @@ so that the hints favour the forward reference, which costs the core fewer
 bits. Write them while the engine is idle when you need to know which block
 is the first to use a new value.
 
-``BACKWARD_BIAS`` is new in release 1.1. Software tells the releases apart by
-reading ``ID`` (address 0x00):
+``BACKWARD_BIAS`` is new in release 1.1. Software tells release 1.0 from the
+later releases by reading ``ID`` (address 0x00):
 
 =======  ==============  ======================================================
 release  ``ID``          ``BACKWARD_BIAS``

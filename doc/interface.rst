@@ -361,7 +361,8 @@ and then weighs backward against intra. The biases change only the hints. The
 SAD fields of the result packet always carry the unbiased SADs.
 
 With ``BACKWARD_BIAS`` at 0, every result packet is bit for bit the one that
-release 1.0 gives for the same traffic and ``INTRA_BIAS``.
+release 1.0 gives for the same traffic and ``INTRA_BIAS``, except where release
+1.2 repairs the framing of a short packet after a long or cut packet.
 
 Register ring
 -------------
@@ -437,7 +438,7 @@ and 10 the current-block memory.
 Revisions
 ~~~~~~~~~
 
-You tell the releases apart by reading ``ID``, which has no fields, so
+``ID`` tells release 1.0 from the later releases. It has no fields, so
 compare the whole value.
 
 =======  ==============  ======================================================
@@ -485,8 +486,8 @@ the registers are cleared as listed under Registers, and a pending BIST
 request is dropped. The first packet after reset must be a row-start packet,
 otherwise it is answered with a window error. The SRAM contents survive but are not used until a row-start
 packet has rebuilt the window. Ring requests that arrive during the reset
-complete with status 1, but one that arrives within two ``clk`` cycles of the
-rise of ``rst_n`` may complete either way. An access that the crossing
+complete with status 1, but one that arrives within two ``ring_clk`` cycles
+of the rise of ``rst_n`` may complete either way. An access that the crossing
 performs at the first two ``clk`` edges after ``rst_n`` falls still completes
 with status 0, and a write in it is cleared by the reset. ``pix_ready`` rises after the third rising edge of ``clk``
 that follows the rise of ``rst_n``, so a word offered from the start is taken
