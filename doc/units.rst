@@ -219,7 +219,8 @@ signal             dir  width    meaning
 ``cur_ce``         out  1        current memory read
 ``cur_addr``       out  6
 ``cur_rd``         in   64
-``hp_x``, ``hp_y`` out  2x8      block half-pel vector
+``hp_x``,          out  2x8      block half-pel vector
+``hp_y``
 ``sad``            out  2x16     block SAD
 ``q_hp_x``,        out  2x4x8    quadrant half-pel vectors
 ``q_hp_y``
@@ -240,25 +241,25 @@ Pixel store
 
 ``me_pixel_store`` owns ``base`` and the addressing of the six pixel memories.
 
-=================  ===  =======  =============================================
-signal             dir  width    meaning
-=================  ===  =======  =============================================
-``strip_valid``    in   1        strip row offered by the parser
-``strip_ready``    out  1        taken when both are high
-``strip_ref``      in   1
-``strip_row``      in   6        window row
-``strip_data``     in   128      16 strip pixels
-``nb_valid``       out  1        a neighbour word and its strip row, to the
-                                 binarizer, the cycle after
+=================  ======  =======  =============================================
+signal             dir     width    meaning
+=================  ======  =======  =============================================
+``strip_valid``    in      1        strip row offered by the parser
+``strip_ready``    out     1        taken when both are high
+``strip_ref``      in      1
+``strip_row``      in      6        window row
+``strip_data``     in      128      16 strip pixels
+``nb_valid``       out     1        a neighbour word and its strip row, to the
+                                    binarizer, the cycle after
 ``nb_ref``,        out
 ``nb_row``
-``nb_data``        out  192      window column 9's word in bits 63:0 and the
-                                 strip row in bits 191:64
-``strip_end``      in   1        with a strip row: the last row of its
-                                 strip, after which ``base`` advances by 2
-``sp_*``           in/out        the sub-pel read ports and ``fence_row``
-``mem_*``          out/in        six memory ports, index 3r + m
-=================  ===  =======  =============================================
+``nb_data``        out     192      window column 9's word in bits 63:0 and the
+                                    strip row in bits 191:64
+``strip_end``      in      1        with a strip row: the last row of its
+                                    strip, after which ``base`` advances by 2
+``sp_*``           in/out           the sub-pel read ports and ``fence_row``
+``mem_*``          out/in           six memory ports, index 3r + m
+=================  ======  =======  =============================================
 
 Strip rows pass a two-entry buffer, so ``strip_ready`` comes from a flop and
 a row is written one or two cycles after the parser hands it over. A strip row
@@ -272,23 +273,23 @@ Result unit
 
 ``me_result`` takes one block at a time into a 12-word buffer and sends it.
 
-=================  ===  =====  ===============================================
-signal             dir  width  meaning
-=================  ===  =====  ===============================================
-``fmt_valid``      in   1      block offered by the sequencer
-``fmt_ready``      out  1      taken when both are high; buffer free
-``fmt_tag``        in   16
-``fmt_mask``       in   2
-``fmt_row_start``  in   1
-``fmt_errors``     in   3      bit 0 window, 1 length, 2 header error
-``fmt_intra``      in   16     block intra cost
-``fmt_q_intra``    in   4x16   quadrant intra costs
-``bias``           in   16     ``INTRA_BIAS``
-``sp_*``           in          the sub-pel unit's outputs
-``res_*``          out/in      the result stream ports
-``sent``           out  1      one cycle per result packet sent
-``sent_error``     out  1      with ``sent``, the packet had an error flag
-=================  ===  =====  ===============================================
+=================  ======  =====  ===============================================
+signal             dir     width  meaning
+=================  ======  =====  ===============================================
+``fmt_valid``      in      1      block offered by the sequencer
+``fmt_ready``      out     1      taken when both are high; buffer free
+``fmt_tag``        in      16
+``fmt_mask``       in      2
+``fmt_row_start``  in      1
+``fmt_errors``     in      3      bit 0 window, 1 length, 2 header error
+``fmt_intra``      in      16     block intra cost
+``fmt_q_intra``    in      4x16   quadrant intra costs
+``bias``           in      16     ``INTRA_BIAS``
+``sp_*``           in             the sub-pel unit's outputs
+``res_*``          out/in         the result stream ports
+``sent``           out     1      one cycle per result packet sent
+``sent_error``     out     1      with ``sent``, the packet had an error flag
+=================  ======  =====  ===============================================
 
 ``res_valid`` is the buffer's valid bit AND ``rst_n``.
 
