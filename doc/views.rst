@@ -75,18 +75,26 @@ by the reset. You should time hold on the stream ports with the netlist and
 the SPEF, because the pixel inputs keep only 2.6 ps of hold at SS in S29.
 
 ``make views-compare``, described below, measured these differences for the
-B5 models against S29. Model slack less sign-off slack, in ps:
+B5 models against S29. Model slack less sign-off slack, in ps, on the port
+of each group with the largest difference (for output hold of ``res_``,
+``res_valid`` at every corner):
 
 ========  ===================  ===================  ===========  ===========  ============
 corner    output hold,         output hold,         input setup  input hold   output setup
-          ``pix_ready``        ``res_`` (worst)     (worst)      (worst)      (worst)
+          ``pix_ready``        ``res_valid``        (worst)      (worst)      (worst)
 ========  ===================  ===================  ===========  ===========  ============
 slow      +107.0               +53.2                +29.2        +17.8        -25.1
 typical   +85.6                +45.7                +24.2        +9.0         -22.4
 fast      +71.0                +39.7                +21.7        +5.5         -21.0
 ========  ===================  ===================  ===========  ===========  ============
 
-A positive difference means the model is optimistic.
+A positive difference means the model is optimistic. The worst columns take
+the largest difference over all port groups: input setup on ``pix_data[56]``
+at slow and ``pix_data[28]`` at typical and fast, input hold on
+``pix_valid`` at slow and typical and on ``ring_in_valid`` at fast, and
+output setup on ``res_data[44]``. The port names come from running
+``scripts/views_compare.py`` again on the same B5 views and S29 timing, once
+it printed them; every figure equalled the earlier run's.
 
 The models are those of the functional mode (``scan_en`` and
 ``test_mode`` held at 0), so ``scan_en`` and ``test_mode`` have no arcs.
@@ -135,7 +143,8 @@ times each model's arcs against the port budgets, with the clock reaching the
 block's pin as the read-back session measured it, and writes
 ``build/views/check/compare.txt``: for each corner and port group (``pix_``,
 ``res_``, ``ring_in_``, ``ring_out_`` and scan), the worst model slack, the
-worst read-back slack and the largest difference on one port.
+worst read-back slack, and the largest difference on one port with that
+port's name.
 
 Variables ``VIEWS_DB``, ``VIEWS_GDS``, ``VIEWS_DIR`` and ``VIEWS_CHECK``
 name another database, stream and output folders.

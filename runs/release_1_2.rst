@@ -287,6 +287,22 @@ The project's checks on the final database and netlist:
                     largest difference at typical: +85.6 ps, func output hold of pix_ready
                     largest difference at fast: +71.0 ps, func output hold of pix_ready
 
+``scripts/views_compare.py`` names the port of each row's largest
+difference. Run again on B5's views against S29 timing with that column
+added, it gave the same figures; the rows of the stream ports at slow:
+
+.. code-block:: text
+
+   corner   mode   group     check             ports   model ps  model slack  timed slack   difference  port of the difference
+   slow     func   pix_      input setup     130/130      143.7         62.0         36.0         29.2  pix_data[56]
+   slow     func   pix_      input hold      130/130      221.1         15.8          2.6         17.8  pix_valid
+   slow     func   pix_      output setup        1/1      630.0        123.8        137.2        -13.4  pix_ready
+   slow     func   pix_      output hold         1/1      630.0        318.8        211.8        107.0  pix_ready
+   slow     func   res_      input setup         1/1       54.4         61.3         39.7         21.6  res_ready
+   slow     func   res_      input hold          1/1      173.6         63.3         48.3         14.9  res_ready
+   slow     func   res_      output setup      66/66      629.3         34.5         47.6        -25.1  res_data[44]
+   slow     func   res_      output hold       66/66      418.9        107.7        116.1         53.2  res_valid
+
 Sign-off run S29
 ----------------
 

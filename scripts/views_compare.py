@@ -257,8 +257,9 @@ def main():
           % len(models['slow'][1]), flush=True)
 
     # Compare each corner in both modes
-    lines = ['%-8s %-6s %-9s %-13s %9s %10s %12s %12s %12s' % (
-        'corner', 'mode', 'group', 'check', 'ports', 'model ps', 'model slack', 'timed slack', 'difference')]
+    lines = ['%-8s %-6s %-9s %-13s %9s %10s %12s %12s %12s  %s' % (
+        'corner', 'mode', 'group', 'check', 'ports', 'model ps', 'model slack', 'timed slack', 'difference',
+        'port of the difference')]
     notes = []
     largest = {}
     incomplete = []
@@ -289,8 +290,8 @@ def main():
                     arc = min(arcs) if check == 'output hold' else max(arcs)
                     difference, port = max(row['differences'], key=lambda item: abs(item[0]))
                     seen = '%d/%d' % (len(row['differences']), row['ports'])
-                    lines.append('%-8s %-6s %-9s %-13s %9s %10.1f %12.1f %12.1f %12.1f' % (
-                        corner, mode, group, check, seen, arc, worst_model[1], min(row['timed']), difference))
+                    lines.append('%-8s %-6s %-9s %-13s %9s %10.1f %12.1f %12.1f %12.1f  %s' % (
+                        corner, mode, group, check, seen, arc, worst_model[1], min(row['timed']), difference, port))
                     if corner not in largest or abs(difference) > abs(largest[corner][0]):
                         largest[corner] = (difference, mode, check, port)
     lines.append('')
