@@ -300,10 +300,12 @@ In run S29 the block draws 93.9 mW on the sustained bidirectional workload
 at TT and 1.125 GHz, of which 66.6 mW is in the macros and 1.6 mW is
 leakage. The macro figures rest on the project's estimates of 3 mW per
 256x64 and 128x64 memory and 1.5 mW per other memory, so the total is an
-estimate. Plan the chip's supply for 1.25 times that power, 117.4 mW. The
-static drop at the workload is 1.80% on VDD and 1.52% on VSS (2.25% and
-1.90% at 1.25 times the power), against the block's share of 2.4% (3% at
-1.25 times).
+estimate. Over the workload's steady window, without its reset and first
+blocks, it draws 94.9 mW (run S33), the highest of the bench runs. Plan the
+chip's supply for 1.25 times that power, 118.6 mW. The static drop at the
+workload is 1.80% on VDD and 1.52% on VSS; scaled to 1.25 times the steady
+window's power it is 2.27% and 1.92%, against the block's share of 2.4% (3%
+at 1.25 times).
 
 The bump positions, with the number of bumps on each net, are given in the
 Barite-ME plan (Bumps). The grid as built, with its strap widths, pitches

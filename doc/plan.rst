@@ -457,7 +457,9 @@ worst drop are in the run record "Power and static drop at the workload".
 The same record compares the power of all eleven bench runs on R13: the
 workload's steady window draws most (94.96 mW, 1.0% above its whole run),
 so the workload is the peak, and scaled to that power the drop is about
-2.28% on VDD at 1.25 times it.
+2.28% on VDD at 1.25 times it. On build B5 of release 1.2 the same
+comparison, run S33, gives 94.87 mW for the steady window, 1.03% above the
+whole run, and 2.27% on VDD at 1.25 times it.
 
 Grid as built
 ~~~~~~~~~~~~~

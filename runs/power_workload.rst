@@ -9,8 +9,8 @@ gave 93.99 mW at the typical corner (0.7 V). Its ``ir`` check fed each net at
 the 60 points of ``[power] sources`` and solved the static drop at that power.
 Every figure below comes from the ``power/`` and ``ir/`` folders of S14,
 except the S11 column of the grid comparison, which comes from R11 and says
-so, and the comparison of bench runs, which comes from scratch runs of the
-power check on R13.
+so, and the comparisons of bench runs, which come from scratch runs of the
+power check on R13 (release 1.0) and on build B5 (release 1.2, run S33).
 
 Power by unit
 -------------
@@ -145,9 +145,48 @@ workload`` names, and by default from the run whose name contains
 ``workload``. The configuration names none, so S14 simulated
 ``test=workload`` on the final netlist over the whole run (0 to 10,123 ns,
 including the reset and the first blocks) and wrote the activity of that run
-alone (``activity/activity.tcl``). The other ten bench runs of
-``design.json`` ran on the RTL in the ``bench`` check, which writes no
-activity, so their power cannot be read from a sign-off run.
+alone (``activity/activity.tcl``). The other bench runs of ``design.json``
+ran on the RTL in the ``bench`` check, which writes no activity, so their
+power cannot be read from a sign-off run.
+
+Release 1.2 on B5
+~~~~~~~~~~~~~~~~~
+
+S33 is fourteen scratch runs of the power check alone on the final database
+of build B5, one for each row below. Each ran in a clone of commit 3d7bd28
+(the two whole runs of ``workload`` and ``edges``) or a3d4d80 (the others),
+which differ in documents and ``scripts/views_compare.py`` alone, with the
+build linked to B5, whose ``[power]`` section named the bench run
+(``workload = "test=NAME"``) and for a window ``from_ns`` and ``to_ns``:
+``signoff run signoff/barite_me.toml --only power -j 2 --out
+build/signoff/pw_LABEL``, two or three side by side, 10 to 18 minutes each.
+The windows are those of the R13 comparison below: the workload's steady
+window by its ``steady_start_ns`` and ``steady_end_ns`` figures (1,103.7 to
+9,384.7 ns, the same as in release 1.0), the same margins from the start and
+from the end of ``edges``, and the last BIST of ``bist``, the one without a
+fault. ``scripts/power_windows.py`` reads each run's report and the log of
+its bench run, and checks that the power check read the whole run or the
+given window:
+
+.. include:: power_windows_b5.rst
+
+The whole ``workload`` run gave 93.91 mW, the figure of S29 and S30 on the
+same database, so the scratch configuration changed nothing else. Its steady
+window is again the highest figure, 94.87 mW, 1.03% above the whole run that
+sign-off judges; ``edges`` over the same margins draws 94.66 mW. The macros
+draw 66.4 to 67.1 mW in every run, so the runs differ in their standard
+cells. ``headers`` now also streams the ``boundaries`` case, and ``errors``
+the ``framing`` and ``cut_starts`` cases, so both are longer than in release
+1.0. ``backward``, new in release 1.1, takes 162 results in 91,399 ``clk``
+cycles, at half the workload's access rate, and draws 85.09 mW.
+
+Scaled from S29's solved drop (1.7976% on VDD and 1.5226% on VSS at
+93.91 mW) by the measured ratio of 1.0103, the steady window drops 1.82% on
+VDD and 1.54% on VSS, and 2.27% and 1.92% at 1.25 times that power, against
+3%. The drop is scaled, not solved, at both powers.
+
+Release 1.0 on R13
+~~~~~~~~~~~~~~~~~~
 
 The comparison below was measured on R13, the database that S14 signed
 off. The power check alone (``signoff run signoff/barite_me.toml --only
@@ -218,6 +257,19 @@ folder of S14 with:
 
 The S11 column of the grid comparison comes from ``scripts/ir_report.py`` on
 the folder of S11.
+
+The table of S33 was made in the clone with the build linked to B5, from the
+folders of its fourteen runs:
+
+.. code-block:: sh
+
+   python3 scripts/power_windows.py build/signoff/pw_workload_whole \
+       build/signoff/pw_workload_steady:1103.7:9384.7 build/signoff/pw_edges_whole \
+       build/signoff/pw_edges_steady:1103.7:12094.7 build/signoff/pw_reset_ring \
+       build/signoff/pw_strips build/signoff/pw_reset_main build/signoff/pw_rows \
+       build/signoff/pw_ring build/signoff/pw_headers build/signoff/pw_errors \
+       build/signoff/pw_backward build/signoff/pw_protocol \
+       build/signoff/pw_bist_window:16293.4:18753.4 --rst runs/power_windows_b5.rst
 
 Not checked
 -----------

@@ -103,7 +103,7 @@ but S32's share of mutants.
 | scan chains | every chain returns a flushed pattern | 16 of 16 pass, the 6 reset-synchronizer flops with an asynchronous clear off the chains | `make scan-shift` on the B5 netlist |
 | reset | no control output unknown after reset | pass on the RTL and on the B5 netlist | `make reset-x` on B5 |
 | memory BIST | all 11 macros pass, an injected fault is reported | pass, and each of 11 injected faults reported by its own bit; the bench also injects one per macro type | `make bist-netlist` on the B5 netlist; sign-off bench |
-| static IR drop | 3% per rail at 1.25 x peak power (2.4% at the workload) | 1.80% VDD, 1.52% VSS at 93.9 mW | sign-off `ir`, S29 |
+| static IR drop | 3% per rail at 1.25 x peak power (2.4% at the workload) | 1.80% VDD, 1.52% VSS at 93.9 mW; scaled to 1.25 times the steady-window peak of 94.9 mW, 2.27% and 1.92% | sign-off `ir`, S29; power of the steady window, S33 |
 | DRC, LVS, routing | clean | pass (the sign-off's DRC on a fifth of the 10 um windows; 371 of 504 windows over 18 further draws) | sign-off, S29; DRC draws on B5 |
 
 The design is flat, so no flat-timing script across a hierarchy applies.
@@ -117,10 +117,10 @@ B5 built them from its own database and read each back (netlist linked,
 largest difference at slow of +107.0 ps, on the output hold of `pix_ready`.
 The chip team's guide is `doc/integration.rst`. The timing record
 `runs/timing_signoff.rst` is that of the release run S30, and the power by
-unit and the drop maps of S30 are in `runs/release_1_2.rst`. The
-steady-window figures of the power record `runs/power_workload.rst` were
-made on release 1.0 (S14 and R13) and were not made again. The netlist
-tests of B5 are in `runs/release_1_2.rst`.
+unit and the drop maps of S30 are in `runs/release_1_2.rst`. The power of
+each bench run and of the workload's steady window on B5, run S33, is in
+the power record `runs/power_workload.rst`, beside that of release 1.0 on
+R13. The netlist tests of B5 are in `runs/release_1_2.rst`.
 
 Left open:
 
@@ -198,6 +198,7 @@ OpenROAD-flow-scripts (`$FLOW_HOME`, asap7 platform), OpenROAD, Yosys with
 | `make clock-slew` | the slowest clock pin slews at TT and SS of a database with a clock tree (`CLOCK_SLEW_DB`, default the global-route stage) |
 | `make hold-buffers` | the hold buffers of a database counted by the kind of path they serve (`HOLD_DB`, default the global-route stage) |
 | `python3 scripts/ir_map.py`, `ir_report.py`, `unit_power.py` | the IR-drop map of one supply net, the worst drop at 1 and 1.25 times the workload and its layer shares, and the power of each unit and macro, from a sign-off folder |
+| `python3 scripts/power_windows.py FOLDER[:FROM:TO]...` | the power of bench runs and windows, as a table, from scratch runs of the power check (`runs/power_workload.rst`) |
 | `$PYTHON_EXE scripts/drc_windows.py RUN... --cells TABLE` | the distinct 10 um DRC windows that sign-off runs drew, as a map of the die, and the cells that they hold; TABLE comes from `WINDOW_CELLS_DB=ODB openroad -exit -no_splash scripts/window_cells.tcl` |
 | `make views`, `make views-compare` | the hand-off views of the final database (GDS, LEF abstract, Liberty at slow, typical and fast, netlist, SPEF, SDC for each mode), each read back in a fresh session; then the models' port timing against the sign-off's (`doc/views.rst`) |
 | `make timing-report` | the timing record of a sign-off run: worst paths per mode and corner, port-group slack against budget, and clock arrival at the port registers (`TIMING_RUN`, `TIMING_COMMIT`) |
