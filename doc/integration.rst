@@ -410,9 +410,9 @@ the checks, which you cover at the top.
        with corner views of the memories when you have them.
    * - The sign-off's DRC samples a fifth of the die.
      - 101 of the 504 windows of 10 um, clean apart from the 16 rules that
-       stock blocks break too; 18 further draws (``--seed``) on B5 also pass
-       and reach 371 windows, which hold 98.3% of the placed cells, so 133
-       windows, 76 of them without a placed cell, stay unchecked
+       stock blocks break too; 44 further draws (``--seed``) on B5 also pass
+       and reach 408 windows, which hold 99.5% of the placed cells, so 96
+       windows, 55 of them without a placed cell, stay unchecked
      - Run the DRC deck on the whole stream (``make drc-full``), which has
        not finished on this block, or your own deck on the chip.
    * - ASAP7 has no LVS deck.

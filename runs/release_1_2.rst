@@ -392,43 +392,57 @@ run signoff/barite_me.toml --only drc --seed N --out build/signoff/drc_seedN``
 for N = 1 to 11, 31, 32, 34 to 36, 61 and 62, on 4 or 6 threads and two or
 three side by side, all ended ``PASS  drc  3 of 3 items passed`` in 11 to 17
 minutes each. Three more draws (12, 37 and 63) were stopped unfinished and
-are not counted.
+are not counted; 63 was drawn again in full below.
+
+In a clone of commit 3d7bd28 with the build linked to B5, 26 more draws
+the same way, for N = 63 to 82, 84, 85, 87, 88, 90 and 91, on 4 threads
+and two or three side by side, all ended ``PASS  drc  3 of 3 items passed``
+in 17 to 27 minutes each. Draws 83, 86 and 89 were not run.
 
 ``scripts/drc_windows.py`` places each window that a run streamed on the
 28 x 18 grid of the die and counts the distinct ones, and
 ``scripts/window_cells.tcl`` counts the cells of each window on B5's final
-database:
+database. A window's stream holds, whole, every shape that touches the
+window grown by the sign-off's margin of 0.6 um, and the shapes of one tap
+cell, so the script takes the window whose grown outline all the stream's
+shapes but a few touch, leaving out shapes longer than a window. It fails
+when the next window misses fewer than twice as many shapes and ten more,
+and it was seen to fail on a stream that held the shapes of two windows.
+The script first placed a window where the extents of most of its layers
+overlapped. That put nine windows of the first 18 draws one or two windows
+off, so those draws cover 375
+windows and 98.6% of the placed cells, not 371 and 98.3% as this record and
+the guides first said. All 45 draws (S30 and the 44 seeds):
 
 .. code-block:: text
 
-   $PYTHON_EXE scripts/drc_windows.py build/signoff/s30 build/signoff/drc_seed{1..11} ... --cells cells.tsv
-   drawn windows hold 95639 of 97331 placed cells (98.3%) and 141523 of 165091 fill and tap cells (85.7%)
-   371 of 504 windows drawn; # drawn, . not drawn
-   .......#..........#.#....#..
-   ......###..########.#.#.....
-   .....##############.........
-   ....###############..##..#..
-   ..#.####################.##.
+   $PYTHON_EXE scripts/drc_windows.py build/signoff/s30 build/signoff/drc_seed{1..11} ... --cells cells.tsv --jobs 14
+   drawn windows hold 96797 of 97331 placed cells (99.5%) and 147814 of 165091 fill and tap cells (89.5%)
+   408 of 504 windows drawn; # drawn, . not drawn
+   ..#....#.....##...####...#.#
+   ......###.#########.#.#..#..
+   ..##.###############..#.....
+   #...###################...#.
+   .##.#######################.
    .#.#########################
    ############################
    ############################
-   #######################.####
-   ##.#########################
    ############################
-   #.##########################
+   ############################
+   ############################
+   ############################
    ############################
    ##########################.#
-   ###################..#......
-   .###.##########...#......#..
-   .......###...###.........#..
-   ..#.#.##.#...#####......#...
+   ###################..##..#.#
+   .###############..#...##.#.#
+   #......###...###....#....#.#
+   ..#.####.#.#.######..####...
 
-The draws favour windows with placed cells. Of the 133 windows never drawn,
-76 hold no placed cell (macros and the fill beside them, mostly in the
-corners), and the other 57 hold 1,692 placed cells between them. The last
-ten draws added one to nine new windows each, so further seeds would
-not reach the rest in reasonable time. The whole-die DRC therefore stays
-open for those 133 windows.
+The draws favour windows with placed cells. Of the 96 windows never drawn,
+55 hold no placed cell (macros and the fill beside them, mostly in the
+corners), and the other 41 hold 534 placed cells between them. The 26 later
+draws added 33 windows, none to four each. The whole-die DRC therefore
+stays open for those 96 windows.
 
 Timing and power records
 ------------------------

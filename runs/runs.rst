@@ -487,7 +487,7 @@ clock arrival after the tree, hold margins of 15 ps after the tree and 10 ps
 at global route, and the pins from the pin table.
 
 Records: ``placement_timing.rst`` (P1 to P4), ``clock_tree.rst`` (C1 to R2),
-``routing.rst`` (G1 to D6, E1, E2), ``closure_groute.rst`` (G7 to G12, R10, R11), ``closure_routed.rst`` (G13, R13, E3, E4, S13, S14), ``netlist_r13.rst`` (netlist tests on R13), ``release.rst`` (release 1.0: builds B1 and B2, their sign-off runs S15 to S17 and S19, and the further DRC draws), ``eco1.rst`` (ECO 1: EC1 to EC9, its sign-off runs S18, S20, S21 and S25, the carry case and the final stage's constraint order), ``release_1_1.rst`` (release 1.1: build B3, its sign-off runs S22 to S24, and the recording run S26), ``release_1_2.rst`` (release 1.2: the RTL repairs, the trial run R14, builds B4 and B5, their sign-off runs S27 to S29 and the release runs S30 and S32), ``timing_signoff.rst`` (timing record of S30), ``power_units_s30.rst``, ``ir_s30_vdd.png`` and ``ir_s30_vss.png`` (power by unit and drop maps of S30), ``views.rst`` (hand-off views of R13), ``power_workload.rst`` and ``power_units.rst`` (power and static drop of S14), ``signoff_r11.rst`` (S11), ``ir_grid.rst`` (grid runs I1 to I7), ``gds_stream.rst``, ``signoff_routed.rst`` (F1), ``signoff_partial.rst`` (sign-off without a routed
+``routing.rst`` (G1 to D6, E1, E2), ``closure_groute.rst`` (G7 to G12, R10, R11), ``closure_routed.rst`` (G13, R13, E3, E4, S13, S14), ``netlist_r13.rst`` (netlist tests on R13), ``release.rst`` (release 1.0: builds B1 and B2, their sign-off runs S15 to S17 and S19, and the further DRC draws), ``eco1.rst`` (ECO 1: EC1 to EC9, its sign-off runs S18, S20, S21 and S25, the carry case and the final stage's constraint order), ``release_1_1.rst`` (release 1.1: build B3, its sign-off runs S22 to S24, and the recording run S26), ``release_1_2.rst`` (release 1.2: the RTL repairs, the trial run R14, builds B4 and B5, their sign-off runs S27 to S29 and the release runs S30 and S32), ``timing_signoff.rst`` (timing record of S30), ``power_units_s30.rst``, ``ir_s30_vdd.png`` and ``ir_s30_vss.png`` (power by unit and drop maps of S30), ``views.rst`` (hand-off views of R13), ``power_workload.rst``, ``power_units.rst`` and ``power_windows_b5.rst`` (power and static drop of S14, and the power of each bench run on B5, S33), ``signoff_r11.rst`` (S11), ``ir_grid.rst`` (grid runs I1 to I7), ``gds_stream.rst``, ``signoff_routed.rst`` (F1), ``signoff_partial.rst`` (sign-off without a routed
 layout), ``checks.rst`` and ``checks_layout.rst`` (the project's checks),
 ``coverage.rst``, ``synthesis_size.rst`` (cell
 counts per ``COLUMNS``), ``bench_throughput.rst`` (block period) and

@@ -2,13 +2,15 @@
 # DRC windows drawn by sign-off runs
 #
 # The sign-off's drc check runs the deck on a draw of the die's 10 um
-# windows and does not name them. The die splits into 28 x 18 windows, and a
-# window's clipped stream keeps whole shapes, so a window is placed where
-# most of its layers' extents overlap.
+# windows and does not name them. The die splits into 28 x 18 windows. A
+# window's stream keeps, whole, every shape that touches the window grown by
+# 0.6 um, and one tap cell, so a window is placed where that grown outline
+# touches all of its shapes but a few.
 
 import argparse
 import glob
 import json
+import multiprocessing
 import os
 import sys
 
@@ -16,31 +18,51 @@ import klayout.db as db
 
 COLUMNS = 28
 ROWS = 18
+MARGIN_UM = 0.6
+
+
+class Unplaced(Exception):
+    """A window stream that cannot be placed on the grid"""
 
 
 def window_cell(path, width, height):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
-    boxes = []
-    for index in layout.layer_indexes():
-        box = top.dbbox_per_layer(index)
-        if not box.empty() and (box.width() <= 3 * width or box.height() <= 3 * height):
-            boxes.append(box)
-    if not boxes:
-        sys.exit(f'drc_windows: FAIL {path}: no layer lies near one window')
 
-    # Take the window that the most layers overlap, then the largest overlap
-    best = None
-    for column in range(COLUMNS):
-        for row in range(ROWS):
-            cell = db.DBox(column * width, row * height, (column + 1) * width, (row + 1) * height)
-            overlaps = [box & cell for box in boxes]
-            overlaps = [box for box in overlaps if not box.empty() and box.width() > 0 and box.height() > 0]
-            score = (len(overlaps), sum(box.area() for box in overlaps))
-            if best is None or score > best[0]:
-                best = (score, (column, row))
-    return best[1]
+    # Shapes longer than a window (straps, rails, the outline) are left out
+    limit_x, limit_y = int(width / layout.dbu), int(height / layout.dbu)
+    regions = []
+    for index in layout.layer_indexes():
+        region = db.Region(top.begin_shapes_rec(index))
+        region.merged_semantics = False
+        regions.append(region.with_bbox_width(0, limit_x, False).with_bbox_height(0, limit_y, False))
+    centres = sorted((polygon.bbox().center().x, polygon.bbox().center().y)
+                     for region in regions for polygon in region.each())
+    if not centres:
+        raise Unplaced(f'{path}: no shape shorter than a window')
+
+    # First guess: the window that holds the median shape centre
+    median_x = centres[len(centres) // 2][0] * layout.dbu
+    median_y = sorted(y for _, y in centres)[len(centres) // 2] * layout.dbu
+    guess_column = min(COLUMNS - 1, int(median_x / width))
+    guess_row = min(ROWS - 1, int(median_y / height))
+
+    # The stream holds every shape that touches the window grown by the sign-off's margin of 0.6 um,
+    # and the shapes of one tap cell. Among the guess and its eight neighbours take the window whose
+    # grown outline the fewest shapes miss, and fail unless the next misses over twice as many and ten
+    # more.
+    missed = []
+    for column in range(max(0, guess_column - 1), min(COLUMNS, guess_column + 2)):
+        for row in range(max(0, guess_row - 1), min(ROWS, guess_row + 2)):
+            zone = db.DBox(column * width, row * height, (column + 1) * width, (row + 1) * height)
+            zone = db.Region(zone.enlarged(MARGIN_UM + 0.01).to_itype(layout.dbu))
+            missed.append((sum(region.not_interacting(zone).count() for region in regions), (column, row)))
+    missed.sort()
+    if 2 * missed[0][0] + 10 > missed[1][0]:
+        raise Unplaced(f'{path}: windows {missed[0][1]} and {missed[1][1]} miss '
+                       f'{missed[0][0]} and {missed[1][0]} shapes')
+    return missed[0][1]
 
 
 def main():
@@ -48,6 +70,7 @@ def main():
     parser.add_argument('runs', nargs='+', help='sign-off run folders')
     parser.add_argument('--die', nargs=2, type=float, default=[273.888, 172.8], metavar=('X', 'Y'))
     parser.add_argument('--cells', help='table of scripts/window_cells.tcl')
+    parser.add_argument('--jobs', type=int, default=1, help='windows placed side by side')
     args = parser.parse_args()
     width = args.die[0] / COLUMNS
     height = args.die[1] / ROWS
@@ -55,12 +78,20 @@ def main():
     # Take only runs whose drc check passed
     drawn = set()
     for folder in args.runs:
-        report = json.load(open(os.path.join(folder, 'report.json')))
+        try:
+            with open(os.path.join(folder, 'report.json')) as handle:
+                report = json.load(handle)
+        except (OSError, ValueError) as error:
+            sys.exit(f'drc_windows: FAIL {folder}: report.json does not read ({error})')
         status = report['checks'].get('drc', {}).get('status', 'missing')
         if status != 'pass':
             sys.exit(f'drc_windows: FAIL {folder}: drc is {status}')
         paths = glob.glob(os.path.join(folder, 'drc', 'window*.gds'))
-        cells = {window_cell(path, width, height) for path in paths}
+        try:
+            with multiprocessing.Pool(args.jobs) as pool:
+                cells = set(pool.starmap(window_cell, [(path, width, height) for path in paths]))
+        except Unplaced as error:
+            sys.exit(f'drc_windows: FAIL {error}')
         if not paths or len(cells) != len(paths):
             sys.exit(f'drc_windows: FAIL {folder}: {len(paths)} windows fell in {len(cells)} places')
         drawn |= cells

@@ -104,7 +104,7 @@ but S32's share of mutants.
 | reset | no control output unknown after reset | pass on the RTL and on the B5 netlist | `make reset-x` on B5 |
 | memory BIST | all 11 macros pass, an injected fault is reported | pass, and each of 11 injected faults reported by its own bit; the bench also injects one per macro type | `make bist-netlist` on the B5 netlist; sign-off bench |
 | static IR drop | 3% per rail at 1.25 x peak power (2.4% at the workload) | 1.80% VDD, 1.52% VSS at 93.9 mW; scaled to 1.25 times the steady-window peak of 94.9 mW, 2.27% and 1.92% | sign-off `ir`, S29; power of the steady window, S33 |
-| DRC, LVS, routing | clean | pass (the sign-off's DRC on a fifth of the 10 um windows; 371 of 504 windows over 18 further draws) | sign-off, S29; DRC draws on B5 |
+| DRC, LVS, routing | clean | pass (the sign-off's DRC on a fifth of the 10 um windows; 408 of 504 windows over 44 further draws) | sign-off, S29; DRC draws on B5 |
 
 The design is flat, so no flat-timing script across a hierarchy applies.
 
@@ -125,9 +125,9 @@ R13. The netlist tests of B5 are in `runs/release_1_2.rst`.
 Left open:
 
 - The DRC deck ran on a fifth of the die's 10 um windows in the sign-off.
-  With 18 further draws of the sign-off's `drc` check on B5 (`--seed`),
-  all passing, it has run on 371 of the 504 windows, which hold 98.3% of
-  the placed cells. The other 133 windows, 76 of them without a placed
+  With 44 further draws of the sign-off's `drc` check on B5 (`--seed`),
+  all passing, it has run on 408 of the 504 windows, which hold 99.5% of
+  the placed cells. The other 96 windows, 55 of them without a placed
   cell, were never drawn, so the whole die is not shown clean
   (`runs/release_1_2.rst`, Further DRC draws on B5). `make drc-full` on the
   whole die had not passed the 28th of 272 rules after 96 minutes and 30 GB
@@ -199,7 +199,7 @@ OpenROAD-flow-scripts (`$FLOW_HOME`, asap7 platform), OpenROAD, Yosys with
 | `make hold-buffers` | the hold buffers of a database counted by the kind of path they serve (`HOLD_DB`, default the global-route stage) |
 | `python3 scripts/ir_map.py`, `ir_report.py`, `unit_power.py` | the IR-drop map of one supply net, the worst drop at 1 and 1.25 times the workload and its layer shares, and the power of each unit and macro, from a sign-off folder |
 | `python3 scripts/power_windows.py FOLDER[:FROM:TO]...` | the power of bench runs and windows, as a table, from scratch runs of the power check (`runs/power_workload.rst`) |
-| `$PYTHON_EXE scripts/drc_windows.py RUN... --cells TABLE` | the distinct 10 um DRC windows that sign-off runs drew, as a map of the die, and the cells that they hold; TABLE comes from `WINDOW_CELLS_DB=ODB openroad -exit -no_splash scripts/window_cells.tcl` |
+| `$PYTHON_EXE scripts/drc_windows.py RUN... --cells TABLE [--jobs N]` | the distinct 10 um DRC windows that sign-off runs drew, as a map of the die, and the cells that they hold; TABLE comes from `WINDOW_CELLS_DB=ODB openroad -exit -no_splash scripts/window_cells.tcl` |
 | `make views`, `make views-compare` | the hand-off views of the final database (GDS, LEF abstract, Liberty at slow, typical and fast, netlist, SPEF, SDC for each mode), each read back in a fresh session; then the models' port timing against the sign-off's (`doc/views.rst`) |
 | `make timing-report` | the timing record of a sign-off run: worst paths per mode and corner, port-group slack against budget, and clock arrival at the port registers (`TIMING_RUN`, `TIMING_COMMIT`) |
 | `make drc-full` | the flow's DRC deck on the whole streamed die, counted by rule |
