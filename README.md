@@ -37,7 +37,7 @@ commit 405318a with B5's build, ends `SIGNOFF PASS` with 29 checks passed,
 `lock` and `record` among them, and the same figures but the share of
 mutants caught. An earlier release run, S30 at commit 2d83a39, also passed.
 The figures below come from commit 8179e72 and build B5; later commits
-change documents, records and tests only.
+change documents, records, tests and the scripts that write records only.
 
 Release 1.1 placed ECO 1 on the release 1.0 database by stages of its own
 and was never signed off. Its route of every net missed the goal of at most
